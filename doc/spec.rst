@@ -1,0 +1,473 @@
+Log commit engine specification
+===============================
+
+The log commit engine (LCE) makes multi-key remote transactions durable before
+they are acknowledged. It receives records from the RDMA transport, checks
+them, holds their keys in a scoreboard, appends them to four partition rings,
+writes them to a persistent-memory log, writes a commit marker once every
+record of a transaction is durable, acknowledges the transaction, and then
+installs each record at its home address. A 576-bit bus of the packet buffer
+also passes through the block.
+
+The block is one flat hard macro, ``lce``, closed on ASAP7 at 1.175 GHz at the
+slow corner (SS, 0.63 V, 100 C). Ports and registers are listed in the
+interface description ("Log commit engine interface"). What the chip top must
+provide is in the integration notes ("Log commit engine integration notes").
+
+Records and transactions
+------------------------
+
+A record is a whole number of 64-byte beats, from 1 to 8. Its first beat
+carries the header. A transaction is a run of 1 to 8 records that the
+transport sends back to back, and ``ing_tlast`` marks the last beat of the
+transaction. The record header occupies the low 24 bytes of the first beat.
+The rest of the first beat, and every later beat, is payload.
+
+======================  =========  ==============================================
+Field                   Bits       Meaning
+======================  =========  ==============================================
+tag                     15:0       Transport's transaction tag
+first                   16         First record of the transaction
+last                    17         Last record of the transaction
+length                  20:18      Beats in the record, minus one
+reserved                31:21      Zero
+crc                     63:32      CRC-32C of the record
+key                     127:64     64-bit key
+home                    191:128    Home byte address; bits 5:0 and 63:48 ignored
+======================  =========  ==============================================
+
+Byte ``i`` of a beat is ``tdata[8i+7:8i]``. The CRC is CRC-32C (Castagnoli,
+reflected, initial value all ones, final XOR all ones) over the bytes of every
+beat of the record in order, with the crc field taken as zero.
+
+The engine picks the record's partition from a hash of its key, so every
+record of one key goes to one ring and is installed in log order.
+
+Key hash
+~~~~~~~~
+
+Ingest and the lookup port use the same hash. With ``f = key[31:0] ^ key[63:32]``:
+
+=============  =====================================================================
+Output         Definition
+=============  =====================================================================
+partition      ``f[1:0] ^ f[9:8] ^ f[17:16] ^ f[25:24]``
+index (9 b)    ``f[10:2] ^ f[19:11] ^ f[28:20] ^ {6'b0, f[31:29]}``
+bank           ``index[8]``
+set            ``index[7:0]``
+partial tag    ``{key[47:32] ^ key[15:0], key[63:48] ^ key[31:16]} ^ 32'h9E37_79B9``
+=============  =====================================================================
+
+Two keys that agree in bank, set and partial tag alias. An alias can block a
+lookup, never clear one.
+
+Transaction checks
+~~~~~~~~~~~~~~~~~~
+
+Ingest checks each transaction as it arrives. A transaction is accepted only
+when all of the following hold, and is otherwise aborted with status 1:
+
+* Its first record has first = 1, and no later record has first = 1.
+* Every record carries the tag of the first record.
+* Only the last record has last = 1, and its final beat, and no earlier beat,
+  has ``ing_tlast`` = 1.
+* It holds at most 8 records.
+* Every record's CRC matches.
+
+After the first failed check, ingest discards the rest of the transaction up to
+and including the beat with ``ing_tlast``, without parsing it. A record whose
+beats were already taken into a ring stays there, is written to the log like
+any other, and is skipped by the applier. Records of the transaction after the
+failure are never appended. Because ``ing_tlast`` and not the header closes a
+transaction, a damaged length or flag cannot make ingest parse payload as a
+header.
+
+The length that ingest counted is stored with each record (the record
+descriptor), and flush and apply use that count. A record cut short by
+``ing_tlast`` is stored with the beats that arrived and fails its CRC.
+
+Transaction slots
+~~~~~~~~~~~~~~~~~
+
+The engine gives each transaction one of 64 slots at its first beat, and holds
+ingest (``ing_tready`` low) while no slot is free. A slot goes through these
+states:
+
+==========  =================================================================
+State       Left when
+==========  =================================================================
+open        ingest has appended the transaction's last record, or discarded
+            its tail after a failed check (closed)
+closed      every log write of its records has its response (resolved)
+marker      the commit marker's write has its response
+resolved    every record is installed or skipped and the completion is accepted
+==========  =================================================================
+
+A closed slot whose transaction failed a check, or one of whose record writes
+got an error response, resolves as aborted without a marker. Otherwise the
+barrier writes the commit marker, and the slot resolves as committed when the
+marker's response is OKAY, or as aborted with status 3 when it is an error.
+The completion is offered on the completion port once the slot resolves.
+
+A slot is freed only when all three hold: every log response of its records
+has returned, every record is installed or skipped, and the completion has
+been accepted. A new transaction can therefore never see responses, installs
+or a completion of the one before it in the same slot.
+
+=======  ===============================================================
+Status   Meaning
+=======  ===============================================================
+0        Committed: every record is in the log and the marker is written
+1        Aborted: a transaction check failed at ingest
+2        Aborted: a record's log write got an error response
+3        Aborted: the commit marker's write got an error response
+=======  ===============================================================
+
+Completions are returned in the order that slots resolve, which can differ from
+the order of the transactions.
+
+Write responses
+~~~~~~~~~~~~~~~
+
+Both masters take ``bresp`` values OKAY and EXOKAY as success and SLVERR and
+DECERR as failure. The outcome of each failure is fixed:
+
+======================  =====================================================
+Failed write            Outcome
+======================  =====================================================
+record to the log       Transaction aborted with status 2, no marker, its
+                        records skipped and their tags released. ERROR bit
+                        LOG_WRITE is set.
+commit marker           Transaction aborted with status 3. Its records are
+                        skipped but their tags stay held. ERROR bit
+                        MARKER_WRITE is set and the scoreboard enters the
+                        recovery state.
+record to its home      The record counts as installed for the slot, but its
+                        tag stays held. ERROR bit HOME_WRITE is set and the
+                        scoreboard enters the recovery state.
+======================  =====================================================
+
+In the recovery state every lookup answers blocked until software writes the
+recovery-done command. A tag that stays held keeps its key blocked after that
+too, until the next core reset.
+
+Log and marker layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The log is four regions of 2 MB, one for each partition, from ``LOG_BASE``,
+which is 4 KB aligned. Partition ``p``'s record with log sequence number ``n``
+(counted from zero since the last core reset) is written at
+``LOG_BASE + p * 2 MB + (n mod 4096) * 512``. Each record has a 512-byte log
+entry whatever its length, so a record burst never crosses a 4 KB boundary.
+
+Marker ``m`` (counted from zero since the last core reset) is one beat at
+``MARKER_BASE + (m mod 4096) * 64``:
+
+==========  ========  ==========================================
+Field       Bits      Meaning
+==========  ========  ==========================================
+tag         15:0      Transport's tag of the transaction
+records     19:16     Number of records
+reserved    31:20     Zero
+sequence    63:32     Marker number ``m``
+reserved    511:64    Zero
+==========  ========  ==========================================
+
+Home writes
+~~~~~~~~~~~
+
+The applier installs a committed record by writing all its beats, header beat
+included, from the record's home address. A burst never crosses a 4 KB
+boundary: where a record would cross one, it is written as two bursts, the
+first up to the boundary. A record counts as installed only after the
+responses of all its bursts.
+
+Units and pipeline
+------------------
+
+=================  ===============  ===============================================  =================
+Unit               Module           Function                                         Macros
+=================  ===============  ===============================================  =================
+Ingest             lce_ingest       AXI4-Stream slave, header parse, transaction
+                                    checks, CRC-32C of one beat a cycle, key hash,
+                                    append, insert, slot requests
+Partition (4)      lce_partition    Staging buffer, ring, three-slot schedule,       8 x 256x64
+                                    record descriptors, flush and apply buffers
+Flush              lce_flush        Log master, record and marker arbitration,
+                                    log write responses
+Commit barrier     lce_barrier      Transaction slots, counts, marker requests,     1 x 64x64 two-port
+                                    completion port
+Applier            lce_apply        In-order commit check per partition, CRC
+                                    re-check, home master, tag release
+Scoreboard         lce_scoreboard   Two banks of four ways, insert and release       8 x 256x32
+                                    queues, lookup port, overflow count,
+                                    recovery state
+Registers          lce_csr          AXI4-Lite slave on cfg_clk, register file on
+                                    core_clk
+Pass-through       lce_passthru     Two dma_clk stages of the 576-bit bus
+=================  ===============  ===============================================  =================
+
+Wrappers hold every macro (``lce_sram_ring``, ``lce_sram_tag``,
+``lce_sram_slot``), clock gate (``lce_clock_gate``) and synchronizer
+(``lce_sync``). Each SRAM wrapper carries the project's own behavioural model,
+because the kit's models OR a write into the old word and the kit's register
+file model has one port where its LEF has two.
+
+Ring and schedule
+~~~~~~~~~~~~~~~~~
+
+Each partition's ring is 512 bits wide and 256 beats deep. Its eight macros
+share one address, and macro ``m`` holds lane ``m`` (bits 64m to 64m+63). The
+single port serves append, flush and apply in a fixed rotation of three
+cycles. The rotation of partition ``p`` is shifted by ``p`` cycles, so that no
+more than two partitions read for the applier in one cycle.
+
+========================  ===============================================
+Client                    Cycle, with c counting from core reset
+========================  ===============================================
+append (write)            (c + p) mod 3 = 0
+flush (read)              (c + p) mod 3 = 1
+apply (read)              (c + p) mod 3 = 2
+========================  ===============================================
+
+A ring holds at most 64 records, and their descriptors (slot, counted
+length, CRC result) sit in a 64-entry table beside it. Ring space and a
+descriptor are freed when the applier has read or skipped the record.
+
+Buffers
+~~~~~~~
+
+==================  =====  =========================================================
+Buffer              Beats  Sizing
+==================  =====  =========================================================
+staging             4      The workload's four-beat record arrives in four cycles
+                           and drains at one beat in three, so at most three wait
+flush               4      A four-beat record is sent to the log as one unbroken
+                           burst. A longer record starts once four beats wait and
+                           can leave gaps in its W beats.
+apply               8      The whole record is re-checked before any of it is
+                           written to its home
+==================  =====  =========================================================
+
+Every buffer entry is a 512-bit register behind its own clock gate, enabled by
+the entry's write.
+
+Flush and the log master
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flush reads a partition's next record into the partition's flush buffer as
+its flush slots come round. It offers the log master a record once its whole
+record, or four beats of a longer one, are buffered. The log master takes one
+ready record or waiting marker at a time, round robin over the four partitions
+with markers first, issues its AW, and sends its W beats back to back. The
+next AW goes out while the previous burst's W beats are still being sent, so
+W carries a beat in every cycle while records are ready. ``log_bready`` is
+always high.
+
+Log AWID is ``{0, slot}`` for a record and ``{1, slot}`` for a marker. The
+barrier counts record responses by slot, so responses for different slots can
+arrive in any order.
+
+Commit barrier
+~~~~~~~~~~~~~~
+
+Slot counters and states are flip-flops. The two-port 64x64 register file
+holds each slot's transport tag (bits 15:0, written at the first record) and
+record count (bits 19:16, written when the slot closes), using the write mask.
+The barrier reads it to build markers and completions.
+
+Applier
+~~~~~~~
+
+The applier takes each partition's records in log order. It waits until the
+record's slot has resolved, so a record is never skipped before its own log
+write has its response. Then:
+
+* a record that failed its CRC at ingest is skipped without being read. It was
+  never inserted, so it releases nothing;
+* any other record is read into the apply buffer, and its CRC is checked again
+  as it is read. If the slot committed and the CRC matches, the record is
+  written to its home and its tag is released after the last burst's
+  response. If the slot aborted, the record is dropped and its tag released,
+  except for status 3, where the tag stays held;
+* a record whose second CRC check fails is not written, its tag stays held,
+  ERROR bit APPLY_CRC is set and the scoreboard enters the recovery state.
+
+The second check can be provoked from the ports by CONTROL bit INJECT_APPLY_CRC,
+which inverts bit 0 of the next record's computed CRC.
+
+Home AWID is the partition number. Responses of one partition return in order,
+as AXI4 requires for one ID, and the applier keeps up to 16 records a partition
+waiting for them.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard has two banks of 256 sets of four ways. Each way is a 256x32
+macro of partial tags, and the valid bits are flip-flops. Ingest inserts a
+record's key after the record's last beat has passed its CRC check. A record
+that fails is never inserted.
+
+An insert waits in the four-entry in-flight buffer until a cycle in which its
+bank has no lookup. It then writes its partial tag into the first free way of
+its set. When all four ways are held, the insert is counted in the overflow
+counter instead. A release from the applier waits in a four-entry queue, reads
+its set and clears the first valid way whose tag matches. If none matches, it
+decrements the overflow counter. A release never passes an in-flight insert of
+the same bank, set and tag.
+
+A lookup takes its bank in the cycle after it is accepted, and its answer is
+fixed at three cycles. It compares the four ways read from the bank, every
+in-flight insert and the overflow count, and merges them in one cycle. It
+answers blocked when any way or in-flight insert matches, when the overflow
+count is not zero, or in the recovery state.
+
+So that lookups in every cycle cannot starve inserts and releases, an insert or
+release that has waited 16 cycles takes its bank: ``lkp_ready`` is low for one
+cycle, and that cycle goes to the waiting operation. A lookup therefore waits at
+most one cycle, and is answered within four cycles of its request.
+
+The scoreboard is in the recovery state from every core reset, and after a
+failed marker write, a failed home write or a failed second CRC check, until
+software writes the recovery-done command. The reset empties the valid bits,
+so until then a key whose install was owed before the reset would otherwise
+answer clear.
+
+Lookup timing at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================================  ======================================
+Case                                                       Answer
+=========================================================  ======================================
+Lookup accepted at edge n                                  ``lkp_rsp_valid`` high at edge n + 3
+Key's record: last beat accepted at edge m, CRC good       blocked from lookups accepted at m + 4
+Key's last install response accepted at edge r             clear from lookups accepted at r + 32,
+                                                           if nothing else holds the key
+Lookup accepted between m and m + 3                        either answer
+Recovery state                                             blocked
+Overflow count not zero                                    blocked
+=========================================================  ======================================
+
+Registers
+~~~~~~~~~
+
+The register file lives in the core_clk domain and is reset by the core reset.
+The AXI4-Lite slave runs on cfg_clk. Because cfg_clk is core_clk divided by two
+with aligned rising edges, the two are timed together and no synchronizer is
+needed between them. A write is passed to the core domain as a level that the
+core domain turns into one pulse, and read data is taken from the core domain
+at the next cfg_clk edge.
+
+Throughput
+----------
+
+The log master carries every record beat and one marker beat for each
+transaction, so a workload of 16-beat transactions (four records of four beats,
+one record in each partition) can reach at most 16/17 of a beat a cycle, or
+941.2 beats per 1,000 cycles. The specification's goal is 940, so the log
+master must send a W beat in every cycle of steady state. With a write-response
+latency of 200 cycles a slot lives about 700 cycles, and the workload holds
+about 40 of the 64 slots.
+
+Clocks, resets and modes
+------------------------
+
+===========  ========  =========================================================  ==================
+Clock        Period    Relation                                                   Sinks
+===========  ========  =========================================================  ==================
+core_clk     851 ps    Main                                                       Every unit but the
+                                                                                  two below, all
+                                                                                  41 macros
+cfg_clk      1702 ps   core_clk divided by two outside the block, rising edges    AXI4-Lite slave
+                       aligned, timed with core_clk
+dma_clk      1000 ps   Asynchronous                                               Pass-through
+===========  ========  =========================================================  ==================
+
+Each clock has its own reset, active low and asynchronous at its pin. Each
+passes a two-stage synchronizer in its own domain, and all logic behind it uses
+a synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous
+reset. Data registers (buffer entries, the pass-through stages' data) have no
+reset, and valid bits and state do.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ========================  ============================================================
+Reset          Minimum low time          Effect
+=============  ========================  ============================================================
+core_rst_n     8 core_clk cycles         Empties rings, buffers, slots, the scoreboard and its queues,
+                                         and returns the registers to their reset values. The
+                                         scoreboard enters the recovery state. ``ing_tready``,
+                                         ``cpl_valid``, ``lkp_ready``, ``lkp_rsp_valid`` and both
+                                         masters' ``awvalid`` and ``wvalid`` are low from the third
+                                         core_clk edge after the pin falls until the third edge
+                                         after it rises. The AXI4-Lite slave accepts nothing while
+                                         the core domain is in reset.
+cfg_rst_n      4 cfg_clk cycles          Clears the AXI4-Lite slave's handshake state. An access in
+                                         progress is dropped without a response. The engine and the
+                                         register file are not affected.
+dma_rst_n      4 dma_clk cycles          Clears both pass-through stages, so ``pt_out`` is zero from
+                                         the third dma_clk edge after the pin falls until data
+                                         entered after the reset reaches it.
+=============  ========================  ============================================================
+
+The minimum lengths cover the two synchronizer stages, the reset of the logic
+behind them, and in the core domain the cfg_clk edge at which the AXI4-Lite
+slave sees the reset. core_rst_n is also the reset of the fabric side of both
+AXI4 masters and of the transport's side of the ingest and completion ports, so
+no burst is left half sent and no old response returns. A core reset loses the
+record of installs still owed, so every lookup answers blocked from then until
+software writes the recovery-done command.
+
+Modes
+~~~~~
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. OCV is 5%
+early and late. In ``func`` the clocks run as above. In ``shift`` every clock
+runs at 10 ns, ``scan_en`` is 1, and the chains shift. Every flip-flop is on a
+scan chain of at most 500 flip-flops within one clock domain, and no chain ends
+on a synchronizer's first stage. The chain count is ``SCAN_CHAINS`` in the RTL.
+Clock gates stand behind ``lce_clock_gate``, whose test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The core area is the macro area plus the placed standard-cell area, divided by
+0.53, in a rectangle twice as wide as tall. The macros take 25,515 um2
+(32 x 16.72 x 42.00 + 8 x 8.36 x 42.00 + 8.36 x 28.00).
+
+==========================================  ===============  ==================  =====
+Use                                         Kit macro        Size (um)           Count
+==========================================  ===============  ==================  =====
+Ring, partitions 0 to 3, lanes 0 to 7       fakeram_256x64   16.72 x 42.00       32
+Scoreboard, banks 0 and 1, ways 0 to 3      fakeram7_256x32  8.36 x 42.00        8
+Transaction table                           fakeregfile_64x64 8.36 x 28.00       1
+==========================================  ===============  ==================  =====
+
+The data flows west to east in eight 64-bit lanes. The ring and scoreboard
+macros sit in two rows flush with the north and south core edges, and the logic
+fills the band between them. The north row holds lanes 0 to 3 and scoreboard
+bank 0, and the south row lanes 4 to 7 and bank 1. In each row the four macros
+of one lane stand together. Macro pins are all on the left edge on M4, so
+macros are placed unrotated or mirrored in facing pairs, with their pins facing
+vertical channels of about 7 um. Each row is 16 x 16.72 + 4 x 8.36 um of macros
+and ten channels, about 371 um. The transaction table sits in the logic band
+beside the barrier, west of the middle.
+
+The west edge carries 1,111 pins and the east edge 1,758, in lane order, with
+lanes 0 to 3 in the upper half and lanes 4 to 7 in the lower half, all below
+90.2% of the base height. The pass-through pins lie in the middle of both
+edges, its first stage at the west end of the band and its second at the east
+end. The lookup pins are on the north edge above scoreboard bank 0, and the
+registers, clocks, resets and scan pins on the south edge, with ``core_clk`` in
+its middle.
+
+Signals use M1 to M7. The grid has rails on M1 and M2, straps on M5 and M6, and
+VDD and VSS pins as M7 straps. M8 and M9 are left to the top, whose M8 straps
+(a VDD and VSS pair every 20 um) are the feed points for IR drop. Static IR
+drop is at most 3% of the supply on each rail.
+
+The outline is fixed from the placed area of the first full pass. The
+``short`` revision keeps the die width, south edge and every west, east and
+south pin, and is 4% of the base die height shorter, with a core about 10 um
+narrower at each side to land near 58% utilization.
