@@ -1,0 +1,415 @@
+// Partition ring and buffers
+
+module lce_partition #(
+    parameter PART_INDEX = 0
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+
+    input  wire         app_valid,
+    input  wire [511:0] app_data,
+    output wire         app_ready,
+
+    input  wire         desc_valid,
+    input  wire [5:0]   desc_slot,
+    input  wire [2:0]   desc_beats,
+    input  wire         desc_crc_ok,
+    output reg          desc_room,
+
+    output wire         fl_valid,
+    output wire [5:0]   fl_slot,
+    output wire [2:0]   fl_beats,
+    input  wire         fl_start,
+    output wire [511:0] fl_data,
+    output wire         fl_data_valid,
+    input  wire         fl_pop,
+
+    output wire         ap_desc_valid,
+    output wire [5:0]   ap_desc_slot,
+    output wire [2:0]   ap_desc_beats,
+    output wire         ap_desc_crc_ok,
+    input  wire         ap_skip,
+    input  wire         ap_read,
+    output reg          ap_fill_valid,
+    output reg  [511:0] ap_fill_data,
+    output reg          ap_fill_first,
+    output reg          ap_fill_last,
+    output wire [511:0] ap_data,
+    output wire         ap_data_valid,
+    input  wire         ap_pop
+);
+
+    localparam [1:0] PHASE_AT_RESET = PART_INDEX % 3;
+
+    genvar entry;
+    genvar lane;
+
+    // Rotate append, flush and apply slots
+    reg [1:0] phase;
+
+    always @(posedge clk) begin
+        if (rst)
+            phase <= PHASE_AT_RESET;
+        else if (phase == 2'd2)
+            phase <= 2'd0;
+        else
+            phase <= phase + 2'd1;
+    end
+
+    // Register the ring port a cycle ahead
+    reg         ring_ce;
+    reg         ring_we;
+    reg  [7:0]  ring_addr;
+    wire [511:0] ring_wdata;
+    wire [511:0] ring_rdata;
+
+    generate
+        for (lane = 0; lane < 8; lane = lane + 1) begin : gen_lane
+            lce_sram_ring u_ram (
+                .clk  (clk),
+                .ce   (ring_ce),
+                .we   (ring_we),
+                .addr (ring_addr),
+                .wdata(ring_wdata[lane*64 +: 64]),
+                .rdata(ring_rdata[lane*64 +: 64])
+            );
+        end
+    endgenerate
+
+    // Stage appended beats
+    reg  [1:0]    stage_head;
+    reg  [1:0]    stage_tail;
+    reg  [2:0]    stage_count;
+    wire [2047:0] stage_flat;
+    wire          stage_push = app_valid & app_ready;
+
+    // Take a beat into a full buffer in the cycle its head goes to the ring
+    assign app_ready = (stage_count != 3'd4) | ring_we;
+
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : gen_stage
+            wire        gated_clk;
+            reg [511:0] data;
+
+            lce_clock_gate u_gate (
+                .clk        (clk),
+                .enable     (stage_push & (stage_tail == entry)),
+                .test_enable(scan_en),
+                .gated_clk  (gated_clk)
+            );
+
+            always @(posedge gated_clk)
+                data <= app_data;
+
+            assign stage_flat[entry*512 +: 512] = data;
+        end
+    endgenerate
+
+    assign ring_wdata = stage_flat[stage_head*512 +: 512];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage_head <= 2'd0;
+            stage_tail <= 2'd0;
+            stage_count <= 3'd0;
+        end else begin
+            if (stage_push)
+                stage_tail <= stage_tail + 2'd1;
+            if (ring_we)
+                stage_head <= stage_head + 2'd1;
+            if (stage_push & !ring_we)
+                stage_count <= stage_count + 3'd1;
+            else if (!stage_push & ring_we)
+                stage_count <= stage_count - 3'd1;
+        end
+    end
+
+    // Store descriptors
+    reg  [6:0]   desc_tail;
+    reg  [6:0]   flush_index;
+    reg  [6:0]   apply_index;
+    wire [639:0] desc_flat;
+
+    generate
+        for (entry = 0; entry < 64; entry = entry + 1) begin : gen_desc
+            wire       gated_clk;
+            reg  [9:0] data;
+
+            lce_clock_gate u_gate (
+                .clk        (clk),
+                .enable     (desc_valid & (desc_tail[5:0] == entry)),
+                .test_enable(scan_en),
+                .gated_clk  (gated_clk)
+            );
+
+            always @(posedge gated_clk)
+                data <= {desc_crc_ok, desc_beats, desc_slot};
+
+            assign desc_flat[entry*10 +: 10] = data;
+        end
+    endgenerate
+
+    // Count ring pointers in beats
+    reg  [8:0] append_ptr;
+    reg  [8:0] flush_ptr;
+    reg  [8:0] apply_ptr;
+    wire       ring_full = (append_ptr[8] != apply_ptr[8]) & (append_ptr[7:0] == apply_ptr[7:0]);
+
+    // Track the flush buffer
+    reg  [1:0] fb_head;
+    reg  [1:0] fb_tail;
+    reg  [2:0] fb_count;
+
+    // Track the apply reader
+    reg        ap_reading;
+    reg  [3:0] ap_left;
+    reg        ap_first;
+    reg  [2:0] ab_head;
+    reg  [2:0] ab_tail;
+    reg  [3:0] ab_count;
+
+    // Choose the next access
+    wire append_next = (phase == 2'd2) & (stage_count != 3'd0) & !ring_full;
+    wire flush_next = (phase == 2'd0) & (flush_ptr != append_ptr) & ((fb_count != 3'd4) | fl_pop);
+    wire apply_next = (phase == 2'd1) & ap_reading & (ab_count + {3'd0, ap_fill_valid} < 4'd8);
+    wire apply_done = apply_next & (ap_left == 4'd1);
+
+    reg access_flush;
+    reg access_apply;
+    reg access_first;
+    reg access_last;
+    reg return_flush;
+    reg return_apply;
+    reg return_first;
+    reg return_last;
+
+    always @(posedge clk) begin
+        if (phase == 2'd2)
+            ring_addr <= append_ptr[7:0];
+        else if (phase == 2'd0)
+            ring_addr <= flush_ptr[7:0];
+        else
+            ring_addr <= apply_ptr[7:0];
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ring_ce <= 1'b0;
+            ring_we <= 1'b0;
+            access_flush <= 1'b0;
+            access_apply <= 1'b0;
+            return_flush <= 1'b0;
+            return_apply <= 1'b0;
+            ap_fill_valid <= 1'b0;
+        end else begin
+            ring_ce <= append_next | flush_next | apply_next;
+            ring_we <= append_next;
+            access_flush <= flush_next;
+            access_apply <= apply_next;
+            return_flush <= access_flush;
+            return_apply <= access_apply;
+            ap_fill_valid <= return_apply;
+        end
+    end
+
+    always @(posedge clk) begin
+        access_first <= ap_first;
+        access_last <= ap_left == 4'd1;
+        return_first <= access_first;
+        return_last <= access_last;
+        ap_fill_first <= return_first;
+        ap_fill_last <= return_last;
+    end
+
+    // Register apply reads
+    wire read_gated_clk;
+
+    lce_clock_gate u_read_gate (
+        .clk        (clk),
+        .enable     (return_apply),
+        .test_enable(scan_en),
+        .gated_clk  (read_gated_clk)
+    );
+
+    always @(posedge read_gated_clk)
+        ap_fill_data <= ring_rdata;
+
+    // Fill the flush buffer from the ring
+    wire [2047:0] fb_flat;
+
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : gen_flush
+            wire        gated_clk;
+            reg [511:0] data;
+
+            lce_clock_gate u_gate (
+                .clk        (clk),
+                .enable     (return_flush & (fb_tail == entry)),
+                .test_enable(scan_en),
+                .gated_clk  (gated_clk)
+            );
+
+            always @(posedge gated_clk)
+                data <= ring_rdata;
+
+            assign fb_flat[entry*512 +: 512] = data;
+        end
+    endgenerate
+
+    assign fl_data = fb_flat[fb_head*512 +: 512];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fb_head <= 2'd0;
+            fb_tail <= 2'd0;
+            fb_count <= 3'd0;
+        end else begin
+            if (return_flush)
+                fb_tail <= fb_tail + 2'd1;
+            if (fl_pop)
+                fb_head <= fb_head + 2'd1;
+            if (return_flush & !fl_pop)
+                fb_count <= fb_count + 3'd1;
+            else if (!return_flush & fl_pop)
+                fb_count <= fb_count - 3'd1;
+        end
+    end
+
+    // Offer the head record to flush
+    reg        fl_started;
+    reg  [2:0] fl_sent;
+    reg        fl_known;
+    reg  [8:0] fl_desc;
+    wire       fl_last_pop = fl_pop & (fl_sent == fl_desc[8:6]);
+    wire [2:0] fl_need = (fl_desc[8:6] > 3'd2) ? 3'd4 : fl_desc[8:6] + 3'd1;
+
+    assign fl_slot = fl_desc[5:0];
+    assign fl_beats = fl_desc[8:6];
+    assign fl_valid = fl_known & !fl_started & (fb_count >= fl_need);
+    assign fl_data_valid = fl_started & (fb_count != 3'd0);
+
+    always @(posedge clk) begin
+        fl_desc <= desc_flat[flush_index[5:0]*10 +: 9];
+    end
+
+    // Offer the head record to the applier
+    reg        ap_known;
+    reg  [9:0] ap_desc;
+    wire       ap_advance = apply_done | ap_skip;
+
+    assign ap_desc_slot = ap_desc[5:0];
+    assign ap_desc_beats = ap_desc[8:6];
+    assign ap_desc_crc_ok = ap_desc[9];
+    assign ap_desc_valid = ap_known & !ap_reading;
+
+    always @(posedge clk) begin
+        ap_desc <= desc_flat[apply_index[5:0]*10 +: 10];
+    end
+
+    // Advance pointers. Ring space is freed beat by beat as the applier reads
+    // it, and the descriptor after the record's last read.
+    wire [6:0] desc_tail_next = desc_tail + {6'd0, desc_valid};
+    wire [6:0] apply_index_next = apply_index + {6'd0, ap_advance};
+    wire [6:0] desc_used_next = desc_tail_next - apply_index_next;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            append_ptr <= 9'd0;
+            flush_ptr <= 9'd0;
+            apply_ptr <= 9'd0;
+            desc_tail <= 7'd0;
+            flush_index <= 7'd0;
+            apply_index <= 7'd0;
+            desc_room <= 1'b0;
+            fl_started <= 1'b0;
+            fl_sent <= 3'd0;
+            fl_known <= 1'b0;
+            ap_known <= 1'b0;
+            ap_reading <= 1'b0;
+            ap_left <= 4'd0;
+            ap_first <= 1'b0;
+        end else begin
+            if (append_next)
+                append_ptr <= append_ptr + 9'd1;
+            if (flush_next)
+                flush_ptr <= flush_ptr + 9'd1;
+            if (apply_next)
+                apply_ptr <= apply_ptr + 9'd1;
+            else if (ap_skip)
+                apply_ptr <= apply_ptr + {5'd0, ap_desc[8:6]} + 9'd1;
+
+            desc_tail <= desc_tail_next;
+            apply_index <= apply_index_next;
+            desc_room <= desc_used_next < 7'd63;
+
+            if (fl_start)
+                fl_started <= 1'b1;
+            else if (fl_last_pop)
+                fl_started <= 1'b0;
+            if (fl_last_pop)
+                fl_sent <= 3'd0;
+            else if (fl_pop)
+                fl_sent <= fl_sent + 3'd1;
+            if (fl_last_pop)
+                flush_index <= flush_index + 7'd1;
+            fl_known <= (flush_index != desc_tail) & !fl_last_pop;
+
+            // Offer a record to the applier only after flush has sent all of it
+            ap_known <= (apply_index != flush_index) & !ap_advance;
+
+            if (ap_read) begin
+                ap_reading <= 1'b1;
+                ap_left <= {1'b0, ap_desc[8:6]} + 4'd1;
+                ap_first <= 1'b1;
+            end else if (apply_next) begin
+                ap_reading <= !apply_done;
+                ap_left <= ap_left - 4'd1;
+                ap_first <= 1'b0;
+            end
+        end
+    end
+
+    // Buffer apply beats
+    wire [4095:0] ab_flat;
+
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : gen_apply
+            wire        gated_clk;
+            reg [511:0] data;
+
+            lce_clock_gate u_gate (
+                .clk        (clk),
+                .enable     (ap_fill_valid & (ab_tail == entry)),
+                .test_enable(scan_en),
+                .gated_clk  (gated_clk)
+            );
+
+            always @(posedge gated_clk)
+                data <= ap_fill_data;
+
+            assign ab_flat[entry*512 +: 512] = data;
+        end
+    endgenerate
+
+    assign ap_data = ab_flat[ab_head*512 +: 512];
+    assign ap_data_valid = ab_count != 4'd0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ab_head <= 3'd0;
+            ab_tail <= 3'd0;
+            ab_count <= 4'd0;
+        end else begin
+            if (ap_fill_valid)
+                ab_tail <= ab_tail + 3'd1;
+            if (ap_pop)
+                ab_head <= ab_head + 3'd1;
+            if (ap_fill_valid & !ap_pop)
+                ab_count <= ab_count + 4'd1;
+            else if (!ap_fill_valid & ap_pop)
+                ab_count <= ab_count - 4'd1;
+        end
+    end
+
+endmodule
