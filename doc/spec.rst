@@ -104,7 +104,8 @@ resolved    every record is installed or skipped and the completion is accepted
 ==========  =================================================================
 
 A closed slot whose transaction failed a check, or one of whose record writes
-got an error response, resolves as aborted without a marker. Otherwise the
+got an error response, resolves as aborted without a marker. Where both
+happened, the status is 1. Otherwise the
 barrier writes the commit marker, and the slot resolves as committed when the
 marker's response is OKAY, or as aborted with status 3 when it is an error.
 The completion is offered on the completion port once the slot resolves.
@@ -290,8 +291,9 @@ write has its response. Then:
   written to its home and its tag is released after the last burst's
   response. If the slot aborted, the record is dropped and its tag released,
   except for status 3, where the tag stays held;
-* a record whose second CRC check fails is not written, its tag stays held,
-  ERROR bit APPLY_CRC is set and the scoreboard enters the recovery state.
+* a record whose second CRC check fails is not written, but counts as skipped
+  for its slot. Its tag stays held, ERROR bit APPLY_CRC is set and the
+  scoreboard enters the recovery state.
 
 The second check can be provoked from the ports by CONTROL bit INJECT_APPLY_CRC,
 which inverts bit 0 of the next record's computed CRC.
@@ -313,8 +315,13 @@ bank has no lookup. It then writes its partial tag into the first free way of
 its set. When all four ways are held, the insert is counted in the overflow
 counter instead. A release from the applier waits in a four-entry queue, reads
 its set and clears the first valid way whose tag matches. If none matches, it
-decrements the overflow counter. A release never passes an in-flight insert of
-the same bank, set and tag.
+decrements the overflow counter. A release waits for the in-flight inserts of
+its bank, set and tag that were in the buffer when it was queued, and for no
+later ones, so that a key inserted again and again cannot hold the release
+queue. One operation uses a bank at an edge: the lookup accepted at the edge
+before, else an insert write, else a release read. When an insert and a
+release wait for one bank they take turns, and inserts of one bank land
+oldest first.
 
 A lookup takes its bank in the cycle after it is accepted, and its answer is
 fixed at three cycles. It compares the four ways read from the bank, every
@@ -324,8 +331,13 @@ count is not zero, or in the recovery state.
 
 So that lookups in every cycle cannot starve inserts and releases, an insert or
 release that has waited 16 cycles takes its bank: ``lkp_ready`` is low for one
-cycle, and that cycle goes to the waiting operation. A lookup therefore waits at
-most one cycle, and is answered within four cycles of its request.
+cycle, and that cycle gives each bank one operation. ``lkp_ready`` is never low
+for two cycles in a row outside reset, so a lookup waits at most one cycle and
+is answered within four cycles of its request. Several operations can reach
+the limit together and then need a stall each, one every other cycle, so 16
+cycles is not a bound on each wait. With four inserts and four releases
+waiting for one bank, the last release reads its set about 33 cycles after it
+was queued.
 
 The scoreboard is in the recovery state from every core reset, and after a
 failed marker write, a failed home write or a failed second CRC check, until
@@ -341,7 +353,7 @@ Case                                                       Answer
 =========================================================  ======================================
 Lookup accepted at edge n                                  ``lkp_rsp_valid`` high at edge n + 3
 Key's record: last beat accepted at edge m, CRC good       blocked from lookups accepted at m + 4
-Key's last install response accepted at edge r             clear from lookups accepted at r + 32,
+Key's last install response accepted at edge r             clear from lookups accepted at r + 48,
                                                            if nothing else holds the key
 Lookup accepted between m and m + 3                        either answer
 Recovery state                                             blocked
