@@ -76,6 +76,9 @@ when all of the following hold, and is otherwise aborted with status 1:
 
 After the first failed check, ingest discards the rest of the transaction up to
 and including the beat with ``ing_tlast``, without parsing it. A record whose
+header beat fails a check (its first flag, tag or record count) is not
+appended. A record whose header passed is appended as its beats arrive, and
+ends in the ring even when its CRC, its last flag or ``ing_tlast`` then fails. A record whose
 beats were already taken into a ring stays there, is written to the log like
 any other, and is skipped by the applier. Records of the transaction after the
 failure are never appended. Because ``ing_tlast`` and not the header closes a
@@ -90,7 +93,8 @@ Transaction slots
 ~~~~~~~~~~~~~~~~~
 
 The engine gives each transaction one of 64 slots at its first beat, and holds
-ingest (``ing_tready`` low) while no slot is free. A slot goes through these
+ingest (``ing_tready`` low) while no slot is free. Which free slot it takes is
+not fixed, and shows only in the log AWID. A slot goes through these
 states:
 
 ==========  =================================================================
