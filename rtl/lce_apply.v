@@ -1,0 +1,805 @@
+// Applier
+
+module lce_apply #(
+    parameter NUM_PARTITIONS = 4
+) (
+    input  wire                          clk,
+    input  wire                          rst,
+    input  wire                          scan_en,
+
+    input  wire [NUM_PARTITIONS-1:0]     ap_desc_valid,
+    input  wire [6*NUM_PARTITIONS-1:0]   ap_desc_slot,
+    input  wire [3*NUM_PARTITIONS-1:0]   ap_desc_beats,
+    input  wire [NUM_PARTITIONS-1:0]     ap_desc_crc_ok,
+    output reg  [NUM_PARTITIONS-1:0]     ap_skip,
+    output reg  [NUM_PARTITIONS-1:0]     ap_read,
+    input  wire [NUM_PARTITIONS-1:0]     ap_fill_valid,
+    input  wire [512*NUM_PARTITIONS-1:0] ap_fill_data,
+    input  wire [NUM_PARTITIONS-1:0]     ap_fill_first,
+    input  wire [NUM_PARTITIONS-1:0]     ap_fill_last,
+    input  wire [512*NUM_PARTITIONS-1:0] ap_data,
+    input  wire [NUM_PARTITIONS-1:0]     ap_data_valid,
+    output wire [NUM_PARTITIONS-1:0]     ap_pop,
+
+    input  wire [63:0]                   slot_resolved,
+    input  wire [63:0]                   slot_commit,
+    input  wire [63:0]                   slot_hold,
+    output reg                           done_valid,
+    output reg  [5:0]                    done_slot,
+
+    output reg                           rel_valid,
+    input  wire                          rel_ready,
+    output reg                           rel_bank,
+    output reg  [7:0]                    rel_set,
+    output reg  [31:0]                   rel_tag,
+
+    output reg                           home_awvalid,
+    input  wire                          home_awready,
+    output reg  [6:0]                    home_awid,
+    output reg  [47:0]                   home_awaddr,
+    output reg  [7:0]                    home_awlen,
+    output reg                           home_wvalid,
+    input  wire                          home_wready,
+    output reg  [511:0]                  home_wdata,
+    output reg                           home_wlast,
+    input  wire                          home_bvalid,
+    output reg                           home_bready,
+    input  wire [6:0]                    home_bid,
+    input  wire [1:0]                    home_bresp,
+
+    input  wire                          inject_arm,
+    output reg                           inject_used,
+    output reg                           err_home_write,
+    output reg                           err_apply_crc
+);
+
+    localparam P = NUM_PARTITIONS;
+    localparam ENGINES = (NUM_PARTITIONS + 1) / 2;
+
+    localparam [1:0] D_EMPTY  = 2'd0;
+    localparam [1:0] D_CHECK  = 2'd1;
+    localparam [1:0] D_READY  = 2'd2;
+    localparam [1:0] D_RETIRE = 2'd3;
+
+    integer k;
+
+    // Per-partition signals between the stages below
+    wire [P-1:0]    check_valid;
+    wire [P-1:0]    check_pass;
+    reg  [32*P-1:0] header_crc;
+    reg  [P-1:0]    inject_flag;
+
+    wire [P-1:0]    pick_write_request;
+    wire [P-1:0]    pick_discard_request;
+    reg  [P-1:0]    pick_grant;
+    wire [42*P-1:0] pick_home;
+    wire [3*P-1:0]  pick_beats;
+    wire [3*P-1:0]  pick_first_len;
+    wire [3*P-1:0]  pick_second_len;
+    wire [P-1:0]    pick_split;
+
+    wire [P-1:0]    retire_request;
+    reg  [P-1:0]    retire_grant;
+    wire [P-1:0]    retire_release;
+    wire [6*P-1:0]  retire_slot;
+    wire [P-1:0]    retire_bank;
+    wire [8*P-1:0]  retire_set;
+    wire [32*P-1:0] retire_tag;
+
+    wire [P-1:0]    response_hit;
+
+    reg             b_valid;
+    reg  [6:0]      b_id;
+    reg             b_error;
+
+    integer m;
+    integer n;
+    integer r;
+
+    // Take the inject request for the first record to start its check
+    wire [P-1:0] check_start = ap_fill_valid & ap_fill_first;
+    reg  [P-1:0] inject_take;
+
+    always @(*) begin
+        inject_take = {P{1'b0}};
+        for (k = P - 1; k >= 0; k = k - 1) begin
+            if (check_start[k] && inject_arm && !inject_used) begin
+                inject_take = {P{1'b0}};
+                inject_take[k] = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            inject_used <= 1'b0;
+        else
+            inject_used <= |inject_take;
+    end
+
+    // Capture the header CRC and the inject flag at the first beat
+    always @(posedge clk) begin
+        for (k = 0; k < P; k = k + 1) begin
+            if (check_start[k]) begin
+                header_crc[32*k +: 32] <= ap_fill_data[512*k+32 +: 32];
+                inject_flag[k] <= inject_take[k];
+            end
+        end
+    end
+
+    // CRC engines, one for partitions 2e and 2e+1.
+    // The pair's apply slots fall in different cycles, so at most one
+    // of the two fills in a cycle.
+    genvar e;
+    generate
+        for (e = 0; e < ENGINES; e = e + 1) begin : gen_engine
+            localparam LOW = 2 * e;
+            localparam HIGH = (2 * e + 1 < P) ? 2 * e + 1 : 2 * e;
+
+            wire fill_high = (HIGH != LOW) && ap_fill_valid[HIGH];
+            wire fill_any = ap_fill_valid[LOW] || fill_high;
+            wire [511:0] beat = fill_high ? ap_fill_data[512*HIGH +: 512] : ap_fill_data[512*LOW +: 512];
+            wire first = fill_high ? ap_fill_first[HIGH] : ap_fill_first[LOW];
+            wire last = fill_high ? ap_fill_last[HIGH] : ap_fill_last[LOW];
+
+            // Take the header's crc field as zero
+            wire [511:0] beat_masked = {beat[511:64], beat[63:32] & {32{!first}}, beat[31:0]};
+
+            // Data terms of lanes 0 to 3 and 4 to 7
+            wire [31:0] north_term;
+            wire [31:0] south_term;
+
+            lce_crc32c u_north (
+                .crc_in (32'd0),
+                .data   ({256'd0, beat_masked[255:0]}),
+                .crc_out(north_term)
+            );
+
+            lce_crc32c u_south (
+                .crc_in (32'd0),
+                .data   ({beat_masked[511:256], 256'd0}),
+                .crc_out(south_term)
+            );
+
+            reg        a_valid;
+            reg        a_high;
+            reg        a_first;
+            reg        a_last;
+            reg [31:0] a_north;
+            reg [31:0] a_south;
+
+            always @(posedge clk) begin
+                if (rst)
+                    a_valid <= 1'b0;
+                else
+                    a_valid <= fill_any;
+            end
+
+            always @(posedge clk) begin
+                a_high <= fill_high;
+                a_first <= first;
+                a_last <= last;
+                a_north <= north_term;
+                a_south <= south_term;
+            end
+
+            // State term, starting from all ones at the first beat
+            reg  [31:0] state_low;
+            reg  [31:0] state_high;
+            wire [31:0] state_in = a_first ? 32'hFFFF_FFFF : (a_high ? state_high : state_low);
+            wire [31:0] state_term;
+
+            lce_crc32c u_state (
+                .crc_in (state_in),
+                .data   (512'd0),
+                .crc_out(state_term)
+            );
+
+            wire [31:0] state_next = state_term ^ a_north ^ a_south;
+
+            always @(posedge clk) begin
+                if (a_valid && !a_high)
+                    state_low <= state_next;
+                if (a_valid && a_high)
+                    state_high <= state_next;
+            end
+
+            reg final_low;
+            reg final_high;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    final_low <= 1'b0;
+                    final_high <= 1'b0;
+                end else begin
+                    final_low <= a_valid && a_last && !a_high;
+                    final_high <= a_valid && a_last && a_high;
+                end
+            end
+
+            // Compare with the header, bit 0 inverted when injected
+            reg check_valid_low;
+            reg check_valid_high;
+            reg check_pass_low;
+            reg check_pass_high;
+
+            wire [31:0] computed_low = ~state_low ^ {31'd0, inject_flag[LOW]};
+            wire [31:0] computed_high = ~state_high ^ {31'd0, inject_flag[HIGH]};
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    check_valid_low <= 1'b0;
+                    check_valid_high <= 1'b0;
+                end else begin
+                    check_valid_low <= final_low;
+                    check_valid_high <= final_high;
+                end
+            end
+
+            always @(posedge clk) begin
+                check_pass_low <= computed_low == header_crc[32*LOW +: 32];
+                check_pass_high <= computed_high == header_crc[32*HIGH +: 32];
+            end
+
+            assign check_valid[LOW] = check_valid_low;
+            assign check_pass[LOW] = check_pass_low;
+            if (HIGH != LOW) begin : gen_high
+                assign check_valid[HIGH] = check_valid_high;
+                assign check_pass[HIGH] = check_pass_high;
+            end
+        end
+    endgenerate
+
+    // Record sequence of each partition: a read stage that fills the
+    // record and a dispose stage that waits for its check and its turn
+    // at the home master, so the next read overlaps the check.
+    genvar p;
+    generate
+        for (p = 0; p < P; p = p + 1) begin : gen_part
+            wire [5:0]   desc_slot = ap_desc_slot[6*p +: 6];
+            wire [63:0]  fill_key = ap_fill_data[512*p+64 +: 64];
+            wire [41:0]  fill_home = ap_fill_data[512*p+134 +: 42];
+            wire         fill_first = ap_fill_valid[p] && ap_fill_first[p];
+            wire         fill_last = ap_fill_valid[p] && ap_fill_last[p];
+
+            reg         read_busy;
+            reg         read_full;
+            reg         read_checked;
+            reg         read_pass;
+            reg         skip_guard;
+            reg  [5:0]  read_slot;
+            reg  [2:0]  read_beats;
+            reg         read_commit;
+            reg         read_hold;
+            reg         read_bank;
+            reg  [7:0]  read_set;
+            reg  [31:0] read_tag;
+            reg  [41:0] read_home;
+
+            reg  [1:0]  disp_state;
+            reg         disp_pass;
+            reg  [5:0]  disp_slot;
+            reg  [2:0]  disp_beats;
+            reg         disp_commit;
+            reg         disp_hold;
+            reg         disp_bank;
+            reg  [7:0]  disp_set;
+            reg  [31:0] disp_tag;
+            reg  [41:0] disp_home;
+            reg         disp_split;
+            reg  [2:0]  disp_first_len;
+            reg  [2:0]  disp_second_len;
+
+            reg  [46:0] pending_entry [0:15];
+            reg  [15:0] pending_split;
+            reg  [15:0] pending_error;
+            reg  [4:0]  pending_write;
+            reg  [4:0]  pending_response;
+            reg  [4:0]  pending_head;
+            reg         response_half;
+            reg         response_error;
+
+            // Decide on the head record once its slot has resolved.
+            // ap_skip and its guard cycle give the partition two cycles
+            // to show the next head.
+            wire desc_ready = ap_desc_valid[p] && slot_resolved[desc_slot] && !read_busy && !read_full && !ap_skip[p] && !skip_guard;
+            wire start_skip = desc_ready && !ap_desc_crc_ok[p] && (disp_state == D_EMPTY);
+            wire start_read = desc_ready && ap_desc_crc_ok[p];
+            wire handoff = read_full && (disp_state == D_EMPTY);
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    ap_skip[p] <= 1'b0;
+                    ap_read[p] <= 1'b0;
+                    skip_guard <= 1'b0;
+                    read_busy <= 1'b0;
+                    read_full <= 1'b0;
+                end else begin
+                    ap_skip[p] <= start_skip;
+                    ap_read[p] <= start_read;
+                    skip_guard <= ap_skip[p];
+                    if (start_read)
+                        read_busy <= 1'b1;
+                    else if (fill_last)
+                        read_busy <= 1'b0;
+                    if (fill_last)
+                        read_full <= 1'b1;
+                    else if (handoff)
+                        read_full <= 1'b0;
+                end
+            end
+
+            // Hold a check result that arrives before the handoff
+            always @(posedge clk) begin
+                if (rst)
+                    read_checked <= 1'b0;
+                else if (start_read)
+                    read_checked <= 1'b0;
+                else if (read_full && check_valid[p])
+                    read_checked <= 1'b1;
+            end
+
+            always @(posedge clk) begin
+                if (check_valid[p])
+                    read_pass <= check_pass[p];
+            end
+
+            // Capture the descriptor and the header
+            wire        fill_bank;
+            wire [7:0]  fill_set;
+            wire [31:0] fill_tag;
+
+            wire [1:0]  fill_partition;
+
+            lce_key_hash u_hash (
+                .key      (fill_key),
+                .partition(fill_partition),
+                .bank     (fill_bank),
+                .set      (fill_set),
+                .tag      (fill_tag)
+            );
+
+            always @(posedge clk) begin
+                if (start_read) begin
+                    read_slot <= desc_slot;
+                    read_beats <= ap_desc_beats[3*p +: 3];
+                    read_commit <= slot_commit[desc_slot];
+                    read_hold <= slot_hold[desc_slot];
+                end
+                if (fill_first) begin
+                    read_bank <= fill_bank;
+                    read_set <= fill_set;
+                    read_tag <= fill_tag;
+                    read_home <= fill_home;
+                end
+            end
+
+            // Split at the 4 KB boundary, which only the last eight beats of a page can cross
+            wire [3:0] read_end_low = {1'b0, read_home[2:0]} + {1'b0, read_beats};
+            wire       read_split = (&read_home[5:3]) && read_end_low[3];
+
+            // Dispose stage
+            wire disp_write = disp_commit && disp_pass;
+            wire head_complete = pending_head != pending_response;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    disp_state <= D_EMPTY;
+                end else begin
+                    case (disp_state)
+                        D_EMPTY: begin
+                            if (handoff)
+                                disp_state <= (read_checked || check_valid[p]) ? D_READY : D_CHECK;
+                            else if (start_skip)
+                                disp_state <= D_RETIRE;
+                        end
+                        D_CHECK: begin
+                            if (check_valid[p])
+                                disp_state <= D_READY;
+                        end
+                        D_READY: begin
+                            if (pick_grant[p])
+                                disp_state <= disp_write ? D_EMPTY : D_RETIRE;
+                        end
+                        default: begin
+                            if (retire_grant[p] && !head_complete)
+                                disp_state <= D_EMPTY;
+                        end
+                    endcase
+                end
+            end
+
+            always @(posedge clk) begin
+                if (handoff) begin
+                    disp_pass <= check_valid[p] ? check_pass[p] : read_pass;
+                    disp_slot <= read_slot;
+                    disp_beats <= read_beats;
+                    disp_commit <= read_commit;
+                    disp_hold <= read_hold;
+                    disp_bank <= read_bank;
+                    disp_set <= read_set;
+                    disp_tag <= read_tag;
+                    disp_home <= read_home;
+                    disp_split <= read_split;
+                    disp_first_len <= read_split ? ~read_home[2:0] : read_beats;
+                    disp_second_len <= read_end_low[2:0];
+                end else if (start_skip) begin
+                    disp_pass <= 1'b0;
+                    disp_slot <= desc_slot;
+                end else if (disp_state == D_CHECK && check_valid[p]) begin
+                    disp_pass <= check_pass[p];
+                end
+            end
+
+            wire pending_full = (pending_write[4] != pending_head[4]) && (pending_write[3:0] == pending_head[3:0]);
+
+            assign pick_write_request[p] = (disp_state == D_READY) && disp_write && !pending_full;
+            assign pick_discard_request[p] = (disp_state == D_READY) && !disp_write;
+            assign pick_home[42*p +: 42] = disp_home;
+            assign pick_beats[3*p +: 3] = disp_beats;
+            assign pick_first_len[3*p +: 3] = disp_first_len;
+            assign pick_second_len[3*p +: 3] = disp_second_len;
+            assign pick_split[p] = disp_split;
+
+            // Records waiting for home responses, which return in order
+            wire pending_push = pick_grant[p] && disp_write;
+            wire [46:0] head_entry = pending_entry[pending_head[3:0]];
+            wire        response_split = pending_split[pending_response[3:0]];
+            wire head_retire = retire_grant[p] && head_complete;
+            wire response_last = !response_split || response_half;
+
+            assign response_hit[p] = b_valid && (b_id == p) && (pending_response != pending_write);
+
+            always @(posedge clk) begin
+                if (pending_push) begin
+                    pending_entry[pending_write[3:0]] <= {disp_slot, disp_bank, disp_set, disp_tag};
+                    pending_split[pending_write[3:0]] <= disp_split;
+                end
+                if (response_hit[p] && response_last)
+                    pending_error[pending_response[3:0]] <= response_error || b_error;
+            end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    pending_write <= 5'd0;
+                    pending_response <= 5'd0;
+                    pending_head <= 5'd0;
+                    response_half <= 1'b0;
+                    response_error <= 1'b0;
+                end else begin
+                    if (pending_push)
+                        pending_write <= pending_write + 5'd1;
+                    if (head_retire)
+                        pending_head <= pending_head + 5'd1;
+                    if (response_hit[p] && response_last) begin
+                        pending_response <= pending_response + 5'd1;
+                        response_half <= 1'b0;
+                        response_error <= 1'b0;
+                    end else if (response_hit[p]) begin
+                        response_half <= 1'b1;
+                        response_error <= b_error;
+                    end
+                end
+            end
+
+            // Retire a completed home record first, else the dispose stage
+            assign retire_request[p] = head_complete || (disp_state == D_RETIRE);
+            assign retire_release[p] = head_complete ? !pending_error[pending_head[3:0]] : (disp_pass && !disp_hold);
+            assign retire_slot[6*p +: 6] = head_complete ? head_entry[46:41] : disp_slot;
+            assign retire_bank[p] = head_complete ? head_entry[40] : disp_bank;
+            assign retire_set[8*p +: 8] = head_complete ? head_entry[39:32] : disp_set;
+            assign retire_tag[32*p +: 32] = head_complete ? head_entry[31:0] : disp_tag;
+        end
+    endgenerate
+
+    // Round robin from the partition after the last grant
+    function automatic [P-1:0] round_robin;
+        input [P-1:0] request;
+        input [1:0]   last;
+        integer step;
+        integer index;
+        begin
+            round_robin = {P{1'b0}};
+            for (step = P; step >= 1; step = step - 1) begin
+                index = {30'd0, last} + step;
+                if (index >= P)
+                    index = index - P;
+                if (request[index]) begin
+                    round_robin = {P{1'b0}};
+                    round_robin[index] = 1'b1;
+                end
+            end
+        end
+    endfunction
+
+    function automatic [1:0] encode;
+        input [P-1:0] onehot;
+        integer index;
+        begin
+            encode = 2'd0;
+            for (index = 0; index < P; index = index + 1) begin
+                if (onehot[index])
+                    encode = index[1:0];
+            end
+        end
+    endfunction
+
+    // Home AW issue: one record at a time, second burst after a split
+    reg        second_pending;
+    reg  [2:0] second_len;
+    reg  [1:0] job_part;
+    reg  [2:0] job_beats;
+    reg  [2:0] job_first_len;
+    reg        job_split;
+    reg  [1:0] pick_last;
+
+    reg  [9:0] w_queue [0:1];
+    reg        w_queue_read;
+    reg        w_queue_write;
+    reg  [1:0] w_queue_count;
+
+    wire aw_handshake = home_awvalid && home_awready;
+    wire aw_open = (!home_awvalid || home_awready) && !second_pending;
+    wire aw_idle = !home_awvalid && !second_pending;
+    wire write_room = ({1'b0, w_queue_count} + {2'd0, home_awvalid}) < 3'd2;
+    wire discard_room = w_queue_count < 2'd2;
+
+    wire [P-1:0] write_candidates = pick_write_request & {P{aw_open && write_room}};
+    wire [P-1:0] discard_candidates = pick_discard_request & {P{aw_idle && discard_room}};
+
+    always @(*) begin
+        pick_grant = round_robin(write_candidates | discard_candidates, pick_last);
+    end
+
+    wire        pick_is_write = |(pick_grant & write_candidates);
+    wire        pick_is_discard = |(pick_grant & discard_candidates);
+    wire [1:0]  pick_part = encode(pick_grant);
+    reg  [41:0] pick_home_sel;
+    reg  [2:0]  pick_beats_sel;
+    reg  [2:0]  pick_first_len_sel;
+    reg  [2:0]  pick_second_len_sel;
+    reg         pick_split_sel;
+
+    always @(*) begin
+        pick_home_sel = 42'd0;
+        pick_beats_sel = 3'd0;
+        pick_first_len_sel = 3'd0;
+        pick_second_len_sel = 3'd0;
+        pick_split_sel = 1'b0;
+        for (m = 0; m < P; m = m + 1) begin
+            if (pick_grant[m]) begin
+                pick_home_sel = pick_home_sel | pick_home[42*m +: 42];
+                pick_beats_sel = pick_beats_sel | pick_beats[3*m +: 3];
+                pick_first_len_sel = pick_first_len_sel | pick_first_len[3*m +: 3];
+                pick_second_len_sel = pick_second_len_sel | pick_second_len[3*m +: 3];
+                pick_split_sel = pick_split_sel | pick_split[m];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            home_awvalid <= 1'b0;
+            second_pending <= 1'b0;
+            pick_last <= 2'd0;
+        end else begin
+            if (aw_handshake && second_pending)
+                second_pending <= 1'b0;
+            else if (pick_is_write)
+                second_pending <= pick_split_sel;
+            if (pick_is_write)
+                home_awvalid <= 1'b1;
+            else if (aw_handshake && !second_pending)
+                home_awvalid <= 1'b0;
+            if (|pick_grant)
+                pick_last <= pick_part;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (aw_handshake && second_pending) begin
+            home_awaddr <= {home_awaddr[47:12] + 36'd1, 12'd0};
+            home_awlen <= {5'd0, second_len};
+        end else if (pick_is_write) begin
+            home_awaddr <= {pick_home_sel, 6'd0};
+            home_awlen <= {5'd0, pick_first_len_sel};
+            home_awid <= {5'd0, pick_part};
+            second_len <= pick_second_len_sel;
+            job_part <= pick_part;
+            job_beats <= pick_beats_sel;
+            job_first_len <= pick_first_len_sel;
+            job_split <= pick_split_sel;
+        end
+    end
+
+    // W jobs in AW order. A write job is queued when its last AW is
+    // accepted, so W never leads its AW. A discard job drops the beats
+    // of a record that is not written, behind every earlier job.
+    wire       w_queue_push_write = aw_handshake && !second_pending;
+    wire       w_queue_push = w_queue_push_write || pick_is_discard;
+    wire [9:0] w_queue_in = w_queue_push_write ? {1'b0, job_split, job_first_len, job_beats, job_part} : {1'b1, 1'b0, 3'd0, pick_beats_sel, pick_part};
+    wire [9:0] w_queue_head = w_queue[w_queue_read];
+
+    reg        cur_valid;
+    reg [P-1:0] cur_select;
+    reg        cur_discard;
+    reg        cur_split;
+    reg [2:0]  cur_first_len;
+    reg [2:0]  cur_beats;
+    reg [2:0]  cur_index;
+
+    wire cur_data_valid = |(ap_data_valid & cur_select);
+    wire w_step = cur_valid && cur_data_valid && (cur_discard || !home_wvalid || home_wready);
+    wire w_load = w_step && !cur_discard;
+    wire cur_last = cur_index == cur_beats;
+    wire cur_advance = !cur_valid || (w_step && cur_last);
+    wire w_queue_pop = cur_advance && (w_queue_count != 2'd0);
+
+    assign ap_pop = cur_select & {P{w_step}};
+
+    always @(posedge clk) begin
+        if (w_queue_push)
+            w_queue[w_queue_write] <= w_queue_in;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            w_queue_read <= 1'b0;
+            w_queue_write <= 1'b0;
+            w_queue_count <= 2'd0;
+        end else begin
+            if (w_queue_push)
+                w_queue_write <= !w_queue_write;
+            if (w_queue_pop)
+                w_queue_read <= !w_queue_read;
+            if (w_queue_push && !w_queue_pop)
+                w_queue_count <= w_queue_count + 2'd1;
+            else if (w_queue_pop && !w_queue_push)
+                w_queue_count <= w_queue_count - 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cur_valid <= 1'b0;
+            cur_select <= {P{1'b0}};
+        end else if (cur_advance) begin
+            cur_valid <= w_queue_pop;
+            for (n = 0; n < P; n = n + 1)
+                cur_select[n] <= w_queue_pop && (w_queue_head[1:0] == n[1:0]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (w_queue_pop) begin
+            cur_beats <= w_queue_head[4:2];
+            cur_first_len <= w_queue_head[7:5];
+            cur_split <= w_queue_head[8];
+            cur_discard <= w_queue_head[9];
+            cur_index <= 3'd0;
+        end else if (w_step) begin
+            cur_index <= cur_index + 3'd1;
+        end
+    end
+
+    // W beat register, one gated 512-bit entry
+    reg  [511:0] w_source;
+    wire         wdata_clk;
+
+    always @(*) begin
+        w_source = 512'd0;
+        for (r = 0; r < P; r = r + 1) begin
+            if (cur_select[r])
+                w_source = w_source | ap_data[512*r +: 512];
+        end
+    end
+
+    lce_clock_gate u_wdata_gate (
+        .clk        (clk),
+        .enable     (w_load),
+        .test_enable(scan_en),
+        .gated_clk  (wdata_clk)
+    );
+
+    always @(posedge wdata_clk) begin
+        home_wdata <= w_source;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            home_wvalid <= 1'b0;
+        else if (w_load)
+            home_wvalid <= 1'b1;
+        else if (home_wready)
+            home_wvalid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (w_load)
+            home_wlast <= cur_last || (cur_split && cur_index == cur_first_len);
+    end
+
+    // Home responses, registered at the port
+    always @(posedge clk) begin
+        if (rst) begin
+            home_bready <= 1'b0;
+            b_valid <= 1'b0;
+        end else begin
+            home_bready <= 1'b1;
+            b_valid <= home_bvalid && home_bready;
+        end
+    end
+
+    always @(posedge clk) begin
+        b_id <= home_bid;
+        b_error <= home_bresp[1];
+    end
+
+    // Retire one record a cycle: done to the barrier, tag release to the scoreboard
+    reg  [1:0]  retire_last;
+    wire        retire_open = !rel_valid || rel_ready;
+    wire [1:0]  retire_part = encode(retire_grant);
+    reg         retire_release_sel;
+    reg  [5:0]  retire_slot_sel;
+    reg         retire_bank_sel;
+    reg  [7:0]  retire_set_sel;
+    reg  [31:0] retire_tag_sel;
+
+    always @(*) begin
+        retire_grant = round_robin(retire_request & {P{retire_open}}, retire_last);
+    end
+
+    always @(*) begin
+        retire_release_sel = 1'b0;
+        retire_slot_sel = 6'd0;
+        retire_bank_sel = 1'b0;
+        retire_set_sel = 8'd0;
+        retire_tag_sel = 32'd0;
+        for (n = 0; n < P; n = n + 1) begin
+            if (retire_grant[n]) begin
+                retire_release_sel = retire_release_sel | retire_release[n];
+                retire_slot_sel = retire_slot_sel | retire_slot[6*n +: 6];
+                retire_bank_sel = retire_bank_sel | retire_bank[n];
+                retire_set_sel = retire_set_sel | retire_set[8*n +: 8];
+                retire_tag_sel = retire_tag_sel | retire_tag[32*n +: 32];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            done_valid <= 1'b0;
+            rel_valid <= 1'b0;
+            retire_last <= 2'd0;
+        end else begin
+            done_valid <= |retire_grant;
+            if (|retire_grant)
+                rel_valid <= retire_release_sel;
+            else if (rel_ready)
+                rel_valid <= 1'b0;
+            if (|retire_grant)
+                retire_last <= retire_part;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (|retire_grant) begin
+            done_slot <= retire_slot_sel;
+            rel_bank <= retire_bank_sel;
+            rel_set <= retire_set_sel;
+            rel_tag <= retire_tag_sel;
+        end
+    end
+
+    // Error pulses
+    always @(posedge clk) begin
+        if (rst) begin
+            err_home_write <= 1'b0;
+            err_apply_crc <= 1'b0;
+        end else begin
+            err_home_write <= (|response_hit) && b_error;
+            err_apply_crc <= |(check_valid & ~check_pass);
+        end
+    end
+
+endmodule

@@ -1,0 +1,29 @@
+// 64x64 two-port register file model
+
+module fakeregfile_64x64 (
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [5:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in,
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [5:0]  raddr_in,
+    output reg  [63:0] rdata_out
+);
+
+    reg [63:0] mem [0:63];
+
+    // Write the bits whose mask bit is 1
+    always @(posedge wclk) begin
+        if (wen_in)
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+
+    // Read the old word when the write port hits the same address
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= mem[raddr_in];
+    end
+
+endmodule
