@@ -305,7 +305,9 @@ module lce_apply #(
             wire desc_ready = ap_desc_valid[p] && slot_resolved[desc_slot] && !read_busy && !read_full && !ap_skip[p] && !skip_guard;
             wire start_skip = desc_ready && !ap_desc_crc_ok[p] && (disp_state == D_EMPTY);
             wire start_read = desc_ready && ap_desc_crc_ok[p];
-            wire handoff = read_full && (disp_state == D_EMPTY);
+            // Hand a record to the dispose stage at its last beat when the
+            // stage is empty, so the next read can start one apply slot earlier
+            wire handoff = (read_full || fill_last) && (disp_state == D_EMPTY);
 
             always @(posedge clk) begin
                 if (rst) begin
@@ -322,10 +324,7 @@ module lce_apply #(
                         read_busy <= 1'b1;
                     else if (fill_last)
                         read_busy <= 1'b0;
-                    if (fill_last)
-                        read_full <= 1'b1;
-                    else if (handoff)
-                        read_full <= 1'b0;
+                    read_full <= (read_full || fill_last) && !handoff;
                 end
             end
 
@@ -374,9 +373,15 @@ module lce_apply #(
                 end
             end
 
+            // A one-beat record hands off with its header still on the fill bus
+            wire        handoff_bank = fill_first ? fill_bank : read_bank;
+            wire [7:0]  handoff_set = fill_first ? fill_set : read_set;
+            wire [31:0] handoff_tag = fill_first ? fill_tag : read_tag;
+            wire [41:0] handoff_home = fill_first ? fill_home : read_home;
+
             // Split at the 4 KB boundary, which only the last eight beats of a page can cross
-            wire [3:0] read_end_low = {1'b0, read_home[2:0]} + {1'b0, read_beats};
-            wire       read_split = (&read_home[5:3]) && read_end_low[3];
+            wire [3:0] read_end_low = {1'b0, handoff_home[2:0]} + {1'b0, read_beats};
+            wire       read_split = (&handoff_home[5:3]) && read_end_low[3];
 
             // Dispose stage
             wire disp_write = disp_commit && disp_pass;
@@ -416,12 +421,12 @@ module lce_apply #(
                     disp_beats <= read_beats;
                     disp_commit <= read_commit;
                     disp_hold <= read_hold;
-                    disp_bank <= read_bank;
-                    disp_set <= read_set;
-                    disp_tag <= read_tag;
-                    disp_home <= read_home;
+                    disp_bank <= handoff_bank;
+                    disp_set <= handoff_set;
+                    disp_tag <= handoff_tag;
+                    disp_home <= handoff_home;
                     disp_split <= read_split;
-                    disp_first_len <= read_split ? ~read_home[2:0] : read_beats;
+                    disp_first_len <= read_split ? ~handoff_home[2:0] : read_beats;
                     disp_second_len <= read_end_low[2:0];
                 end else if (start_skip) begin
                     disp_pass <= 1'b0;

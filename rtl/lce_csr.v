@@ -114,11 +114,17 @@ module lce_csr (
                         state <= S_R_ACCEPT;
                     end
                 end
+                // A master in reset can withdraw its valid before the
+                // handshake, so act only on a transfer that happened.
                 S_W_ACCEPT: begin
                     csr_awready <= 1'b0;
                     csr_wready <= 1'b0;
-                    write_request <= 1'b1;
-                    state <= S_W_APPLY;
+                    if (csr_awvalid && csr_wvalid) begin
+                        write_request <= 1'b1;
+                        state <= S_W_APPLY;
+                    end else begin
+                        state <= S_IDLE;
+                    end
                 end
                 S_W_APPLY: begin
                     write_request <= 1'b0;
@@ -133,8 +139,12 @@ module lce_csr (
                 end
                 S_R_ACCEPT: begin
                     csr_arready <= 1'b0;
-                    csr_rvalid <= 1'b1;
-                    state <= S_R_RESP;
+                    if (csr_arvalid) begin
+                        csr_rvalid <= 1'b1;
+                        state <= S_R_RESP;
+                    end else begin
+                        state <= S_IDLE;
+                    end
                 end
                 S_R_RESP: begin
                     if (csr_rready) begin
