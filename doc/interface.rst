@@ -103,7 +103,7 @@ outside core reset. A lookup answers blocked:
 * in the recovery state (from core reset, a failed marker or home write, or a
   failed second CRC check, until the recovery-done command).
 
-A lookup accepted 48 or more cycles after the last install response of every
+A lookup accepted 64 or more cycles after the last install response of every
 record of its key, with none of the above holding, answers clear. A lookup
 accepted in the four cycles after the record's last beat may answer either way.
 A key whose tag stays held after a failure answers blocked until the next core
@@ -227,7 +227,7 @@ Requests                                                           Outcome
 =================================================================  =========================================================
 Lookup and insert of one key at the same edge or up to 3 later     Either answer
 Lookup 4 or more cycles after the insert's record ended            Blocked
-Lookup and release of one key at the same edge                     Either answer; lookups from 48 cycles later answer clear
+Lookup and release of one key at the same edge                     Either answer; lookups from 64 cycles later answer clear
 Release and insert on one way in the same cycle                    Cannot happen: a way is chosen from valid bits, which a
                                                                    release clears only after its compare
 Release of a key whose insert is still in flight                   The release waits for the insert

@@ -341,7 +341,8 @@ is answered within four cycles of its request. Several operations can reach
 the limit together and then need a stall each, one every other cycle, so 16
 cycles is not a bound on each wait. With four inserts and four releases
 waiting for one bank, the last release reads its set about 33 cycles after it
-was queued.
+was queued, and a release can wait about 17 cycles more for room in the
+queue, so a key answers clear from 64 cycles after its last install response.
 
 The scoreboard is in the recovery state from every core reset, and after a
 failed marker write, a failed home write or a failed second CRC check, until
@@ -357,7 +358,7 @@ Case                                                       Answer
 =========================================================  ======================================
 Lookup accepted at edge n                                  ``lkp_rsp_valid`` high at edge n + 3
 Key's record: last beat accepted at edge m, CRC good       blocked from lookups accepted at m + 4
-Key's last install response accepted at edge r             clear from lookups accepted at r + 48,
+Key's last install response accepted at edge r             clear from lookups accepted at r + 64,
                                                            if nothing else holds the key
 Lookup accepted between m and m + 3                        either answer
 Recovery state                                             blocked
