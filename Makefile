@@ -1,0 +1,118 @@
+# Log commit engine build
+
+THREADS ?= 8
+BUILD ?= build
+VARIANT ?= base
+DESIGN_JSON ?= design.json
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+export THREADS PLATFORM_DIR
+
+include tools/tools.mk
+
+TOP = lce
+FUNC_SDC = constraints/lce_func.sdc
+SHIFT_SDC = constraints/lce_shift.sdc
+RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR = $(BUILD)/flow/$(VARIANT)
+STAGE = scripts/run_stage
+FLOW_COMMON = flow/config.tcl flow/stage.tcl $(FUNC_SDC)
+
+# An empty PLACED_CELL_AREA lets the floorplan size the core from the netlist
+PLACED_CELL_AREA ?=
+ifneq ($(PLACED_CELL_AREA),)
+export PLACED_CELL_AREA
+endif
+
+.PHONY: synth synth-counts floorplan place check-floorplan check-floorplan-case slvt-share picture early model ci scan-plan versions clean-flow
+
+# Synthesis
+synth:
+	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" \
+	    $(STAGE) --dir $(SYNTH_DIR) --name synth \
+	    $(foreach file,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(DESIGN_JSON),--input $(file)) \
+	    --output $(NETLIST) -- $(SYNTHESIZE)
+
+# Synthesis with the units kept apart, for counts by unit only
+synth-counts:
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR)/by_unit SYNTH_SDC=$(FUNC_SDC) SYNTH_FILES="$(RTL_FILES)" SYNTH_KEEP_HIERARCHY=1 \
+	    $(STAGE) --dir $(SYNTH_DIR)/by_unit --name synth \
+	    $(foreach file,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(DESIGN_JSON),--input $(file)) \
+	    --output $(SYNTH_DIR)/by_unit/$(TOP).v -- $(SYNTHESIZE)
+	@$(PYTHON) scripts/unit_counts $(SYNTH_DIR)/by_unit/cells.rpt $(TOP) | tee $(SYNTH_DIR)/by_unit/units.txt
+
+# Layout stages, each run again only when the hash of its inputs changes
+define layout_stage
+	@NETLIST=$(abspath $(NETLIST)) FLOW_DIR=$(abspath $(FLOW_DIR)) FLOW_SDC=$(FUNC_SDC) \
+	    $(STAGE) --dir $(FLOW_DIR) --name $(1) \
+	    --input flow/$(1).tcl $(foreach file,$(FLOW_COMMON) $(2),--input $(file)) \
+	    --value PLACED_CELL_AREA=$(PLACED_CELL_AREA) \
+	    --output $(FLOW_DIR)/$(1).odb --output $(FLOW_DIR)/$(1).def \
+	    -- $(LAYOUT) flow/$(1).tcl
+endef
+
+floorplan: synth
+	$(call layout_stage,floorplan,$(NETLIST))
+	$(call layout_stage,scan_swap,$(FLOW_DIR)/floorplan.odb)
+	$(call layout_stage,macros,$(FLOW_DIR)/scan_swap.odb)
+	$(call layout_stage,tapcell,$(FLOW_DIR)/macros.odb)
+	$(call layout_stage,pdn,$(FLOW_DIR)/tapcell.odb)
+	$(call layout_stage,pins,$(FLOW_DIR)/pdn.odb)
+
+place: floorplan
+	$(call layout_stage,place,$(FLOW_DIR)/pins.odb)
+
+# Checks of the placed layout
+check-floorplan:
+	@FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
+	    CHECK_DEF=$(abspath $(FLOW_DIR))/place.def \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the layout with the edits of the bad case
+check-floorplan-case:
+	@sed -f tests/cases/floorplan_bad.sed $(FLOW_DIR)/place.def > $(FLOW_DIR)/place_bad.def
+	@if FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
+	    CHECK_DEF=$(abspath $(FLOW_DIR))/place_bad.def \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; then \
+	    echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; \
+	else echo "check-floorplan-case: the check failed the bad floorplan, as it must"; fi
+
+slvt-share:
+	@$(PYTHON) scripts/slvt_share $(FLOW_DIR)/place.def
+
+scan-plan:
+	@PLAN_DEF=$(FLOW_DIR)/place.def PLAN_TSV=$(FLOW_DIR)/scan_plan.tsv FLOW_DIR=$(abspath $(FLOW_DIR)) \
+	    NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
+	    openroad -no_init -no_splash -exit scripts/scan_plan.tcl
+
+picture:
+	@mkdir -p doc/img
+	@PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=doc/img/lce_placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui scripts/picture.tcl
+
+# Constraints and taps against the specification's limits, before routing
+early:
+	signoff run signoff/lce.toml -D variant=$(VARIANT) --early $(FLOW_DIR)/place.def \
+	    --out $(BUILD)/signoff/lce-$(VARIANT).early -j $(THREADS)
+
+# Protocol and scoreboard models, each checked by the model checker
+model:
+	$(MAKE) -C model
+
+# Continuous integration: sources and bench, then the layout through placement
+ci:
+	signoff run signoff/lce.toml --only lock,design,bench -j $(THREADS)
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) slvt-share
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,97 @@
+# Layout settings
+
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set netlist $::env(NETLIST)
+set sdc_file $::env(FLOW_SDC)
+set top lce
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+set liberty_files {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+        lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+foreach macro $macro_masters {
+    lappend liberty_files $platform/lib/NLDM/$macro.lib
+}
+
+# Cells the layout may not add
+# SDF* stay barred because every scan flop is put in by the swap, by name.
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Floorplan
+# The core holds the macros and the placed standard cells at 53% use, in a
+# rectangle twice as wide as tall. Until the outline is fixed from a placed
+# pass, the placed area is the synthesized cell area with 15% for the scan
+# swap, buffers and repair.
+set site asap7sc7p5t
+set site_width 0.054
+set target_utilization 0.53
+set utilization_tolerance 0.03
+set aspect 2.0
+set cell_growth 1.15
+set macro_area 25515.0
+# The core's edges sit on multiples of 2.16 um, where the 0.27 um rows and
+# the 0.048 um M4 tracks meet, so macros flush with them stay on track.
+set outline_step 2.16
+set core_margin 2.16
+
+# Macro rows
+# Facing pairs share a channel for their pin escapes and hold buffers.
+set channel_width 7.0
+set macro_halo_x 1.0
+set macro_halo_y 2.0
+# The transaction table sits in the band, west of the middle.
+set slot_table_x_share 0.40
+
+# Pins
+# No west or east pin may stand above 90.2% of the base die height, which
+# keeps them out of the top 6% of the short revision's edge too.
+set base_height_share 1.0
+set side_pin_limit_share 0.902
+# West and east pins alternate between M4 and M6 and stay below 90% of the
+# base die height, inside the 90.2% bound with a margin of a track or two.
+set side_pin_layers {M4 M6}
+set side_pin_top_share 0.900
+set side_pin_bottom_gap 4.0
+set north_south_pin_layer M5
+set south_pin_pitch 1.296
+
+# Scan chains
+set scan_chain_limit 500
+set scan_stitched 0
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.120
+set m5_spacing 0.072
+set m5_pitch 5.400
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.800
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pitch 10.800
+# V6 cuts at 78 nm keep the deck's 45 nm spacing between them.
+set m6_m7_cut_pitch {0.078 0.078}
+set macro_grid_halo 1.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.60

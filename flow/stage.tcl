@@ -1,0 +1,42 @@
+# Shared steps of the layout stages
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $threads
+file mkdir $flow_dir
+
+proc read_libraries {} {
+    foreach liberty $::liberty_files {
+        read_liberty $liberty
+    }
+}
+
+proc read_timing {} {
+    read_sdc $::sdc_file
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+# Open the database that an earlier stage saved
+proc open_stage {previous} {
+    read_libraries
+    read_db $::flow_dir/$previous.odb
+    read_timing
+}
+
+# Save the database and a DEF for the open tools
+proc save_stage {name} {
+    puts "Saving $name"
+    write_db $::flow_dir/$name.odb
+    write_def $::flow_dir/$name.def
+}
+
+# Instances whose master is one of the given names
+proc instances_of {masters} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $masters} {
+            lappend found $inst
+        }
+    }
+    return $found
+}

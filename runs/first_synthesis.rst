@@ -1,0 +1,68 @@
+First synthesis
+===============
+
+The first synthesis of the complete RTL (``make synth`` on commit 07a579e,
+with the top, barrier and scoreboard RTL still in the work tree and the
+applier changed there) gave 132,486 cells, of which 52,022 are registers and
+41 are SRAMs, in 48,972 um2 with the macros (23,457 um2 of standard cells).
+By the synthesis estimate of the layout the clock is missed by 38 ps.
+
+Cells by unit
+-------------
+
+The count by unit comes from ``make synth-counts``, which keeps every module
+apart. That netlist has 4.4% more cells than the flat one, since no logic is
+shared across the module borders. Each partition holds its eight ring macros.
+
+==================  ======  ========  ========  ==========
+Unit                Copies  Cells     Flops     Area (um2)
+==================  ======  ========  ========  ==========
+lce_partition       4       65,945    37,884    36,355.8
+lce_apply           1       28,096    5,129     4,059.6
+lce_scoreboard      1       16,124    2,638     4,898.1
+lce_barrier         1       12,078    2,209     1,740.6
+lce_ingest          1       8,417     1,884     1,263.8
+lce_flush           1       3,483     821       501.3
+lce_passthru        1       2,886     1,152     463.9
+lce_csr             1       1,228     299       168.9
+lce_sync            3       12        6         2.0
+top                 1       94        0         7.5
+Total                       138,363   52,022    49,461.4
+==================  ======  ========  ========  ==========
+
+A partition is 16,486 cells and 9,471 flops, most of them in the 512-bit
+entries of its staging buffer. The flat netlist is 20% above the 110,000
+cells that one ASAP7 level of the sign-off command fits on this machine, and
+the plan's rule then takes the partition count down one step.
+
+Flops and scan chains by clock domain
+-------------------------------------
+
+``make scan-plan`` counts the scan flops of the placed layout by the clock
+port that reaches each one, through buffers and clock gates.
+
+==========  ======  ===================================
+Domain      Flops   Chains of at most 500 flops
+==========  ======  ===================================
+core_clk    50,776  102
+cfg_clk     92      1
+dma_clk     1,154   3
+Total       52,022  106
+==========  ======  ===================================
+
+The RTL has ``SCAN_CHAINS`` = 80, so the plan stops with "The flops need 106
+chains and the block has 80 scan inputs". With the chains of cfg_clk and
+dma_clk last, the shift constraints give the first 102 scan ports to
+core_clk.
+
+Settings
+--------
+
+Synthesis keeps every register of the RTL with its polarity, keeps the 329
+clock gates that the RTL instantiates, and bars the flops without a scan
+twin (``tools/README.rst`` gives the settings). It rebuilds logic
+that the RTL writes link by link, which on the RTL of the first placement
+took the estimate from -162 ps to -97 ps (``runs/crc_synthesis.rst`` covers
+the CRC steps).
+
+Not checked yet: equivalence of this netlist to the RTL.

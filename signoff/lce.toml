@@ -1,0 +1,52 @@
+include = "signoff/lce.limits.toml"
+name = "lce-$variant"
+design = "design.json"
+
+# cfg_clk is core_clk divided by two outside the block, with aligned edges
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/synth/lce.v"
+def = "build/flow/$variant/final.def"
+gds = "build/flow/$variant/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lce_shift.sdc"]
+
+# Project models, since the kit's fakeram models OR a write into the old word
+# and its register file model has one port where the LEF has two
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "dma_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-stage synchronizer in its own domain"
+
+[power]
+mode = "func"
+workload = "test=workload"
