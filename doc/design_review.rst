@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who worked concrete
+cases through it and reported only faults that they could show. A second
+review of the plan added five cases. Each finding below gives the failing
+case, its severity, the fix taken into the specification, and the bench run or
+flow step that covers it. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Lookups and inserts alternating in one bank give no fixed lookup
+       latency. Seven lookups to bank 0 in a row would read at cycles 0, 2 to
+       12, and the queue has no bound under one random lookup a cycle.
+     - high
+     - A lookup takes its bank the cycle after it is accepted. Inserts wait in
+       the in-flight buffer, which every lookup compares, and ingest holds
+       while it is full.
+     - ``+test=lookups``: a lookup in every cycle to one bank while inserts
+       wait, with the fixed latency asserted and the inserts seen to land
+   * - 2
+     - The south macro row did not fit the core: 309.3 um of macros, 88 um of
+       channels and 24 um of strips against 413 um.
+     - high
+     - The transaction table moves into the logic band beside the barrier.
+       Each row is about 371 um with 7 um channels.
+     - The floorplan check in CI (macros inside the core, no overlap,
+       orientation) and the placed layout
+   * - 3
+     - A core reset alone in mid-burst tears AXI4 writes. The unreset fabric
+       takes the next burst's beats as the rest of the old one and counts old
+       responses for new records.
+     - high
+     - core_rst_n is also the reset of the fabric side of both masters and of
+       the transport's side, and the integration notes say so.
+     - ``+test=resets``: core reset alone in mid-burst on both masters, with
+       the bench's AXI models reset with it
+   * - 4
+     - Aborted transactions never release their slot or their tags, so the
+       65th is held for good.
+     - high
+     - A skipped record counts as installed. A slot is freed once every record
+       is installed or skipped and the completion is accepted.
+     - ``+test=aborts``: more than 64 aborted transactions, then normal
+       traffic, with STATUS.OPEN and lookups checked
+   * - 5
+     - After a core reset a lookup answers clear while an install may still be
+       owed, and lookups during the reset are lost.
+     - high
+     - ``lkp_ready`` is low in core reset, and every lookup answers blocked
+       from a core reset until the recovery-done command.
+     - ``+test=resets``: a lookup in the first cycle after core reset
+       (blocked) and after the command (clear)
+   * - 6
+     - The short revision lands at 55% utilization, not near 58%.
+     - medium
+     - The short core is also about 10 um narrower at each side inside the
+       unchanged die.
+     - The utilization and pin comparison scripts on the short revision (not
+       built yet)
+   * - 7
+     - Choosing P by cells alone drops partitions and macros while P = 4
+       fits.
+     - medium
+     - P is chosen nearest the plan in cells and macros together, and stays 4
+       unless the netlist exceeds about 110,000 cells.
+     - The run record of the first synthesis
+   * - 8
+     - The pass-through cannot run west to east on M7 (vertical), and
+       repeaters in the macro channels collide with the pin escapes.
+     - medium
+     - The pass-through runs along the middle of the logic band on M6, with
+       its pins in the middle of both edges.
+     - The global-route congestion map and the pass-through's slack (not
+       routed yet)
+   * - 9
+     - The kit's SRAM models OR a write into the old word, and the register
+       file model has the wrong ports, so a wrapped ring fails the applier's
+       CRC check.
+     - medium
+     - Each wrapper carries the project's own model, with two ports and the
+       mask for the register file.
+     - ``+test=wrap``: every ring wrapped and scoreboard ways reused
+   * - 10
+     - The throughput goal is within 1.2 beats per 1,000 cycles of its
+       ceiling, and slot life bounds the write-response latency.
+     - medium
+     - The log master must send a W beat every cycle in steady state. The
+       workload's write-response latency is fixed at 200 cycles.
+     - ``+test=workload``: figure bench_ingest_beats_per_kcycle
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A slot is freed once its records are skipped, while log responses of
+       an aborted transaction are still outstanding. The next transaction in
+       that slot counts them as its own and is acknowledged before its records
+       are durable. A committed slot closing at its last install can lose the
+       waiting completion's tag.
+     - high
+     - A slot is freed only after every log response, every install or skip,
+       and the completion's acceptance. The applier skips a record only after
+       its slot has resolved, which needs the record's log response.
+     - ``+test=errors``: an aborted multi-record transaction with late
+       responses, followed by a transaction in the same slot
+   * - 12
+     - Lookups in every cycle to one bank starve inserts. The in-flight
+       buffer fills, ingest stalls, the transaction cannot commit, and the
+       engine hangs while the reader polls.
+     - high
+     - An insert or release that has waited 16 cycles takes its bank, with
+       ``lkp_ready`` low for that one cycle. A lookup is answered within four
+       cycles of its request.
+     - ``+test=lookups``: a lookup offered in every cycle while ingest keeps
+       flowing
+   * - 13
+     - Log and home bursts can cross a 4 KB boundary.
+     - medium
+     - Each log record has a 512-byte aligned entry. Home bursts are split at
+       4 KB, and a record is installed after all its bursts' responses.
+     - ``+test=axi``: a home record across 4 KB, with the bench checking every
+       burst
+   * - 14
+     - A bit error in a record's length field makes ingest parse payload as
+       the next header.
+     - high
+     - ``ing_tlast`` ends a transaction. After a failed check ingest discards
+       to ``ing_tlast`` and aborts. Flush and apply use the stored beat count.
+     - ``+test=crc``: length and flag errors with no install seen afterwards
+   * - 15
+     - A failed AXI write has no defined outcome, so a transaction that is not
+       durable can be acknowledged, or a partition can block.
+     - high
+     - A failed record write aborts with status 2. A failed marker gives
+       status 3, keeps the tags held and enters the recovery state. A failed
+       home write keeps the tag held and enters the recovery state.
+     - ``+test=errors``: SLVERR on a record, a marker and a home write

@@ -1,0 +1,83 @@
+Log commit engine integration notes
+===================================
+
+The log commit engine is delivered as one hard block, ``lce``, in two outline
+revisions (``base`` and ``short``) with the same netlist. This page lists what
+the chip top must provide around it. Ports and registers are in the interface
+description ("Log commit engine interface").
+
+Clocks
+------
+
+=========  ========================================================================
+Clock      What the top provides
+=========  ========================================================================
+core_clk   1.175 GHz (851 ps), from the south edge pin in the middle of the edge
+cfg_clk    core_clk divided by two, with its rising edges aligned to core_clk's at
+           the block's pins. The block times the two together and has no
+           synchronizer between them, so the top must balance the two pins to
+           within the skew it budgets for core_clk.
+dma_clk    1.0 GHz, asynchronous to the other two. Only the pass-through uses it.
+=========  ========================================================================
+
+Resets
+------
+
+Each reset is active low and may be asserted and released asynchronously. The
+block synchronizes each one in its own domain. Hold each low for at least its
+minimum length (8 core_clk, 4 cfg_clk and 4 dma_clk cycles).
+
+``core_rst_n`` must also reset:
+
+* the fabric side of the log and home AXI4 write masters, so that a burst is
+  never left half sent and no response of a write from before the reset reaches
+  the block after it;
+* the transport's side of the ingest stream and of the completion port, so that
+  the transport starts a new transaction at a record boundary and does not wait
+  for completions of transactions that the reset dropped.
+
+After a core reset every lookup answers blocked until software writes
+CONTROL.RECOVERY_DONE. Software must first replay the log, since installs that
+were owed before the reset are lost with it.
+
+``cfg_rst_n`` must reset the AXI4-Lite master with the register slave.
+
+Scan
+----
+
+``scan_en`` is 0 in functional mode. In shift mode every clock runs at 10 ns
+and ``scan_en`` is 1. ``scan_in`` and ``scan_out`` are ``SCAN_CHAINS`` bits
+wide. Each chain stays in one clock domain, and the chain list with its domain
+is written by the flow with the layout.
+
+Power
+-----
+
+The block's grid ends at M7, where VDD and VSS are pins as straps. M8 and M9
+belong to the top. The block's static IR drop is computed with the top's M8
+straps, a VDD and VSS pair every 20 um, as its feed points. The top must
+place its M8 straps at that pitch over the block, and the drop inside the
+block adds to the top's own.
+
+Pins and outline
+----------------
+
+=========  ===================================================================
+Edge       Pins
+=========  ===================================================================
+west       Ingest, completion, pass-through input (in the middle), lane 0 to 3
+           bits in the upper half and lane 4 to 7 bits in the lower half
+east       Log and home masters, pass-through output (in the middle), in the
+           same lane order
+north      Lookup, above scoreboard bank 0
+south      Registers, clocks, resets and scan, with ``core_clk`` in the middle
+=========  ===================================================================
+
+No pin lies in the top 6% of the west or east edge of either revision, and every
+west and east pin is below 90.2% of the base revision's height. The ``short``
+revision keeps the die width, the south edge and every west, east and south
+pin exactly in place. Its north edge is 4% of the base height lower, and its
+north pins keep their x positions.
+
+Signals use M1 to M7 inside the block. Routing of the top over the block is
+limited to M8 and M9.
