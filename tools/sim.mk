@@ -12,6 +12,8 @@ BENCH_MODELS = $(wildcard rtl/models/*.v)
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SOURCES = $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) tb/lce_tb.sv
 BENCH_PROGRAM = $(BENCH_DIR)/obj/bench
+# Four states by default; --x-initial 0 starts every register at zero instead
+BENCH_POPPY_FLAGS ?=
 
 .PHONY: bench bench-poppy bench-random-start
 
@@ -39,13 +41,13 @@ bench: $(BENCH_PROGRAM)
 	done; \
 	echo "$$failed failed, $$total s in all"; [ $$failed -eq 0 ]
 
-# Every run in Poppy, in four states
+# Every run in Poppy
 bench-poppy:
 	@mkdir -p $(BENCH_DIR)/poppy
 	@printf '%s\n' +incdir+tb $(BENCH_SOURCES) > $(BENCH_DIR)/poppy/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	    poppy sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
+	    poppy sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) $(BENCH_POPPY_FLAGS) \
 	        +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy/$$run.log 2>&1; \
 	    code=$$?; \
 	    verdict=$$(grep -v '^FIGURE ' $(BENCH_DIR)/poppy/$$run.log | grep 'BENCH ' | tail -1); \
