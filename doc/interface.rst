@@ -137,8 +137,10 @@ WSTRB, AWSIZE and AWBURST are left out, which AXI4 takes as all bytes, the bus
 width (64 bytes) and INCR. No burst crosses a 4 KB boundary. W beats follow
 the order of their AWs and are never interleaved. AW can lead its W beats by
 any number of cycles, and W never leads its AW by more than the slave allows
-under AXI4. Responses with different IDs can return in any order. A response
-whose ID has no write outstanding is ignored.
+under AXI4. Responses with different IDs can return in any order. As AXI4 requires, the
+slave returns one response for each write whose AW it has accepted and no
+other; the engine does not guard against a response with no write
+outstanding.
 
 Log writes go to the addresses in the specification's section Log and marker
 layout. Home writes carry a record's beats from its home address.
