@@ -110,6 +110,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) slvt-share
+	$(PYTHON) scripts/check_slack $(FLOW_DIR)/place.log signoff/pending placed_slack
 
 versions:
 	@$(TOOL_VERSIONS)
