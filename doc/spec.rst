@@ -235,6 +235,11 @@ flush (read)              (c + p) mod 3 = 1
 apply (read)              (c + p) mod 3 = 2
 ========================  ===============================================
 
+An apply read's beat reaches the applier's buffer two cycles after the
+read, in the cycle where (c + p) mod 3 = 1. The applier counts c from core
+reset too, so it knows each cycle which partition's beat arrives without a
+select from the partitions.
+
 A ring holds at most 64 records, and their descriptors (slot, counted
 length, CRC result) sit in a 64-entry table beside it. Ring space and a
 descriptor are freed when the applier has read or skipped the record.
@@ -331,7 +336,11 @@ A lookup takes its bank in the cycle after it is accepted, and its answer is
 fixed at three cycles. It compares the four ways read from the bank, every
 in-flight insert and the overflow count, and merges them in one cycle. It
 answers blocked when any way or in-flight insert matches, when the overflow
-count is not zero, or in the recovery state.
+count is not zero, or in the recovery state. The count changes one cycle after
+the insert or release that changes it. An insert that overflowed at the edge
+before is counted as pending meanwhile, so it blocks at once, and a release's
+decrement only holds lookups blocked one cycle longer, within the 64 cycles
+below.
 
 So that lookups in every cycle cannot starve inserts and releases, an insert or
 release that has waited 16 cycles takes its bank: ``lkp_ready`` is low for one

@@ -87,6 +87,8 @@ module lce_apply #(
     wire [32*P-1:0] retire_tag;
 
     wire [P-1:0]    response_hit;
+    reg             aw_burst_sent;
+    reg  [1:0]      aw_burst_part;
 
     reg             b_valid;
     reg  [6:0]      b_id;
@@ -120,26 +122,76 @@ module lce_apply #(
     // Capture the header CRC and the inject flag at the first beat
     always @(posedge clk) begin
         for (k = 0; k < P; k = k + 1) begin
-            if (check_start[k]) begin
-                header_crc[32*k +: 32] <= ap_fill_data[512*k+32 +: 32];
+            if (check_start[k])
                 inject_flag[k] <= inject_take[k];
+        end
+    end
+
+    genvar h;
+    generate
+        for (h = 0; h < P; h = h + 1) begin : gen_header
+            wire header_clk;
+
+            lce_clock_gate u_header_gate (
+                .clk        (clk),
+                .enable     (check_start[h]),
+                .test_enable(scan_en),
+                .gated_clk  (header_clk)
+            );
+
+            always @(posedge header_clk) begin
+                header_crc[32*h +: 32] <= ap_fill_data[512*h+32 +: 32];
             end
         end
+    endgenerate
+
+    // Count the rotation of partition 0 from reset
+    reg [1:0] fill_phase;
+
+    always @(posedge clk) begin
+        if (rst)
+            fill_phase <= 2'd0;
+        else if (fill_phase == 2'd2)
+            fill_phase <= 2'd0;
+        else
+            fill_phase <= fill_phase + 2'd1;
     end
 
     // CRC engines, one for partitions 2e and 2e+1.
     // The pair's apply slots fall in different cycles, so at most one
     // of the two fills in a cycle.
     genvar e;
+    genvar segment;
     generate
         for (e = 0; e < ENGINES; e = e + 1) begin : gen_engine
             localparam LOW = 2 * e;
             localparam HIGH = (2 * e + 1 < P) ? 2 * e + 1 : 2 * e;
+            localparam [1:0] HIGH_PHASE = 2'((4 - (HIGH % 3)) % 3);
+            localparam [1:0] HIGH_PHASE_BEFORE = 2'((6 - (HIGH % 3)) % 3);
 
             wire fill_high = (HIGH != LOW) && ap_fill_valid[HIGH];
             wire fill_any = ap_fill_valid[LOW] || fill_high;
-            wire [511:0] beat = fill_high ? ap_fill_data[512*HIGH +: 512] : ap_fill_data[512*LOW +: 512];
-            wire first = fill_high ? ap_fill_first[HIGH] : ap_fill_first[LOW];
+
+            // Steer the beat by the fill phase, known a cycle ahead.
+            // Partition p fills its apply buffer only where (c + p) mod 3
+            // is 1, two cycles after its apply read, so ap_fill_valid is
+            // not needed here. One select copy per 16 bits keeps the fan-out low.
+            reg [31:0] segment_high;
+
+            always @(posedge clk) begin
+                if (rst)
+                    segment_high <= {32{(HIGH != LOW) && (HIGH_PHASE == 2'd0)}};
+                else
+                    segment_high <= {32{(HIGH != LOW) && (fill_phase == HIGH_PHASE_BEFORE)}};
+            end
+
+            wire [511:0] beat;
+
+            for (segment = 0; segment < 32; segment = segment + 1) begin : gen_segment
+                assign beat[16*segment +: 16] = segment_high[segment] ? ap_fill_data[512*HIGH+16*segment +: 16] : ap_fill_data[512*LOW+16*segment +: 16];
+            end
+
+            wire first = segment_high[0] ? ap_fill_first[HIGH] : ap_fill_first[LOW];
             wire last = fill_high ? ap_fill_last[HIGH] : ap_fill_last[LOW];
 
             // Take the header's crc field as zero
@@ -290,9 +342,9 @@ module lce_apply #(
             reg  [2:0]  disp_first_len;
             reg  [2:0]  disp_second_len;
 
-            reg  [46:0] pending_entry [0:15];
-            reg  [15:0] pending_split;
+            wire [48*16-1:0] pending_entry;
             reg  [15:0] pending_error;
+            reg         pending_full;
             reg  [4:0]  pending_write;
             reg  [4:0]  pending_response;
             reg  [4:0]  pending_head;
@@ -365,12 +417,22 @@ module lce_apply #(
                     read_commit <= slot_commit[desc_slot];
                     read_hold <= slot_hold[desc_slot];
                 end
-                if (fill_first) begin
-                    read_bank <= fill_bank;
-                    read_set <= fill_set;
-                    read_tag <= fill_tag;
-                    read_home <= fill_home;
-                end
+            end
+
+            wire read_header_clk;
+
+            lce_clock_gate u_read_gate (
+                .clk        (clk),
+                .enable     (fill_first),
+                .test_enable(scan_en),
+                .gated_clk  (read_header_clk)
+            );
+
+            always @(posedge read_header_clk) begin
+                read_bank <= fill_bank;
+                read_set <= fill_set;
+                read_tag <= fill_tag;
+                read_home <= fill_home;
             end
 
             // A one-beat record hands off with its header still on the fill bus
@@ -414,20 +476,32 @@ module lce_apply #(
                 end
             end
 
+            wire disp_clk;
+
+            lce_clock_gate u_disp_gate (
+                .clk        (clk),
+                .enable     (handoff),
+                .test_enable(scan_en),
+                .gated_clk  (disp_clk)
+            );
+
+            always @(posedge disp_clk) begin
+                disp_beats <= read_beats;
+                disp_commit <= read_commit;
+                disp_hold <= read_hold;
+                disp_bank <= handoff_bank;
+                disp_set <= handoff_set;
+                disp_tag <= handoff_tag;
+                disp_home <= handoff_home;
+                disp_split <= read_split;
+                disp_first_len <= read_split ? ~handoff_home[2:0] : read_beats;
+                disp_second_len <= read_end_low[2:0];
+            end
+
             always @(posedge clk) begin
                 if (handoff) begin
                     disp_pass <= check_valid[p] ? check_pass[p] : read_pass;
                     disp_slot <= read_slot;
-                    disp_beats <= read_beats;
-                    disp_commit <= read_commit;
-                    disp_hold <= read_hold;
-                    disp_bank <= handoff_bank;
-                    disp_set <= handoff_set;
-                    disp_tag <= handoff_tag;
-                    disp_home <= handoff_home;
-                    disp_split <= read_split;
-                    disp_first_len <= read_split ? ~handoff_home[2:0] : read_beats;
-                    disp_second_len <= read_end_low[2:0];
                 end else if (start_skip) begin
                     disp_pass <= 1'b0;
                     disp_slot <= desc_slot;
@@ -435,8 +509,6 @@ module lce_apply #(
                     disp_pass <= check_pass[p];
                 end
             end
-
-            wire pending_full = (pending_write[4] != pending_head[4]) && (pending_write[3:0] == pending_head[3:0]);
 
             assign pick_write_request[p] = (disp_state == D_READY) && disp_write && !pending_full;
             assign pick_discard_request[p] = (disp_state == D_READY) && !disp_write;
@@ -448,18 +520,54 @@ module lce_apply #(
 
             // Records waiting for home responses, which return in order
             wire pending_push = pick_grant[p] && disp_write;
-            wire [46:0] head_entry = pending_entry[pending_head[3:0]];
-            wire        response_split = pending_split[pending_response[3:0]];
+            wire [46:0] head_entry = pending_entry[48*pending_head[3:0] +: 47];
+            wire        response_split = pending_entry[48*pending_response[3:0] + 47];
             wire head_retire = retire_grant[p] && head_complete;
             wire response_last = !response_split || response_half;
 
-            assign response_hit[p] = b_valid && (b_id == p) && (pending_response != pending_write);
+            // Count bursts whose AW was accepted, so a response without one is ignored
+            reg [5:0] bursts_out;
 
             always @(posedge clk) begin
-                if (pending_push) begin
-                    pending_entry[pending_write[3:0]] <= {disp_slot, disp_bank, disp_set, disp_tag};
-                    pending_split[pending_write[3:0]] <= disp_split;
+                if (rst)
+                    bursts_out <= 6'd0;
+                else
+                    bursts_out <= bursts_out + {5'd0, aw_burst_sent && aw_burst_part == p} - {5'd0, response_hit[p]};
+            end
+
+            assign response_hit[p] = b_valid && (b_id == p) && (bursts_out != 6'd0);
+
+            genvar entry;
+            for (entry = 0; entry < 16; entry = entry + 1) begin : gen_pending
+                wire       entry_clk;
+                reg [47:0] entry_value;
+
+                lce_clock_gate u_entry_gate (
+                    .clk        (clk),
+                    .enable     (pending_push && pending_write[3:0] == entry),
+                    .test_enable(scan_en),
+                    .gated_clk  (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    entry_value <= {disp_split, disp_slot, disp_bank, disp_set, disp_tag};
                 end
+
+                assign pending_entry[48*entry +: 48] = entry_value;
+            end
+
+            // Count the entries in use a cycle ahead, for the pick
+            wire [4:0] pending_write_next = pending_write + {4'd0, pending_push};
+            wire [4:0] pending_head_next = pending_head + {4'd0, head_retire};
+
+            always @(posedge clk) begin
+                if (rst)
+                    pending_full <= 1'b0;
+                else
+                    pending_full <= (pending_write_next - pending_head_next) == 5'd16;
+            end
+
+            always @(posedge clk) begin
                 if (response_hit[p] && response_last)
                     pending_error[pending_response[3:0]] <= response_error || b_error;
             end
@@ -472,10 +580,8 @@ module lce_apply #(
                     response_half <= 1'b0;
                     response_error <= 1'b0;
                 end else begin
-                    if (pending_push)
-                        pending_write <= pending_write + 5'd1;
-                    if (head_retire)
-                        pending_head <= pending_head + 5'd1;
+                    pending_write <= pending_write_next;
+                    pending_head <= pending_head_next;
                     if (response_hit[p] && response_last) begin
                         pending_response <= pending_response + 5'd1;
                         response_half <= 1'b0;
@@ -529,13 +635,13 @@ module lce_apply #(
         end
     endfunction
 
-    // Home AW issue: one record at a time, second burst after a split
+    // Home AW issue: one record at a time, second burst after a split.
+    // Each AW goes to the port register, or to the skid entry while the
+    // port waits, so home_awready steers only those two registers.
     reg        second_pending;
     reg  [2:0] second_len;
+    reg [35:0] second_page;
     reg  [1:0] job_part;
-    reg  [2:0] job_beats;
-    reg  [2:0] job_first_len;
-    reg        job_split;
     reg  [1:0] pick_last;
 
     reg  [9:0] w_queue [0:1];
@@ -543,14 +649,19 @@ module lce_apply #(
     reg        w_queue_write;
     reg  [1:0] w_queue_count;
 
-    wire aw_handshake = home_awvalid && home_awready;
-    wire aw_open = (!home_awvalid || home_awready) && !second_pending;
-    wire aw_idle = !home_awvalid && !second_pending;
-    wire write_room = ({1'b0, w_queue_count} + {2'd0, home_awvalid}) < 3'd2;
-    wire discard_room = w_queue_count < 2'd2;
+    reg        aw_port_last;
+    reg        aw_skid_valid;
+    reg [41:0] aw_skid_addr;
+    reg  [2:0] aw_skid_len;
+    reg  [1:0] aw_skid_id;
+    reg        aw_skid_last;
 
-    wire [P-1:0] write_candidates = pick_write_request & {P{aw_open && write_room}};
-    wire [P-1:0] discard_candidates = pick_discard_request & {P{aw_idle && discard_room}};
+    wire aw_room = !aw_skid_valid;
+    wire w_queue_room = w_queue_count != 2'd2;
+    wire second_issue = second_pending && aw_room;
+
+    wire [P-1:0] write_candidates = pick_write_request & {P{aw_room && !second_pending && w_queue_room}};
+    wire [P-1:0] discard_candidates = pick_discard_request & {P{w_queue_room}};
 
     always @(*) begin
         pick_grant = round_robin(write_candidates | discard_candidates, pick_last);
@@ -584,46 +695,97 @@ module lce_apply #(
 
     always @(posedge clk) begin
         if (rst) begin
-            home_awvalid <= 1'b0;
             second_pending <= 1'b0;
             pick_last <= 2'd0;
         end else begin
-            if (aw_handshake && second_pending)
+            if (second_issue)
                 second_pending <= 1'b0;
             else if (pick_is_write)
                 second_pending <= pick_split_sel;
-            if (pick_is_write)
-                home_awvalid <= 1'b1;
-            else if (aw_handshake && !second_pending)
-                home_awvalid <= 1'b0;
             if (|pick_grant)
                 pick_last <= pick_part;
         end
     end
 
     always @(posedge clk) begin
-        if (aw_handshake && second_pending) begin
-            home_awaddr <= {home_awaddr[47:12] + 36'd1, 12'd0};
-            home_awlen <= {5'd0, second_len};
-        end else if (pick_is_write) begin
-            home_awaddr <= {pick_home_sel, 6'd0};
-            home_awlen <= {5'd0, pick_first_len_sel};
-            home_awid <= {5'd0, pick_part};
+        if (pick_is_write) begin
+            second_page <= pick_home_sel[41:6] + 36'd1;
             second_len <= pick_second_len_sel;
             job_part <= pick_part;
-            job_beats <= pick_beats_sel;
-            job_first_len <= pick_first_len_sel;
-            job_split <= pick_split_sel;
         end
     end
 
-    // W jobs in AW order. A write job is queued when its last AW is
-    // accepted, so W never leads its AW. A discard job drops the beats
-    // of a record that is not written, behind every earlier job.
-    wire       w_queue_push_write = aw_handshake && !second_pending;
-    wire       w_queue_push = w_queue_push_write || pick_is_discard;
-    wire [9:0] w_queue_in = w_queue_push_write ? {1'b0, job_split, job_first_len, job_beats, job_part} : {1'b1, 1'b0, 3'd0, pick_beats_sel, pick_part};
+    // Next AW: the second burst of a split record, else the picked record
+    wire        aw_issue = second_issue || pick_is_write;
+    wire [41:0] issue_addr = second_pending ? {second_page, 6'd0} : pick_home_sel;
+    wire [2:0]  issue_len = second_pending ? second_len : pick_first_len_sel;
+    wire [1:0]  issue_id = second_pending ? job_part : pick_part;
+    wire        issue_last = second_pending || !pick_split_sel;
+
+    wire aw_port_free = !home_awvalid || home_awready;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            home_awvalid <= 1'b0;
+            aw_skid_valid <= 1'b0;
+        end else begin
+            if (aw_port_free)
+                home_awvalid <= aw_skid_valid || aw_issue;
+            if (aw_skid_valid)
+                aw_skid_valid <= !aw_port_free;
+            else
+                aw_skid_valid <= aw_issue && !aw_port_free;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (aw_issue) begin
+            aw_skid_addr <= issue_addr;
+            aw_skid_len <= issue_len;
+            aw_skid_id <= issue_id;
+            aw_skid_last <= issue_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (aw_port_free && aw_skid_valid) begin
+            home_awaddr <= {aw_skid_addr, 6'd0};
+            home_awlen <= {5'd0, aw_skid_len};
+            home_awid <= {5'd0, aw_skid_id};
+            aw_port_last <= aw_skid_last;
+        end else if (aw_port_free && aw_issue) begin
+            home_awaddr <= {issue_addr, 6'd0};
+            home_awlen <= {5'd0, issue_len};
+            home_awid <= {5'd0, issue_id};
+            aw_port_last <= issue_last;
+        end
+    end
+
+    // Count records whose last AW has been accepted. A write job waits
+    // at the head of the W queue for such a record, so W never leads its AW.
+    reg        aw_record_sent;
+    reg  [1:0] aw_credit;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            aw_burst_sent <= 1'b0;
+            aw_record_sent <= 1'b0;
+        end else begin
+            aw_burst_sent <= home_awvalid && home_awready;
+            aw_record_sent <= home_awvalid && home_awready && aw_port_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        aw_burst_part <= home_awid[1:0];
+    end
+
+    // W jobs in pick order: a write job sends the record's beats, a
+    // discard job drops the beats of a record that is not written
+    wire       w_queue_push = |pick_grant;
+    wire [9:0] w_queue_in = {pick_is_discard, pick_split_sel, pick_first_len_sel, pick_beats_sel, pick_part};
     wire [9:0] w_queue_head = w_queue[w_queue_read];
+    wire       w_queue_head_ready = w_queue_head[9] || (aw_credit != 2'd0);
 
     reg        cur_valid;
     reg [P-1:0] cur_select;
@@ -633,14 +795,30 @@ module lce_apply #(
     reg [2:0]  cur_beats;
     reg [2:0]  cur_index;
 
+    // A W beat goes to the port register, or to the skid entry while the
+    // port waits, so home_wready steers only those two registers
+    reg          w_skid_valid;
+    reg  [511:0] w_skid_data;
+    reg          w_skid_last;
+
     wire cur_data_valid = |(ap_data_valid & cur_select);
-    wire w_step = cur_valid && cur_data_valid && (cur_discard || !home_wvalid || home_wready);
+    wire w_step = cur_valid && cur_data_valid && (cur_discard || !w_skid_valid);
     wire w_load = w_step && !cur_discard;
     wire cur_last = cur_index == cur_beats;
     wire cur_advance = !cur_valid || (w_step && cur_last);
-    wire w_queue_pop = cur_advance && (w_queue_count != 2'd0);
+    wire w_queue_pop = cur_advance && (w_queue_count != 2'd0) && w_queue_head_ready;
+    wire w_job_write = w_queue_pop && !w_queue_head[9];
 
     assign ap_pop = cur_select & {P{w_step}};
+
+    always @(posedge clk) begin
+        if (rst)
+            aw_credit <= 2'd0;
+        else if (aw_record_sent && !w_job_write)
+            aw_credit <= aw_credit + 2'd1;
+        else if (!aw_record_sent && w_job_write)
+            aw_credit <= aw_credit - 2'd1;
+    end
 
     always @(posedge clk) begin
         if (w_queue_push)
@@ -687,8 +865,12 @@ module lce_apply #(
         end
     end
 
-    // W beat register, one gated 512-bit entry
+    // W beat, from the skid entry first
     reg  [511:0] w_source;
+    wire         w_source_last = cur_last || (cur_split && cur_index == cur_first_len);
+    wire         w_port_free = !home_wvalid || home_wready;
+    wire         w_port_load = w_port_free && (w_skid_valid || w_load);
+    wire         w_skid_clk;
     wire         wdata_clk;
 
     always @(*) begin
@@ -699,29 +881,42 @@ module lce_apply #(
         end
     end
 
-    lce_clock_gate u_wdata_gate (
+    lce_clock_gate u_wskid_gate (
         .clk        (clk),
         .enable     (w_load),
+        .test_enable(scan_en),
+        .gated_clk  (w_skid_clk)
+    );
+
+    always @(posedge w_skid_clk) begin
+        w_skid_data <= w_source;
+        w_skid_last <= w_source_last;
+    end
+
+    lce_clock_gate u_wdata_gate (
+        .clk        (clk),
+        .enable     (w_port_load),
         .test_enable(scan_en),
         .gated_clk  (wdata_clk)
     );
 
     always @(posedge wdata_clk) begin
-        home_wdata <= w_source;
+        home_wdata <= w_skid_valid ? w_skid_data : w_source;
+        home_wlast <= w_skid_valid ? w_skid_last : w_source_last;
     end
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             home_wvalid <= 1'b0;
-        else if (w_load)
-            home_wvalid <= 1'b1;
-        else if (home_wready)
-            home_wvalid <= 1'b0;
-    end
-
-    always @(posedge clk) begin
-        if (w_load)
-            home_wlast <= cur_last || (cur_split && cur_index == cur_first_len);
+            w_skid_valid <= 1'b0;
+        end else begin
+            if (w_port_free)
+                home_wvalid <= w_skid_valid || w_load;
+            if (w_skid_valid)
+                w_skid_valid <= !w_port_free;
+            else
+                w_skid_valid <= w_load && !w_port_free;
+        end
     end
 
     // Home responses, registered at the port

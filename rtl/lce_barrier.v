@@ -44,67 +44,133 @@ module lce_barrier (
     output reg  [6:0]  open_count
 );
 
-    localparam [2:0] S_FREE     = 3'd0;
-    localparam [2:0] S_OPEN     = 3'd1;
-    localparam [2:0] S_CLOSED   = 3'd2;
-    localparam [2:0] S_MARKER   = 3'd3;
-    localparam [2:0] S_RESOLVED = 3'd4;
+    localparam [2:0] S_FREE        = 3'd0;
+    localparam [2:0] S_OPEN        = 3'd1;
+    localparam [2:0] S_CLOSED      = 3'd2;
+    localparam [2:0] S_MARKER      = 3'd3;
+    localparam [2:0] S_RESOLVED    = 3'd4;
+    localparam [2:0] S_CLOSING     = 3'd5;
+    localparam [2:0] S_MARKER_SENT = 3'd6;
 
     integer s;
     integer g;
 
-    // Per-slot state and counts
+    // Per-slot state and counts. The progress count goes up with each
+    // record response until the slot resolves, and down with each record
+    // installed or skipped after it, so the slot is done at zero.
     reg [2:0]  state [0:63];
     reg [3:0]  appended [0:63];
-    reg [3:0]  responses [0:63];
-    reg [3:0]  done [0:63];
+    reg [3:0]  progress [0:63];
     reg [63:0] failed;
     reg [63:0] log_error;
+    reg [63:0] marker_error;
     reg [63:0] accepted;
-    reg [63:0] marker_sent;
-    reg [1:0]  status [0:63];
 
     reg [63:0] is_free;
+    reg [63:0] is_closing;
     reg [63:0] is_closed;
     reg [63:0] is_marker;
+    reg [63:0] is_marker_sent;
+    reg [63:0] is_owed;
     reg [63:0] ready;
-    reg [63:0] ready_to_marker;
     reg [63:0] free_now;
 
     always @(*) begin
         for (s = 0; s < 64; s = s + 1) begin
             is_free[s] = state[s] == S_FREE;
+            is_closing[s] = state[s] == S_CLOSING;
             is_closed[s] = state[s] == S_CLOSED;
             is_marker[s] = state[s] == S_MARKER;
-            free_now[s] = (state[s] == S_RESOLVED) && accepted[s] && (done[s] == appended[s]);
+            is_marker_sent[s] = state[s] == S_MARKER_SENT;
+            is_owed[s] = (state[s] == S_OPEN || state[s] == S_CLOSING || state[s] == S_CLOSED) && (progress[s] != appended[s]);
+            free_now[s] = (state[s] == S_RESOLVED) && accepted[s] && (progress[s] == 4'd0);
         end
     end
 
-    // Lowest set bit of a slot vector
+    // Lowest set bit of a slot vector, as a search over groups of eight
+    // so that its depth does not rest on synthesis
+    function automatic [2:0] lowest8;
+        input [7:0] bits;
+        begin
+            if (bits[0])
+                lowest8 = 3'd0;
+            else if (bits[1])
+                lowest8 = 3'd1;
+            else if (bits[2])
+                lowest8 = 3'd2;
+            else if (bits[3])
+                lowest8 = 3'd3;
+            else if (bits[4])
+                lowest8 = 3'd4;
+            else if (bits[5])
+                lowest8 = 3'd5;
+            else if (bits[6])
+                lowest8 = 3'd6;
+            else if (bits[7])
+                lowest8 = 3'd7;
+            else
+                lowest8 = 3'd0;
+        end
+    endfunction
+
     function automatic [5:0] lowest;
         input [63:0] vector;
+        reg   [7:0]  group_any;
+        reg   [2:0]  group_index;
         integer index;
         begin
-            lowest = 6'd0;
-            for (index = 63; index >= 0; index = index - 1) begin
-                if (vector[index])
-                    lowest = index[5:0];
-            end
+            for (index = 0; index < 8; index = index + 1)
+                group_any[index] = vector[8*index +: 8] != 8'd0;
+            group_index = lowest8(group_any);
+            lowest = {group_index, lowest8(vector[8*group_index +: 8])};
+        end
+    endfunction
+
+    function automatic [63:0] decode;
+        input [5:0] slot;
+        begin
+            decode = 64'd1 << slot;
+        end
+    endfunction
+
+    // Status of a resolved slot
+    function automatic [1:0] slot_status;
+        input failed_bit;
+        input log_error_bit;
+        input marker_error_bit;
+        begin
+            if (failed_bit)
+                slot_status = 2'd1;
+            else if (log_error_bit)
+                slot_status = 2'd2;
+            else if (marker_error_bit)
+                slot_status = 2'd3;
+            else
+                slot_status = 2'd0;
         end
     endfunction
 
     // Transaction table: tag at the take, record count at the close.
-    // A close waits in a short queue for a cycle without a take, and the
-    // slot counts as closed once its count is written.
-    reg  [5:0] close_queue_slot [0:3];
-    reg  [3:0] close_queue_failed;
-    reg  [1:0] close_queue_head;
-    reg  [1:0] close_queue_tail;
-    reg  [2:0] close_queue_count;
+    // A take can come every cycle, so a closing slot waits in its own
+    // state for a cycle without a take, and counts as closed once its
+    // count is written. The next slot to write is chosen a cycle ahead.
+    reg        close_pick_valid;
+    reg  [5:0] close_pick_slot;
 
-    wire       close_write = (close_queue_count != 3'd0) && !slot_take;
-    wire [5:0] close_write_slot = close_queue_slot[close_queue_head];
-    wire       close_write_failed = close_queue_failed[close_queue_head];
+    wire       close_write = close_pick_valid && !slot_take;
+    wire [63:0] close_next = (is_closing & ~(decode(close_pick_slot) & {64{close_write}}))
+                           | (decode(close_slot) & {64{close_valid}});
+
+    always @(posedge clk) begin
+        if (rst)
+            close_pick_valid <= 1'b0;
+        else
+            close_pick_valid <= close_next != 64'd0;
+    end
+
+    always @(posedge clk) begin
+        close_pick_slot <= lowest(close_next);
+    end
 
     reg        table_read;
     reg  [5:0] table_read_slot;
@@ -113,50 +179,28 @@ module lce_barrier (
     lce_sram_slot u_slot_table (
         .clk          (clk),
         .write        (slot_take || close_write),
-        .write_address(slot_take ? slot_id : close_write_slot),
-        .write_data   (slot_take ? {48'd0, take_tag} : {44'd0, appended[close_write_slot], 16'd0}),
+        .write_address(slot_take ? slot_id : close_pick_slot),
+        .write_data   (slot_take ? {48'd0, take_tag} : {44'd0, appended[close_pick_slot], 16'd0}),
         .write_mask   (slot_take ? 64'h0000_0000_0000_FFFF : 64'h0000_0000_000F_0000),
         .read         (table_read),
         .read_address (table_read_slot),
         .read_data    (table_data)
     );
 
-    always @(posedge clk) begin
-        if (rst) begin
-            close_queue_head <= 2'd0;
-            close_queue_tail <= 2'd0;
-            close_queue_count <= 3'd0;
-        end else begin
-            if (close_valid)
-                close_queue_tail <= close_queue_tail + 2'd1;
-            if (close_write)
-                close_queue_head <= close_queue_head + 2'd1;
-            close_queue_count <= close_queue_count + {2'd0, close_valid} - {2'd0, close_write};
-        end
-    end
-
-    always @(posedge clk) begin
-        if (close_valid) begin
-            close_queue_slot[close_queue_tail] <= close_slot;
-            close_queue_failed[close_queue_tail] <= close_failed;
-        end
-    end
-
     // Resolve one closed slot a cycle, from the ready bits of the last
     // cycle. A marker response pushes a completion too, so resolution
     // waits in that cycle.
-    wire        marker_response = lb_valid && lb_marker && is_marker[lb_slot];
-    wire        record_response = lb_valid && !lb_marker && (state[lb_slot] == S_OPEN || state[lb_slot] == S_CLOSED);
+    wire        marker_response = lb_valid && lb_marker && is_marker_sent[lb_slot];
+    // Ignore a record response for a slot that owes none
+    wire        record_response = lb_valid && !lb_marker && is_owed[lb_slot];
     wire [63:0] resolve_candidates = ready & is_closed & {64{!marker_response}};
     wire        resolve = resolve_candidates != 64'd0;
     wire [5:0]  resolve_slot = lowest(resolve_candidates);
-    wire        resolve_to_marker = ready_to_marker[resolve_slot];
+    wire        resolve_to_marker = !failed[resolve_slot] && !log_error[resolve_slot];
 
     always @(posedge clk) begin
-        for (s = 0; s < 64; s = s + 1) begin
-            ready[s] <= is_closed[s] && (responses[s] == appended[s]);
-            ready_to_marker[s] <= !failed[s] && !log_error[s];
-        end
+        for (s = 0; s < 64; s = s + 1)
+            ready[s] <= is_closed[s] && (progress[s] == appended[s]);
     end
 
     // Completions in the order the slots resolve
@@ -172,16 +216,14 @@ module lce_barrier (
     // Table reads for markers and completions, one a cycle
     reg        fetch_cpl;
     reg        fetch_mk;
-    reg  [1:0] fetch_status;
     reg        fetch_turn;
 
-    wire [63:0] marker_wanted = is_marker & ~marker_sent;
     wire        want_cpl = (cpl_queue_count != 7'd0) && !cpl_valid && !fetch_cpl;
-    wire        want_mk = (marker_wanted != 64'd0) && !mk_valid && !fetch_mk;
+    wire        want_mk = (is_marker != 64'd0) && !mk_valid && !fetch_mk;
     wire        start_cpl = want_cpl && (!want_mk || fetch_turn);
     wire        start_mk = want_mk && !start_cpl;
     wire [5:0]  cpl_head_slot = cpl_queue[cpl_queue_head];
-    wire [5:0]  marker_slot = lowest(marker_wanted);
+    wire [5:0]  marker_slot = lowest(is_marker);
 
     always @(*) begin
         table_read = start_cpl || start_mk;
@@ -212,8 +254,6 @@ module lce_barrier (
     always @(posedge clk) begin
         if (cpl_push)
             cpl_queue[cpl_queue_tail] <= cpl_push_slot;
-        if (start_cpl)
-            fetch_status <= status[cpl_head_slot];
     end
 
     // Marker and completion ports
@@ -233,6 +273,8 @@ module lce_barrier (
         end
     end
 
+    // Take the status in the fetch cycle from the registered slot; it was
+    // fixed when the slot entered the completion queue
     always @(posedge clk) begin
         if (start_mk)
             mk_slot <= marker_slot;
@@ -244,26 +286,42 @@ module lce_barrier (
             cpl_slot <= cpl_head_slot;
         if (fetch_cpl) begin
             cpl_tag <= table_data[15:0];
-            cpl_status <= fetch_status;
+            cpl_status <= slot_status(failed[cpl_slot], log_error[cpl_slot], marker_error[cpl_slot]);
         end
     end
 
     wire cpl_accept = cpl_valid && cpl_ready;
 
     // Slot life
+    wire [63:0] take_hit = decode(slot_id) & {64{slot_take}};
+    wire [63:0] close_hit = decode(close_slot) & {64{close_valid}};
+    wire [63:0] close_write_hit = decode(close_pick_slot) & {64{close_write}};
+    wire [63:0] resolve_hit = decode(resolve_slot) & {64{resolve}};
+    wire [63:0] marker_sent_hit = decode(marker_slot) & {64{start_mk}};
+    wire [63:0] lb_hit = decode(lb_slot);
+    wire [63:0] marker_response_hit = lb_hit & {64{marker_response}};
+    wire [63:0] record_response_hit = lb_hit & {64{record_response}};
+    wire [63:0] rec_done_hit = decode(rec_done_slot) & {64{rec_done}};
+    wire [63:0] done_hit = decode(done_slot) & {64{done_valid}};
+    wire [63:0] accept_hit = decode(cpl_slot) & {64{cpl_accept}};
+
     always @(posedge clk) begin
         if (rst) begin
             for (s = 0; s < 64; s = s + 1)
                 state[s] <= S_FREE;
         end else begin
             for (s = 0; s < 64; s = s + 1) begin
-                if (slot_take && slot_id == s[5:0])
+                if (take_hit[s])
                     state[s] <= S_OPEN;
-                else if (close_write && close_write_slot == s[5:0])
+                else if (close_hit[s])
+                    state[s] <= S_CLOSING;
+                else if (close_write_hit[s])
                     state[s] <= S_CLOSED;
-                else if (resolve && resolve_slot == s[5:0])
+                else if (resolve_hit[s])
                     state[s] <= resolve_to_marker ? S_MARKER : S_RESOLVED;
-                else if (marker_response && lb_slot == s[5:0])
+                else if (marker_sent_hit[s])
+                    state[s] <= S_MARKER_SENT;
+                else if (marker_response_hit[s])
                     state[s] <= S_RESOLVED;
                 else if (free_now[s])
                     state[s] <= S_FREE;
@@ -273,34 +331,29 @@ module lce_barrier (
 
     always @(posedge clk) begin
         for (s = 0; s < 64; s = s + 1) begin
-            if (slot_take && slot_id == s[5:0]) begin
+            if (take_hit[s]) begin
                 appended[s] <= 4'd0;
-                responses[s] <= 4'd0;
-                done[s] <= 4'd0;
+                progress[s] <= 4'd0;
                 failed[s] <= 1'b0;
                 log_error[s] <= 1'b0;
+                marker_error[s] <= 1'b0;
                 accepted[s] <= 1'b0;
-                marker_sent[s] <= 1'b0;
             end else begin
-                if (rec_done && rec_done_slot == s[5:0])
+                if (rec_done_hit[s])
                     appended[s] <= appended[s] + 4'd1;
-                if (record_response && lb_slot == s[5:0]) begin
-                    responses[s] <= responses[s] + 4'd1;
-                    log_error[s] <= log_error[s] || lb_error;
-                end
-                if (done_valid && done_slot == s[5:0])
-                    done[s] <= done[s] + 4'd1;
-                if (close_write && close_write_slot == s[5:0])
-                    failed[s] <= close_write_failed;
-                if (cpl_accept && cpl_slot == s[5:0])
+                if (record_response_hit[s])
+                    progress[s] <= progress[s] + 4'd1;
+                else if (done_hit[s])
+                    progress[s] <= progress[s] - 4'd1;
+                if (record_response_hit[s] && lb_error)
+                    log_error[s] <= 1'b1;
+                if (marker_response_hit[s] && lb_error)
+                    marker_error[s] <= 1'b1;
+                if (close_hit[s])
+                    failed[s] <= close_failed;
+                if (accept_hit[s])
                     accepted[s] <= 1'b1;
-                if (start_mk && marker_slot == s[5:0])
-                    marker_sent[s] <= 1'b1;
             end
-            if (resolve && resolve_slot == s[5:0])
-                status[s] <= failed[s] ? 2'd1 : 2'd2;
-            if (marker_response && lb_slot == s[5:0])
-                status[s] <= lb_error ? 2'd3 : 2'd0;
         end
     end
 
@@ -313,8 +366,8 @@ module lce_barrier (
         end else begin
             for (s = 0; s < 64; s = s + 1) begin
                 slot_resolved[s] <= state[s] == S_RESOLVED;
-                slot_commit[s] <= state[s] == S_RESOLVED && status[s] == 2'd0;
-                slot_hold[s] <= state[s] == S_RESOLVED && status[s] == 2'd3;
+                slot_commit[s] <= state[s] == S_RESOLVED && !failed[s] && !log_error[s] && !marker_error[s];
+                slot_hold[s] <= state[s] == S_RESOLVED && marker_error[s];
             end
         end
     end

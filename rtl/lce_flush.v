@@ -27,8 +27,8 @@ module lce_flush #(
     output reg                           log_awvalid,
     input  wire                          log_awready,
     output reg  [6:0]                    log_awid,
-    output reg  [47:0]                   log_awaddr,
-    output reg  [7:0]                    log_awlen,
+    output wire [47:0]                   log_awaddr,
+    output wire [7:0]                    log_awlen,
     output reg                           log_wvalid,
     input  wire                          log_wready,
     output reg  [511:0]                  log_wdata,
@@ -45,50 +45,79 @@ module lce_flush #(
 );
 
     localparam P = NUM_PARTITIONS;
-    localparam [2:0] PART_COUNT = NUM_PARTITIONS;
+    localparam [P-1:0] ONE = 1;
 
     genvar part;
-    integer offset;
+    integer index;
 
-    // Queue bursts until their W beats are sent
-    reg  [25:0] burst_entry [0:3];
+    // Queue bursts until their W beats are sent. A marker entry holds its
+    // records and tag, a record entry its partition and length.
+    reg  [20:0] burst_entry [0:3];
     reg  [1:0]  burst_head;
     reg  [1:0]  burst_tail;
     reg  [2:0]  burst_count;
 
-    // Stage the address between the choice and AW
+    // Stage the chosen AW with its address formed
     reg         addr_valid;
-    reg         addr_marker;
-    reg  [1:0]  addr_part;
-    reg  [5:0]  addr_slot;
+    reg  [6:0]  addr_id;
+    reg  [41:0] addr_line;
     reg  [2:0]  addr_len;
-    reg  [11:0] addr_seq;
-    wire        addr_move = addr_valid & (!log_awvalid | log_awready);
 
-    // Grant round robin over partitions
-    reg  [1:0]   last_part;
-    reg  [P-1:0] grant;
-    reg  [1:0]   grant_part;
-    reg          grant_any;
-    reg  [2:0]   candidate;
+    // Keep one AW in a skid entry, so that only the AW register sees awready
+    reg         aw_skid_valid;
+    reg  [6:0]  aw_skid_id;
+    reg  [41:0] aw_skid_line;
+    reg  [2:0]  aw_skid_len;
+    reg  [41:0] aw_line;
+    reg  [2:0]  aw_len;
+
+    wire addr_move = addr_valid & !aw_skid_valid;
+    wire aw_free = !log_awvalid | log_awready;
+
+    assign log_awaddr = {aw_line, 6'd0};
+    assign log_awlen = {5'd0, aw_len};
+
+    // Grant round robin over partitions, the first offered one after the
+    // last grant, else the first offered one. A partition is passed over in
+    // the cycle after its start, while its address sum still holds the old
+    // count. Its fl_valid is low then anyway.
+    reg  [P-1:0] after_last;
+    reg  [P-1:0] started;
+    wire [P-1:0] offered = fl_valid & ~started;
+    wire [P-1:0] offered_after = offered & after_last;
+    wire [P-1:0] request = (offered_after != {P{1'b0}}) ? offered_after : offered;
+    wire [P-1:0] grant = request & ~(request - ONE);
+    wire         grant_any = offered != {P{1'b0}};
+
+    // Pick the granted partition's fields
+    reg  [1:0]  grant_part;
+    reg  [5:0]  grant_slot;
+    reg  [2:0]  grant_beats;
+    reg  [11:0] grant_middle;
+    reg  [2:0]  grant_low;
+    reg  [11:0] record_seq [0:P-1];
+    reg  [P*12-1:0] record_middle;
 
     always @(*) begin
-        grant = {P{1'b0}};
         grant_part = 2'd0;
-        grant_any = 1'b0;
-        for (offset = 1; offset <= P; offset = offset + 1) begin
-            candidate = {1'b0, last_part} + offset[2:0];
-            if (candidate >= PART_COUNT)
-                candidate = candidate - PART_COUNT;
-            if (!grant_any & fl_valid[candidate[1:0]]) begin
-                grant[candidate[1:0]] = 1'b1;
-                grant_part = candidate[1:0];
-                grant_any = 1'b1;
+        grant_slot = 6'd0;
+        grant_beats = 3'd0;
+        grant_middle = 12'd0;
+        grant_low = 3'd0;
+        for (index = 0; index < P; index = index + 1) begin
+            if (grant[index]) begin
+                grant_part = grant_part | index[1:0];
+                grant_slot = grant_slot | fl_slot[index*6 +: 6];
+                grant_beats = grant_beats | fl_beats[index*3 +: 3];
+                grant_middle = grant_middle | record_middle[index*12 +: 12];
+                grant_low = grant_low | record_seq[index][2:0];
             end
         end
     end
 
-    wire choose = (burst_count != 3'd4) & (!addr_valid | addr_move);
+    // Choose a marker or a record while the queue and the AW stage have room
+    reg  marker_wrapped;
+    wire choose = (burst_count != 3'd4) & (!addr_valid | !aw_skid_valid) & !marker_wrapped;
     wire take_marker = choose & mk_valid;
     wire take_record = choose & !mk_valid & grant_any;
 
@@ -96,10 +125,7 @@ module lce_flush #(
     assign fl_start = take_record ? grant : {P{1'b0}};
 
     // Count records and markers
-    reg  [11:0] record_seq [0:P-1];
     reg  [11:0] marker_seq;
-    wire [5:0]  grant_slot = fl_slot[grant_part*6 +: 6];
-    wire [2:0]  grant_beats = fl_beats[grant_part*3 +: 3];
 
     generate
         for (part = 0; part < P; part = part + 1) begin : gen_seq
@@ -112,64 +138,101 @@ module lce_flush #(
         end
     endgenerate
 
+    // Form log and marker addresses. Bits 22:12 are summed a cycle ahead from
+    // the counters and select the upper bits or their increment. Every part
+    // of the bases is taken at that same edge, so that an address never mixes
+    // two values of a base. After the marker count passes a multiple of 64,
+    // choose waits a cycle for its sum.
+    reg  [24:0] log_high;
+    reg  [24:0] marker_high;
+    reg  [11:0] marker_middle;
+    wire [24:0] log_high_next = log_high + 25'd1;
+    wire [24:0] marker_high_next = marker_high + 25'd1;
+
+    always @(posedge clk) begin
+        log_high <= log_base[47:23];
+        marker_high <= marker_base[47:23];
+        marker_middle <= {1'b0, marker_base[22:12]} + {6'd0, marker_seq[11:6]};
+    end
+
+    generate
+        for (part = 0; part < P; part = part + 1) begin : gen_middle
+            localparam [1:0] PART = part;
+
+            always @(posedge clk) begin
+                record_middle[part*12 +: 12] <= {1'b0, log_base[22:12]} + {1'b0, PART, record_seq[part][11:3]};
+            end
+        end
+    endgenerate
+
+    wire [41:0] marker_line = {marker_middle[11] ? marker_high_next : marker_high,
+                               marker_middle[10:0], marker_seq[5:0]};
+    wire [41:0] record_line = {grant_middle[11] ? log_high_next : log_high,
+                               grant_middle[10:0], grant_low, 3'd0};
+
     always @(posedge clk) begin
         if (rst) begin
             marker_seq <= 12'd0;
-            last_part <= 2'd0;
+            marker_wrapped <= 1'b0;
+            started <= {P{1'b0}};
+            after_last <= ~ONE;
             addr_valid <= 1'b0;
         end else begin
+            marker_wrapped <= take_marker & (marker_seq[5:0] == 6'd63);
+            started <= fl_start;
             if (take_marker)
                 marker_seq <= marker_seq + 12'd1;
             if (take_record)
-                last_part <= grant_part;
+                after_last <= ~(grant | (grant - ONE));
             addr_valid <= take_marker | take_record | (addr_valid & !addr_move);
         end
     end
 
     always @(posedge clk) begin
         if (take_marker) begin
-            addr_marker <= 1'b1;
-            addr_slot <= mk_slot;
+            addr_id <= {1'b1, mk_slot};
+            addr_line <= marker_line;
             addr_len <= 3'd0;
-            addr_seq <= marker_seq;
         end else if (take_record) begin
-            addr_marker <= 1'b0;
-            addr_part <= grant_part;
-            addr_slot <= grant_slot;
+            addr_id <= {1'b0, grant_slot};
+            addr_line <= record_line;
             addr_len <= grant_beats;
-            addr_seq <= record_seq[grant_part];
         end
     end
 
-    // Form log and marker addresses
-    wire [35:0] addr_base = addr_marker ? marker_base[47:12] : log_base[47:12];
-    wire [10:0] addr_offset = addr_marker ? {5'd0, addr_seq[11:6]} : {addr_part, addr_seq[11:3]};
-    wire [11:0] addr_low = addr_marker ? {addr_seq[5:0], 6'd0} : {addr_seq[2:0], 9'd0};
-
+    // Move the staged AW to the AW register, or to the skid entry while the
+    // AW register is held
     always @(posedge clk) begin
         if (addr_move) begin
-            log_awid <= {addr_marker, addr_slot};
-            log_awaddr <= {addr_base + {25'd0, addr_offset}, addr_low};
-            log_awlen <= {5'd0, addr_len};
+            aw_skid_id <= addr_id;
+            aw_skid_line <= addr_line;
+            aw_skid_len <= addr_len;
+        end
+        if (aw_free & (aw_skid_valid | addr_move)) begin
+            log_awid <= aw_skid_valid ? aw_skid_id : addr_id;
+            aw_line <= aw_skid_valid ? aw_skid_line : addr_line;
+            aw_len <= aw_skid_valid ? aw_skid_len : addr_len;
         end
     end
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             log_awvalid <= 1'b0;
-        else if (addr_move)
-            log_awvalid <= 1'b1;
-        else if (log_awready)
-            log_awvalid <= 1'b0;
+            aw_skid_valid <= 1'b0;
+        end else begin
+            if (aw_free)
+                log_awvalid <= aw_skid_valid | addr_move;
+            aw_skid_valid <= (aw_skid_valid | addr_move) & !aw_free;
+        end
     end
 
     // Push the chosen burst
     wire        burst_push = take_marker | take_record;
-    wire [25:0] burst_new = take_marker ? {1'b1, 2'd0, 3'd0, mk_tag, mk_records} : {1'b0, grant_part, grant_beats, 20'd0};
-    wire [25:0] burst = burst_entry[burst_head];
-    wire        burst_marker = burst[25];
-    wire [1:0]  burst_part = burst[24:23];
-    wire [2:0]  burst_len = burst[22:20];
+    wire [20:0] burst_new = take_marker ? {1'b1, mk_records, mk_tag} : {1'b0, 15'd0, grant_part, grant_beats};
+    wire [20:0] burst = burst_entry[burst_head];
+    wire        burst_marker = burst[20];
+    wire [1:0]  burst_part = burst[4:3];
+    wire [2:0]  burst_len = burst[2:0];
 
     always @(posedge clk) begin
         if (burst_push)
@@ -177,16 +240,23 @@ module lce_flush #(
     end
 
     // Send W beats back to back. A burst may start on W before its AW is
-    // accepted, which AXI4 allows, because AW never waits for W.
-    reg  [2:0]  beat_count;
-    reg  [31:0] marker_number;
-    wire        w_load = !log_wvalid | log_wready;
-    wire        beat_ready = (burst_count != 3'd0) & (burst_marker | fl_data_valid[burst_part]);
-    wire        beat_send = w_load & beat_ready;
-    wire        beat_last = burst_len == beat_count;
-    wire        burst_done = beat_send & beat_last;
+    // accepted, which AXI4 allows, because AW never waits for W. A beat is
+    // sent while the W skid entry is empty, and goes to the W register or,
+    // while that is held, to the skid entry.
+    reg  [2:0]   beat_count;
+    reg  [31:0]  marker_number;
+    reg          w_skid_valid;
+    reg  [511:0] w_skid_data;
+    reg          w_skid_last;
+    wire         beat_ready = (burst_count != 3'd0) & (burst_marker | fl_data_valid[burst_part]);
+    wire         beat_send = beat_ready & !w_skid_valid;
+    wire         beat_last = burst_marker | (burst_len == beat_count);
+    wire         burst_done = beat_send & beat_last;
+    wire         w_free = !log_wvalid | log_wready;
+    wire         w_load = w_free & (w_skid_valid | beat_send);
     wire [511:0] record_beat = fl_data[burst_part*512 +: 512];
-    wire [511:0] marker_beat = {448'd0, marker_number, 12'd0, burst[3:0], burst[19:4]};
+    wire [511:0] marker_beat = {448'd0, marker_number, 12'd0, burst[19:0]};
+    wire [511:0] beat_data = burst_marker ? marker_beat : record_beat;
 
     generate
         for (part = 0; part < P; part = part + 1) begin : gen_pop
@@ -195,33 +265,48 @@ module lce_flush #(
     endgenerate
 
     wire w_gated_clk;
+    wire w_skid_gated_clk;
 
     lce_clock_gate u_wdata_gate (
         .clk        (clk),
-        .enable     (beat_send),
+        .enable     (w_load),
         .test_enable(scan_en),
         .gated_clk  (w_gated_clk)
     );
 
+    lce_clock_gate u_wskid_gate (
+        .clk        (clk),
+        .enable     (beat_send),
+        .test_enable(scan_en),
+        .gated_clk  (w_skid_gated_clk)
+    );
+
     always @(posedge w_gated_clk)
-        log_wdata <= burst_marker ? marker_beat : record_beat;
+        log_wdata <= w_skid_valid ? w_skid_data : beat_data;
+
+    always @(posedge w_skid_gated_clk)
+        w_skid_data <= beat_data;
 
     always @(posedge clk) begin
         if (beat_send)
-            log_wlast <= beat_last;
+            w_skid_last <= beat_last;
+        if (w_load)
+            log_wlast <= w_skid_valid ? w_skid_last : beat_last;
     end
 
     always @(posedge clk) begin
         if (rst) begin
             log_wvalid <= 1'b0;
+            w_skid_valid <= 1'b0;
             beat_count <= 3'd0;
             marker_number <= 32'd0;
             burst_head <= 2'd0;
             burst_tail <= 2'd0;
             burst_count <= 3'd0;
         end else begin
-            if (w_load)
-                log_wvalid <= beat_ready;
+            if (w_free)
+                log_wvalid <= w_skid_valid | beat_send;
+            w_skid_valid <= (w_skid_valid | beat_send) & !w_free;
             if (burst_done)
                 beat_count <= 3'd0;
             else if (beat_send)

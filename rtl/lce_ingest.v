@@ -30,7 +30,7 @@ module lce_ingest #(
     output reg                       rec_done,
     output reg  [5:0]                rec_done_slot,
     output reg                       close_valid,
-    output reg  [5:0]                close_slot,
+    output wire [5:0]                close_slot,
     output reg                       close_failed,
 
     output reg                       ins_valid,
@@ -97,8 +97,30 @@ module lce_ingest #(
         .gated_clk  (m_gated_clk)
     );
 
-    always @(posedge m_gated_clk)
+    // Step the low half of the beat from the port as it lands, with the crc
+    // field of a header beat taken as zero. The CRC step is linear, so the
+    // terms of the four 64-bit lanes of this half and the term of the
+    // landing register's high half are XORed into the state. A term for each
+    // lane keeps each port path to 64 nearby pins.
+    wire [255:0] pin_low = next_header ? {ing_tdata[255:64], 32'd0, ing_tdata[31:0]} : ing_tdata[255:0];
+    wire [127:0] pin_low_term;
+    reg  [127:0] m_low_term;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : gen_low_lane
+            lce_crc32c u_crc_low (
+                .crc_in (32'd0),
+                .data   ({448'd0, pin_low[64 * lane +: 64]} << (64 * lane)),
+                .crc_out(pin_low_term[32 * lane +: 32])
+            );
+        end
+    endgenerate
+
+    always @(posedge m_gated_clk) begin
         m_data <= ing_tdata;
+        m_low_term <= pin_low_term;
+    end
 
     always @(posedge clk) begin
         if (ing_tready) begin
@@ -158,14 +180,13 @@ module lce_ingest #(
     // Step the CRC one beat a cycle
     reg  [31:0] crc_state;
     reg  [31:0] crc_expect;
-    wire [31:0] crc_data_term;
+    wire [31:0] crc_high_term;
     wire [31:0] crc_state_term;
-    wire [511:0] crc_beat = m_header ? {m_data[511:64], 32'd0, m_data[31:0]} : m_data;
 
-    lce_crc32c u_crc_data (
+    lce_crc32c u_crc_high (
         .crc_in (32'd0),
-        .data   (crc_beat),
-        .crc_out(crc_data_term)
+        .data   ({m_data[511:256], 256'd0}),
+        .crc_out(crc_high_term)
     );
 
     lce_crc32c u_crc_state (
@@ -205,20 +226,41 @@ module lce_ingest #(
     wire end_bad = cut_short | (m_length_end & (m_last != last_flag));
     wire format_fail = (m_header & header_bad & !discard_now) | (live_end & end_bad);
 
+    // Clock the CRC state and the header fields through gates, which keeps
+    // an enable choice off the CRC path
+    wire crc_gated_clk;
+    wire header_gated_clk;
+
+    lce_clock_gate u_crc_gate (
+        .clk        (clk),
+        .enable     (m_fresh),
+        .test_enable(scan_en),
+        .gated_clk  (crc_gated_clk)
+    );
+
+    lce_clock_gate u_header_gate (
+        .clk        (clk),
+        .enable     (m_fresh & m_header),
+        .test_enable(scan_en),
+        .gated_clk  (header_gated_clk)
+    );
+
+    always @(posedge crc_gated_clk)
+        crc_state <= crc_state_term ^ m_low_term[31:0] ^ m_low_term[63:32] ^ m_low_term[95:64]
+                   ^ m_low_term[127:96] ^ crc_high_term;
+
+    always @(posedge header_gated_clk) begin
+        crc_expect <= m_data[63:32];
+        record_part <= beat_part;
+        record_last <= beat_last_flag;
+        record_bank <= beat_bank;
+        record_set <= beat_set;
+        record_key_tag <= beat_key_tag;
+    end
+
     always @(posedge clk) begin
-        if (m_fresh) begin
-            crc_state <= crc_state_term ^ crc_data_term;
-            if (m_header) begin
-                crc_expect <= m_data[63:32];
-                record_part <= beat_part;
-                record_last <= beat_last_flag;
-                record_bank <= beat_bank;
-                record_set <= beat_set;
-                record_key_tag <= beat_key_tag;
-            end
-            if (m_first)
-                txn_tag <= beat_tag;
-        end
+        if (m_fresh & m_first)
+            txn_tag <= beat_tag;
         check_record <= live_end;
         check_last <= m_last;
         check_cut <= cut_short;
@@ -351,7 +393,6 @@ module lce_ingest #(
     reg         post_record;
     reg         post_close;
     reg         post_failed;
-    reg  [5:0]  post_slot;
 
     wire        result_push = check_valid & (check_record | check_last);
     wire [14:0] head = result_entry[result_head];
@@ -411,11 +452,11 @@ module lce_ingest #(
         post_record <= head_record;
         post_close <= head[13];
         post_failed <= head[12];
-        post_slot <= head[9:4];
-        rec_done_slot <= post_slot;
-        close_slot <= post_slot;
+        rec_done_slot <= desc_slot;
         close_failed <= post_failed;
     end
+
+    assign close_slot = rec_done_slot;
 
     generate
         for (part = 0; part < P; part = part + 1) begin : gen_desc

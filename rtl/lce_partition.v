@@ -309,9 +309,12 @@ module lce_partition #(
 
     // Advance pointers. Ring space is freed beat by beat as the applier reads
     // it, and the descriptor after the record's last read.
+    // Count room from the registered indices, so an entry freed at this edge
+    // shows as room one cycle later
     wire [6:0] desc_tail_next = desc_tail + {6'd0, desc_valid};
     wire [6:0] apply_index_next = apply_index + {6'd0, ap_advance};
-    wire [6:0] desc_used_next = desc_tail_next - apply_index_next;
+    wire [6:0] desc_used = desc_tail - apply_index;
+    wire       desc_room_next = desc_valid ? (desc_used < 7'd62) : (desc_used < 7'd63);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -341,7 +344,7 @@ module lce_partition #(
 
             desc_tail <= desc_tail_next;
             apply_index <= apply_index_next;
-            desc_room <= desc_used_next < 7'd63;
+            desc_room <= desc_room_next;
 
             if (fl_start)
                 fl_started <= 1'b1;

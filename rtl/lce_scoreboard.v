@@ -198,9 +198,12 @@ module lce_scoreboard (
 
     reg [DEPTH-1:0] landed;
 
+    // An entry lands with its bank's insert. oldest already holds the bank
+    // match, so neither term indexes by an entry's bank, which is unknown
+    // while the entry is empty.
     always @(*) begin
         for (i = 0; i < DEPTH; i = i + 1)
-            landed[i] = oldest[inf_bank[i]][i] && insert_go[inf_bank[i]];
+            landed[i] = (oldest[0][i] && insert_go[0]) || (oldest[1][i] && insert_go[1]);
     end
 
     // Drive the banks: lookup read, else release read, else insert write
@@ -254,7 +257,11 @@ module lce_scoreboard (
         end
     end
 
-    wire lookup_blocked = recovery || (overflow_count != 12'd0) || inflight_hit || (|way_hit[look2_bank]);
+    // An insert that overflowed at the last edge is not in the count yet
+    reg [1:0] overflow_up;
+    reg       overflow_down;
+
+    wire lookup_blocked = recovery || (overflow_count != 12'd0) || (overflow_up != 2'd0) || inflight_hit || (|way_hit[look2_bank]);
 
     // Release compare: clear the first matching way, else count down
     wire [3:0] release_hit = way_hit[cmp_bank];
@@ -302,12 +309,18 @@ module lce_scoreboard (
         cleared_way <= release_way;
     end
 
-    // Overflow count
+    // Overflow count, a cycle after the insert or release that changes it.
+    // A pending decrement only makes lookups answer blocked one cycle longer.
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
+            overflow_up <= 2'd0;
+            overflow_down <= 1'b0;
             overflow_count <= 12'd0;
-        else
-            overflow_count <= overflow_count + {11'd0, insert_overflow[0]} + {11'd0, insert_overflow[1]} - {11'd0, release_count_down};
+        end else begin
+            overflow_up <= insert_overflow;
+            overflow_down <= release_count_down;
+            overflow_count <= overflow_count + {11'd0, overflow_up[0]} + {11'd0, overflow_up[1]} - {11'd0, overflow_down};
+        end
     end
 
     // Accept an insert into the first free entry
