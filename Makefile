@@ -64,7 +64,9 @@ floorplan: synth
 	$(call layout_stage,pins,$(FLOW_DIR)/pdn.odb)
 
 place: floorplan
-	$(call layout_stage,place,$(FLOW_DIR)/pins.odb)
+	$(call layout_stage,global_place,$(FLOW_DIR)/pins.odb)
+	$(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb)
+	$(call layout_stage,place,$(FLOW_DIR)/scan_stitch.odb)
 
 # Checks of the placed layout
 check-floorplan:
@@ -72,7 +74,7 @@ check-floorplan:
 	    CHECK_DEF=$(abspath $(FLOW_DIR))/place.def \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must fail on a copy of the layout with the edits of the bad case
+# The check must fail on a copy of the layout, and on one of the chain list, with the edits of the bad cases
 check-floorplan-case:
 	@sed -f tests/cases/floorplan_bad.sed $(FLOW_DIR)/place.def > $(FLOW_DIR)/place_bad.def
 	@if FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
@@ -80,6 +82,12 @@ check-floorplan-case:
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; then \
 	    echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; \
 	else echo "check-floorplan-case: the check failed the bad floorplan, as it must"; fi
+	@sed -f tests/cases/scan_chains_bad.sed $(FLOW_DIR)/scan_chains.tsv > $(FLOW_DIR)/scan_chains_bad.tsv
+	@if FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
+	    CHECK_DEF=$(abspath $(FLOW_DIR))/place.def CHECK_CHAINS=$(abspath $(FLOW_DIR))/scan_chains_bad.tsv \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; then \
+	    echo "check-floorplan-case: the check passed a bad chain list"; exit 1; \
+	else echo "check-floorplan-case: the check failed the bad chain list, as it must"; fi
 
 slvt-share:
 	@$(PYTHON) scripts/slvt_share $(FLOW_DIR)/place.def

@@ -88,6 +88,23 @@ set_output_delay {*}$dma -max 500 [get_ports {pt_out[*]}]
 set_output_delay {*}$dma -min 0 [get_ports {pt_out[*]}]
 
 # Scan ports
+# Each chain stays within one clock domain, and its ports take that domain's
+# clock. The chains of cfg_clk and dma_clk come last, and core_clk has the
+# rest, as in the shift constraints.
+set cfg_chains 1
+set dma_chains 3
+set core_chains [expr {[llength [get_ports {scan_in[*]}]] - $cfg_chains - $dma_chains}]
+set chain 0
+foreach {clock count budget} [list core_clk $core_chains 425 cfg_clk $cfg_chains 850 dma_clk $dma_chains 500] {
+    set reference [at_mean_arrival $clock]
+    for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
+        set_input_delay {*}$reference -max $budget [get_ports scan_in\[$chain\]]
+        set_input_delay {*}$reference -min 0 [get_ports scan_in\[$chain\]]
+        set_output_delay {*}$reference -max $budget [get_ports scan_out\[$chain\]]
+        set_output_delay {*}$reference -min 0 [get_ports scan_out\[$chain\]]
+    }
+}
+
 # The chains carry data only in shift, whose constraints time these ports at
 # 10 ns. Here the scan enable holds every flop on its data input, so the
 # paths from scan_in and to scan_out serve no function and are not timed.

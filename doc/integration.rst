@@ -47,8 +47,11 @@ Scan
 
 ``scan_en`` is 0 in functional mode. In shift mode every clock runs at 10 ns
 and ``scan_en`` is 1. ``scan_in`` and ``scan_out`` are ``SCAN_CHAINS`` bits
-wide. Each chain stays in one clock domain, and the chain list with its domain
-is written by the flow with the layout.
+wide (108). Each chain stays in one clock domain: chains 0 to 103 run on
+core_clk, 104 on cfg_clk and 105 to 107 on dma_clk. The chain list with each
+chain's domain and length is written by the flow with the layout. Each scan
+flop's data output is QN, so a chain inverts once a flop; the list gives the
+count.
 
 Power
 -----

@@ -13,7 +13,7 @@ Parameters
 Parameter       Value    Use
 ==============  =======  ===========================================================
 NUM_PARTITIONS  4        Partition rings (1 to 4 accepted; every macro is in only at 4)
-SCAN_CHAINS     80       Scan chains, and the width of ``scan_in`` and ``scan_out``
+SCAN_CHAINS     108      Scan chains, and the width of ``scan_in`` and ``scan_out``
 ==============  =======  ===========================================================
 
 Ports

@@ -453,6 +453,10 @@ early and late. In ``func`` the clocks run as above. In ``shift`` every clock
 runs at 10 ns, ``scan_en`` is 1, and the chains shift. Every flip-flop is on a
 scan chain of at most 500 flip-flops within one clock domain, and no chain ends
 on a synchronizer's first stage. The chain count is ``SCAN_CHAINS`` in the RTL.
+The plan's 80 chains held too few flops: the netlist has about 51,800 core_clk,
+92 cfg_clk and 1,154 dma_clk flops, which need 104, 1 and 3 chains of at most
+500, so ``SCAN_CHAINS`` is 108. Chains 0 to 103 are core_clk's, 104 is
+cfg_clk's and 105 to 107 are dma_clk's.
 Clock gates stand behind ``lce_clock_gate``, whose test enable is ``scan_en``.
 
 Floorplan

@@ -66,9 +66,17 @@ set side_pin_bottom_gap 4.0
 set north_south_pin_layer M5
 set south_pin_pitch 1.296
 
+# Port registers
+# Registers that a west, east or lookup port drives, or that drive one, are
+# held to a strip this deep along their edge.
+set port_strip_depth 20.0
+
 # Scan chains
 set scan_chain_limit 500
-set scan_stitched 0
+# repair_design buffers scan_en by slew, and the check holds each net of its
+# tree to this many loads, which an unbuffered enable exceeds by far.
+set scan_enable_fanout 128
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Power grid
 set rail_width 0.018
@@ -95,3 +103,4 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.60
+

@@ -146,7 +146,10 @@ set east_of_clock [ports dma_clk dma_rst_n scan_en]
 foreach scan_in [ports scan_in] scan_out [ports scan_out] {
     lappend east_of_clock $scan_in $scan_out
 }
-place_run south $east_of_clock [expr {$middle + $south_pin_pitch}] $south_pin_pitch
+# Close the pitch where the scan pins would run past the core's east end
+set east_room [expr {$die_width - $core_margin - $middle - $south_pin_pitch}]
+set east_pitch [expr {min($south_pin_pitch, $east_room / [llength $east_of_clock])}]
+place_run south $east_of_clock [expr {$middle + $south_pin_pitch}] $east_pitch
 puts [format "south edge: %d pins, core_clk at %.3f um" [expr {1 + [llength $west_of_clock] + [llength $east_of_clock]}] $middle]
 
 # Check that every port has a place

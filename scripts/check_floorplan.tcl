@@ -350,7 +350,9 @@ proc source_of {net} {
     set inversions 0
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [list port [$bterm getName] [expr {$inversions % 2}]]
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName] $inversions]
+            }
         }
         set driver ""
         foreach iterm [$net getITerms] {
@@ -371,7 +373,7 @@ proc source_of {net} {
         } elseif {[regexp {^ICG} $master]} {
             set net [[$inst findITerm CLK] getNet]
         } else {
-            return [list pin "[$inst getName]/[[$driver getMTerm] getName]" [expr {$inversions % 2}]]
+            return [list pin "[$inst getName]/[[$driver getMTerm] getName]" $inversions]
         }
         if {$net eq "NULL"} {
             return [list none "" 0]
@@ -390,7 +392,12 @@ foreach inst $cells {
     if {[regexp {^SDF} $master]} {
         lappend flops $inst
         set enable [[$inst findITerm SE] getNet]
-        if {$enable eq "NULL" || [source_of $enable] ne {port scan_en 0}} {
+        if {$enable eq "NULL"} {
+            lappend loose_enables [$inst getName]
+            continue
+        }
+        lassign [source_of $enable] kind where inversions
+        if {$kind ne "port" || $where ne "scan_en" || $inversions % 2} {
             lappend loose_enables [$inst getName]
         }
     }
@@ -398,64 +405,183 @@ foreach inst $cells {
 verdict scan_flops [expr {[llength $plain_flops] == 0}] "[llength $flops] scan flops, [llength $plain_flops] others [lrange $plain_flops 0 2]"
 verdict scan_enables [expr {[llength $loose_enables] == 0}] "[llength $loose_enables] scan enables not on scan_en [lrange $loose_enables 0 2]"
 
-# Scan chains: at most the limit, one clock domain, no end on a first stage
+# The scan_en tree: buffers and inverters only, no net over the fanout limit
+set tree_nets [list [[$block findBTerm scan_en] getNet]]
+set tree_cells 0
+set widest 0
+set wide_nets {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+    set net [lindex $tree_nets $index]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr fanout
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+            incr tree_cells
+            lappend tree_nets [[$inst findITerm Y] getNet]
+        }
+    }
+    set widest [expr {max($widest, $fanout)}]
+    if {$fanout > $scan_enable_fanout} {
+        lappend wide_nets "[$net getName] ($fanout)"
+    }
+}
+verdict scan_enable_tree [expr {[llength $wide_nets] == 0}] \
+    "$tree_cells buffers and inverters, widest net $widest loads (at most $scan_enable_fanout) [lrange $wide_nets 0 2]"
+
+# Scan chain list
+# Each line names a chain, its clock domain, its length, the inversions
+# between scan_in and scan_out, and its first and last flop.
+set list_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$::env(FLOW_DIR)/scan_chains.tsv"}]
+set listed {}
+set list_faults {}
+if {![file exists $list_file]} {
+    lappend list_faults "no chain list $list_file"
+} else {
+    set handle [open $list_file]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    if {[lindex $lines 0] ne "chain\tdomain\tlength\tinversions\tfirst\tlast"} {
+        lappend list_faults "unexpected header in $list_file"
+    }
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line \t]
+        lassign $fields chain domain length inversions first last
+        if {[llength $fields] != 6 || ![string is digit -strict $chain] || ![string is digit -strict $length] \
+            || ![string is digit -strict $inversions] || [dict exists $listed $chain]} {
+            lappend list_faults "unparsed line '$line'"
+            continue
+        }
+        dict set listed $chain [list $domain $length $inversions $first $last]
+    }
+}
+puts "Read [dict size $listed] chains from $list_file"
+
+# Chains as both modes' constraints number them: core_clk, then cfg_clk, then dma_clk
+set counts {}
+foreach mode {func shift} {
+    set sdc [file join [file dirname [info script]] .. constraints lce_$mode.sdc]
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^set cfg_chains (\d+)$} $text -> cfg_chains] || ![regexp -line {^set dma_chains (\d+)$} $text -> dma_chains]} {
+        error "No chain counts for cfg_clk and dma_clk in $sdc"
+    }
+    dict set counts "$cfg_chains $dma_chains" $mode
+}
+if {[dict size $counts] != 1} {
+    error "The func and shift constraints give cfg_clk and dma_clk different chain counts: [dict keys $counts]"
+}
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+        incr scan_ports
+    }
+}
+set domain_faults {}
+set count_faults {}
+set length_faults {}
+set end_faults {}
+set core_chains [expr {$scan_ports - $cfg_chains - $dma_chains}]
+for {set chain 0} {$chain < $scan_ports} {incr chain} {
+    set expected [expr {$chain < $core_chains ? "core_clk" : ($chain < $core_chains + $cfg_chains ? "cfg_clk" : "dma_clk")}]
+    if {![dict exists $listed $chain]} {
+        lappend count_faults "chain $chain not listed"
+        continue
+    }
+    lassign [dict get $listed $chain] domain length inversions first last
+    if {$domain ne $expected} {
+        lappend domain_faults "chain $chain listed on $domain, the constraints time it on $expected"
+    }
+    if {$length > $scan_chain_limit || $length == 0} {
+        lappend length_faults "chain $chain listed with $length flops"
+    }
+    if {[regexp {rst_sync[^[:alnum:]]+first_stage} $last]} {
+        lappend end_faults "chain $chain listed as ending on $last"
+    }
+}
+if {[dict size $listed] != $scan_ports} {
+    lappend count_faults "[dict size $listed] chains listed for $scan_ports scan ports"
+}
+
+# Trace each chain back from scan_out through the layout
+set traced_faults {}
 set stitched 0
+set chain_flops 0
 foreach inst $flops {
     if {[[$inst findITerm SI] getNet] ne "NULL"} {
         incr stitched
     }
 }
-if {!$scan_stitched} {
-    verdict scan_chains [expr {$stitched == 0}] "chains not stitched yet; $stitched of [llength $flops] scan inputs connected"
-} else {
-    set chain_faults {}
-    set longest 0
-    set chains 0
-    foreach bterm [$block getBTerms] {
-        if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
-        incr chains
-        set length 0
-        set clocks {}
-        set net [$bterm getNet]
-        set last ""
-        while {1} {
-            lassign [source_of $net] kind where
-            if {$kind eq "port"} {
-                if {$where ne "scan_in\[$chain\]"} {
-                    lappend chain_faults "chain $chain starts at $where"
-                }
-                break
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
+    set length 0
+    set inversions 0
+    set clocks {}
+    set first ""
+    set last ""
+    set net [$bterm getNet]
+    while {1} {
+        lassign [source_of $net] kind where passed
+        incr inversions $passed
+        if {$kind eq "port"} {
+            if {$where ne "scan_in\[$chain\]"} {
+                lappend traced_faults "chain $chain starts at $where"
             }
-            if {$kind ne "pin"} {
-                lappend chain_faults "chain $chain is open"
-                break
-            }
-            set inst [$block findInst [file dirname $where]]
-            if {$inst eq "NULL" || ![regexp {^SDF} [[$inst getMaster] getName]]} {
-                lappend chain_faults "chain $chain passes $where"
-                break
-            }
-            if {$last eq ""} {
-                set last [$inst getName]
-            }
-            incr length
-            dict set clocks [lindex [source_of [[$inst findITerm CLK] getNet]] 1] 1
-            set net [[$inst findITerm SI] getNet]
+            break
         }
-        set longest [expr {max($longest, $length)}]
-        if {$length > $scan_chain_limit} {
-            lappend chain_faults "chain $chain has $length flops"
+        if {$kind ne "pin"} {
+            lappend traced_faults "chain $chain is open"
+            break
         }
-        if {[dict size $clocks] > 1} {
-            lappend chain_faults "chain $chain mixes [dict keys $clocks]"
+        set inst [$block findInst [file dirname $where]]
+        if {$inst eq "NULL" || ![regexp {^SDF} [[$inst getMaster] getName]] || [file tail $where] ne "QN"} {
+            lappend traced_faults "chain $chain passes $where"
+            break
         }
-        if {[regexp {rst_sync[^[:alnum:]]+first_stage} $last]} {
-            lappend chain_faults "chain $chain ends on $last"
+        if {$last eq ""} {
+            set last [$inst getName]
         }
+        set first [$inst getName]
+        incr length
+        incr inversions
+        if {$length > 4 * $scan_chain_limit} {
+            lappend traced_faults "chain $chain loops"
+            break
+        }
+        dict set clocks [lindex [source_of [[$inst findITerm CLK] getNet]] 1] 1
+        set net [[$inst findITerm SI] getNet]
     }
-    verdict scan_chains [expr {[llength $chain_faults] == 0 && $stitched == [llength $flops]}] \
-        "$chains chains, longest $longest (at most $scan_chain_limit), $stitched of [llength $flops] flops stitched, [llength $chain_faults] faults [lrange $chain_faults 0 2]"
+    incr chain_flops $length
+    if {$length > $scan_chain_limit} {
+        lappend length_faults "chain $chain has $length flops"
+    }
+    if {[regexp {rst_sync[^[:alnum:]]+first_stage} $last]} {
+        lappend end_faults "chain $chain ends on $last"
+    }
+    if {![dict exists $listed $chain]} continue
+    lassign [dict get $listed $chain] domain listed_length listed_inversions listed_first listed_last
+    if {[dict keys $clocks] ne [list $domain]} {
+        lappend domain_faults "chain $chain listed on $domain, its flops are on [dict keys $clocks]"
+    }
+    if {$length != $listed_length || $first ne $listed_first || $last ne $listed_last} {
+        lappend traced_faults "chain $chain runs $length flops from $first to $last, listed $listed_length from $listed_first to $listed_last"
+    }
+    if {($inversions - $listed_inversions) % 2} {
+        lappend traced_faults "chain $chain inverts $inversions times, listed $listed_inversions"
+    }
 }
+verdict scan_chain_list [expr {[llength $list_faults] == 0 && [llength $count_faults] == 0}] \
+    "[dict size $listed] chains listed for $scan_ports scan ports, [llength $list_faults] unread lines, [llength $count_faults] faults [lrange [concat $list_faults $count_faults] 0 2]"
+verdict scan_chain_lengths [expr {[llength $length_faults] == 0}] \
+    "at most $scan_chain_limit flops a chain, [llength $length_faults] faults [lrange $length_faults 0 2]"
+verdict scan_chain_domains [expr {[llength $domain_faults] == 0}] \
+    "$core_chains core_clk, $cfg_chains cfg_clk and $dma_chains dma_clk chains, [llength $domain_faults] faults [lrange $domain_faults 0 2]"
+verdict scan_chain_ends [expr {[llength $end_faults] == 0}] \
+    "no chain ends on a synchronizer's first stage, [llength $end_faults] faults [lrange $end_faults 0 2]"
+verdict scan_chains [expr {[llength $traced_faults] == 0 && $stitched == [llength $flops] && $chain_flops == [llength $flops]}] \
+    "$chain_flops of [llength $flops] flops on chains, $stitched stitched, [llength $traced_faults] faults against the list [lrange $traced_faults 0 2]"
 
 if {$failures} {
     puts "Floorplan check: $failures failed"

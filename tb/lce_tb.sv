@@ -10,6 +10,8 @@ module lce_tb;
     localparam int RECORDS = 16384;
     localparam int TXNS = 16384;
     localparam int CSR_IDS = 4096;
+    // Scan chains of the block as built (interface, parameters)
+    localparam int SCAN_CHAINS = 108;
 
     localparam int CLEAR = 0;
     localparam int BLOCKED = 1;
@@ -104,7 +106,7 @@ module lce_tb;
     logic [575:0] pt_in_q = '0;
 
     // Design ports
-    wire [79:0] scan_out;
+    wire [SCAN_CHAINS-1:0] scan_out;
     wire ing_tready;
     wire cpl_valid;
     wire [15:0] cpl_tag;
@@ -161,7 +163,7 @@ module lce_tb;
         .cfg_rst_n      (cfg_rst_n),
         .dma_rst_n      (dma_rst_n),
         .scan_en        (1'b0),
-        .scan_in        (80'd0),
+        .scan_in        ({SCAN_CHAINS{1'b0}}),
         .scan_out       (scan_out),
         .ing_tvalid     (ing_tvalid),
         .ing_tready     (ing_tready),
