@@ -27,7 +27,7 @@ ifneq ($(PLACED_CELL_AREA),)
 export PLACED_CELL_AREA
 endif
 
-.PHONY: synth synth-counts floorplan place check-floorplan check-floorplan-case slvt-share picture early model ci scan-plan versions clean-flow
+.PHONY: synth synth-counts floorplan place cts grt check-floorplan check-floorplan-case slvt-share picture early model ci scan-plan versions clean-flow
 
 # Synthesis
 synth:
@@ -67,6 +67,12 @@ place: floorplan
 	$(call layout_stage,global_place,$(FLOW_DIR)/pins.odb)
 	$(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb)
 	$(call layout_stage,place,$(FLOW_DIR)/scan_stitch.odb)
+
+cts: place
+	$(call layout_stage,cts,$(FLOW_DIR)/place.odb)
+
+grt: cts
+	$(call layout_stage,grt,$(FLOW_DIR)/cts.odb)
 
 # Checks of the placed layout
 check-floorplan:

@@ -104,3 +104,13 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.60
 
+# Clock trees
+# The platform prices clock wires at 51 ohm/um, while M5, on which the trunks
+# run, has 19. The sink slew is aimed at SS, where the buffers' slews run
+# about 1.5 times those at typical, to stay within the specification's 60 ps
+# at typical.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_sink_slew 80
+set macro_leaf_buffer BUFx12f_ASAP7_75t_L
