@@ -27,7 +27,7 @@ ifneq ($(PLACED_CELL_AREA),)
 export PLACED_CELL_AREA
 endif
 
-.PHONY: synth synth-counts floorplan place cts grt check-floorplan check-floorplan-case slvt-share picture early model ci scan-plan versions clean-flow
+.PHONY: synth synth-counts floorplan place cts grt check-floorplan check-floorplan-case check-slack-case slvt-share-case slvt-share picture early model ci scan-plan versions clean-flow
 
 # Synthesis
 synth:
@@ -98,6 +98,12 @@ check-floorplan-case:
 slvt-share:
 	@$(PYTHON) scripts/slvt_share $(FLOW_DIR)/place.def
 
+# The count must fail on a layout where half the cells are SLVT
+slvt-share-case:
+	@if $(PYTHON) scripts/slvt_share tests/cases/slvt_bad.def; then \
+	    echo "slvt-share-case: the count passed a bad share"; exit 1; \
+	else echo "slvt-share-case: the count failed the bad share, as it must"; fi
+
 scan-plan:
 	@PLAN_DEF=$(FLOW_DIR)/place.def PLAN_TSV=$(FLOW_DIR)/scan_plan.tsv FLOW_DIR=$(abspath $(FLOW_DIR)) \
 	    NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
@@ -117,14 +123,23 @@ early:
 model:
 	$(MAKE) -C model
 
-# Continuous integration: sources and bench, then the layout through placement
+# The slack check must fail on a log with a negative slack that no pending row names
+check-slack-case:
+	@if $(PYTHON) scripts/check_slack tests/cases/slack_bad.log /dev/null placed_slack; then \
+	    echo "check-slack-case: the check passed a negative slack"; exit 1; \
+	else echo "check-slack-case: the check failed the negative slack, as it must"; fi
+
+# Continuous integration: sources, bench and mutants, then the layout through placement
 ci:
-	signoff run signoff/lce.toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/lce.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lce-$(VARIANT).ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-case
 	$(MAKE) slvt-share
+	$(MAKE) slvt-share-case
 	$(PYTHON) scripts/check_slack $(FLOW_DIR)/place.log signoff/pending placed_slack
+	$(MAKE) check-slack-case
 
 versions:
 	@$(TOOL_VERSIONS)
