@@ -21,9 +21,9 @@ report_tns -digits 1
 
 # Repair setup on placed wires, clocks still ideal, then legalize again
 # At the default price of area the repair stopped with 40% of the cell area
-# still free and 561 ends failing (runs/placement_effort.rst). A higher
-# price, more rounds and closing the ends within reach took the same
-# placement from -70 ps to +11 ps for 0.4% of area.
+# still free and 561 ends failing (run record "Placement at high repair
+# effort"). A higher price, more rounds and closing the ends within reach
+# took the same placement from -70 ps to +11 ps for 0.4% of area.
 set_effort high
 set_opt_config -area_per_period 10 -close_reachable 1
 repair_timing -setup

@@ -35,6 +35,26 @@ entries of its staging buffer. The flat netlist is 20% above the 110,000
 cells that one ASAP7 level of the sign-off command fits on this machine, and
 the plan's rule then takes the partition count down one step.
 
+Partition count
+---------------
+
+``NUM_PARTITIONS`` stays 4, against that rule. By the counts above, P = 3
+would still be about 113,000 cells (one partition less), so the rule would
+go on to P = 2, and either count fails the specification's throughput goal
+of 940 ingest beats per 1,000 cycles. Each ring's single port takes one
+append in three cycles (the three-cycle rotation of the specification's
+"Ring and schedule"). The workload's transaction is four records of four
+beats, one record for each of four partitions by the key hash. With three
+or two rings, one ring gets two of the four records, so 8 beats wait for
+24 cycles of appends and the transaction takes at least 24 cycles for 16
+beats: at most 667 beats per 1,000 cycles. This is reasoned from the
+schedule; no bench ran at P = 3 or 2.
+
+The open consequence is the size of one sign-off level: the flat placed
+layout has about 146,000 cells, above what one level fits on this machine.
+It stays listed as open in the README until the layout is split into levels
+or the partition's 9,471 flops shrink.
+
 Flops and scan chains by clock domain
 -------------------------------------
 
@@ -62,7 +82,7 @@ Synthesis keeps every register of the RTL with its polarity, keeps the 329
 clock gates that the RTL instantiates, and bars the flops without a scan
 twin (``tools/README.rst`` gives the settings). It rebuilds logic
 that the RTL writes link by link, which on the RTL of the first placement
-took the estimate from -162 ps to -97 ps (``runs/crc_synthesis.rst`` covers
+took the estimate from -162 ps to -97 ps (the run record "CRC-32C steps in synthesis" covers
 the CRC steps).
 
 Not checked yet: equivalence of this netlist to the RTL.

@@ -3,3 +3,13 @@ first_placement_xor_trees,07a579e+,placement,-215.4,-401041,-5.2,0,,54980,149316
 first_placement_rebuilt,07a579e+,placement,-179.2,-398440,-5.2,0,,54942,149948
 first_synthesis,07a579e+,synthesis,-38,,,,,48972,132486
 first_placement,07a579e+,placement,-192.1,-376033,-6.0,0,,54968,149268
+port_strips_off,291c709+,placement,-67.4,-947,-3.6,0,,54983,146211
+port_strips,291c709+,placement,-12.2,-164,-3.2,0,,55252,147764
+clock_tree_first,291c709+,clock tree,1.0,0,9.4,,,57026,161406
+global_route_first,291c709+,global route,2.9,0,8.1,0,,57474,165532
+placement_default_effort,80432db-,placement,-70.1,-11892,3.6,0,,55313,
+placement_effort,80432db-,placement,11.5,0,3.6,0,,55291,147476
+synthesis,1b35d49,synthesis,-231,,,,,49039,129734
+placement,1b35d49,placement,12.7,0,0.0,0,,55187,146488
+clock_tree,b2f4916,clock tree,2.5,0,4.8,,,57041,159544
+global_route,b2f4916,global route,13.9,0,2.7,0,,57433,163413
