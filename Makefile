@@ -27,7 +27,7 @@ ifneq ($(PLACED_CELL_AREA),)
 export PLACED_CELL_AREA
 endif
 
-.PHONY: synth synth-counts floorplan place cts grt check-floorplan check-floorplan-case check-slack-case slvt-share-case slvt-share picture early model ci scan-plan versions clean-flow
+.PHONY: synth synth-counts floorplan place cts grt route gds check-floorplan check-floorplan-case check-slack-case slvt-share-case slvt-share picture early model ci scan-plan versions clean-flow
 
 # Synthesis
 synth:
@@ -73,6 +73,22 @@ cts: place
 
 grt: cts
 	$(call layout_stage,grt,$(FLOW_DIR)/cts.odb)
+
+route: grt
+	$(call layout_stage,route,$(FLOW_DIR)/grt.odb)
+
+# Stream the routed layout to GDS with the cells' layouts; the SRAM macros
+# of the kit have an abstract alone and stay empty
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: route
+	@$(STAGE) --dir $(FLOW_DIR) --name gds --input $(FLOW_DIR)/final.def --input scripts/gds_merge \
+	    --output $(FLOW_DIR)/final.gds -- $(PYTHON) scripts/gds_merge --def $(FLOW_DIR)/final.def --top $(TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(GDS_CELLS),--gds $(gds)) $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,--allow-empty $(macro)) --out $(FLOW_DIR)/final.gds
 
 # Checks of the placed layout
 check-floorplan:

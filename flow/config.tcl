@@ -114,3 +114,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_sink_slew 80
 set macro_leaf_buffer BUFx12f_ASAP7_75t_L
+
+# Detailed routing
+set route_iterations 64
+# Each threshold voltage has its own implant, so each gets fillers of its
+# own. Decap cells stay out, since put in after routing they can break the
+# spacing to the wires.
+set filler_cells {}
+foreach vt {L R SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
