@@ -15,7 +15,7 @@ BENCH_PROGRAM = $(BENCH_DIR)/obj/bench
 # Four states by default; --x-initial 0 starts every register at zero instead
 BENCH_POPPY_FLAGS ?=
 
-.PHONY: bench bench-poppy bench-random-start
+.PHONY: bench bench-four-state bench-random-start
 
 # Build as the sign-off command does: Verilator with timing, registers from zero
 $(BENCH_PROGRAM): $(BENCH_SOURCES) tb/lce_tb_tests.svh design.json
@@ -41,8 +41,8 @@ bench: $(BENCH_PROGRAM)
 	done; \
 	echo "$$failed failed, $$total s in all"; [ $$failed -eq 0 ]
 
-# Every run in Poppy
-bench-poppy:
+# Every run in Poppy, in four states: no control output may be unknown after reset
+bench-four-state:
 	@mkdir -p $(BENCH_DIR)/poppy
 	@printf '%s\n' +incdir+tb $(BENCH_SOURCES) > $(BENCH_DIR)/poppy/files.f
 	@failed=0; \
@@ -77,3 +77,57 @@ bench-random-start: $(BENCH_PROGRAM)
 	    done; \
 	done; \
 	echo "$$failed failed"; [ $$failed -eq 0 ]
+
+# Scan shift simulation of the placed netlist, written anew on every run
+SCAN_DEF ?= $(BUILD)/flow/$(VARIANT)/place.def
+SCAN_CHAIN_LIST ?= $(BUILD)/flow/$(VARIANT)/scan_chains.tsv
+SCAN_SIM_DIR ?= build/scan-sim
+SCAN_SIM_SEED ?= 1
+SCAN_SIM_THREADS ?= 4
+SCAN_SIM_TOP = lce_scan_tb
+SCAN_SIM_NETLIST = $(SCAN_SIM_DIR)/lce.v
+SCAN_SIM_CELLS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
+SCAN_SIM_SOURCES = $(SCAN_SIM_CELLS) $(BENCH_MODELS) $(SCAN_SIM_NETLIST) tests/scan/lce_scan_tb.sv
+
+.PHONY: scan-sim scan-sim-case $(SCAN_SIM_NETLIST)
+
+# Run both in bash, whose pipefail keeps the simulator's exit code through tee
+scan-sim scan-sim-case: SHELL = /bin/bash
+
+$(SCAN_SIM_NETLIST): $(SCAN_DEF) scripts/scan_netlist.tcl flow/config.tcl
+	@mkdir -p $(SCAN_SIM_DIR)
+	@echo "Writing $@ from $(SCAN_DEF)"
+	@FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
+	    SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$@ \
+	    openroad -no_init -no_splash -exit scripts/scan_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(SCAN_SIM_DIR)/netlist.log; rm -f $@; exit 1; }
+	@grep -v '^\[INFO' $(SCAN_SIM_DIR)/netlist.log
+
+# Shift through every chain of list $(1), run named $(2), in four states from unknown flops
+define scan_shift
+	set -o pipefail; \
+	$(PYTHON) scripts/scan_chain_data $(1) $(SCAN_SIM_DIR)/$(2).txt \
+	&& printf '%s\n' $(SCAN_SIM_SOURCES) > $(SCAN_SIM_DIR)/files.f \
+	&& $(SIMULATE) -f $(SCAN_SIM_DIR)/files.f --top $(SCAN_SIM_TOP) --seed $(SCAN_SIM_SEED) \
+	    --threads $(SCAN_SIM_THREADS) -nospecify +chains=$(SCAN_SIM_DIR)/$(2).txt +seed=$(SCAN_SIM_SEED) \
+	    2>&1 | tee $(SCAN_SIM_DIR)/$(2).log
+endef
+
+scan-sim: $(SCAN_SIM_NETLIST)
+	@$(call scan_shift,$(SCAN_CHAIN_LIST),scan); code=$$?; \
+	if [ $$code -eq 0 ] && grep -qx 'SCAN PASS' $(SCAN_SIM_DIR)/scan.log; then \
+	    echo "scan-sim: every chain of $(SCAN_CHAIN_LIST) shifts as listed"; \
+	else echo "scan-sim: failed on $(SCAN_CHAIN_LIST) (exit $$code), see $(SCAN_SIM_DIR)/scan.log"; exit 1; fi
+
+# The simulation must fail on a chain list with one length and one inversion count off by one
+scan-sim-case: $(SCAN_SIM_NETLIST)
+	@sed -f tests/cases/scan_sim_bad.sed $(SCAN_CHAIN_LIST) > $(SCAN_SIM_DIR)/scan_chains_bad.tsv
+	@edits=$$(diff $(SCAN_CHAIN_LIST) $(SCAN_SIM_DIR)/scan_chains_bad.tsv | grep -c '^>'); \
+	if [ $$edits -ne 2 ]; then \
+	    echo "scan-sim-case: the edit changed $$edits chains of $(SCAN_CHAIN_LIST), not 2"; exit 1; fi
+	@$(call scan_shift,$(SCAN_SIM_DIR)/scan_chains_bad.tsv,scan_bad); \
+	if grep -q '^SCAN FAIL: ' $(SCAN_SIM_DIR)/scan_bad.log; then \
+	    echo "scan-sim-case: the simulation failed the bad chain list, as it must"; \
+	elif grep -qx 'SCAN PASS' $(SCAN_SIM_DIR)/scan_bad.log; then \
+	    echo "scan-sim-case: the simulation passed a bad chain list"; exit 1; \
+	else echo "scan-sim-case: the simulation ended with no verdict, see $(SCAN_SIM_DIR)/scan_bad.log"; exit 1; fi
