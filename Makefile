@@ -145,7 +145,9 @@ check-slack-case:
 	    echo "check-slack-case: the check passed a negative slack"; exit 1; \
 	else echo "check-slack-case: the check failed the negative slack, as it must"; fi
 
-# Continuous integration: sources, bench and mutants, then the layout through placement
+# Continuous integration: sources, bench and mutants, the layout through
+# placement with its checks, the four-state bench, the scan shift simulation,
+# and the layout on through routing to GDS
 ci:
 	signoff run signoff/lce.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lce-$(VARIANT).ci
 	$(MAKE) place
@@ -156,6 +158,11 @@ ci:
 	$(MAKE) slvt-share-case
 	$(PYTHON) scripts/check_slack $(FLOW_DIR)/place.log signoff/pending placed_slack
 	$(MAKE) check-slack-case
+	$(MAKE) bench-four-state
+	$(MAKE) scan-sim
+	$(MAKE) scan-sim-case
+	$(MAKE) gds
+	$(PYTHON) scripts/check_slack $(FLOW_DIR)/route.log signoff/pending routed_slack
 
 versions:
 	@$(TOOL_VERSIONS)
