@@ -781,6 +781,9 @@ module lce_tb;
     longint taint_from [$];
     longint taint_to [$];
     int taint_set [$];
+    // Edges in which the test knows that an insert waits in the overflow count
+    longint overflow_known_from = NEVER;
+    longint overflow_known_to = NEVER;
 
     // Recovery state history: mode from an edge on
     longint recovery_edge [$];
@@ -916,6 +919,8 @@ module lce_tb;
         int result;
         int sure;
         int i;
+        if (overflow_known_from <= n && n < overflow_known_to)
+            return BLOCKED;
         result = CLEAR;
         foreach (taint_from[t]) begin
             if (taint_from[t] <= n && n < taint_to[t]) begin
@@ -1705,6 +1710,13 @@ module lce_tb;
         endcase
     endfunction
 
+    // Give the home write of record r its response at edge at instead
+    function automatic void home_answer_at(int r, longint at);
+        foreach (b_q[1][k])
+            if (b_q[1][k].kind == BURST_HOME && b_q[1][k].ref_id == r)
+                b_q[1][k].ready_at = at;
+    endfunction
+
     //------------------------------------------------------------------
     // Core reset of the bench's models
     //------------------------------------------------------------------
@@ -1719,6 +1731,8 @@ module lce_tb;
             if (recs[i].hold_clear > e1)
                 recs[i].hold_clear = e1;
         end
+        if (overflow_known_to > e1)
+            overflow_known_to = e1;
         // A recovery-done write still in flight may land after the reset
         recovery_change(e1, recovery_done_pending ? EITHER : BLOCKED);
         recovery_done_pending = 1'b0;

@@ -448,6 +448,8 @@
         b_latency_min[1] = 2;
         b_latency_max[1] = 20;
 
+        release_behind_insert();
+
         // Aliases block
         note("alias of a held key");
         probe_records = 1'b1;
@@ -461,6 +463,108 @@
         auto_budget = 30;
         wait_budget(20000);
         settle("lookups");
+    endtask
+
+    // Four keys fill a set of bank 1, their installs held back. A second record of the
+    // last key then waits in flight behind two older inserts while lookups take bank 1
+    // in every cycle, and the install of the key's first record answers eight edges
+    // after the second record's last beat. The first record's release must wait for
+    // that insert, so the insert finds the set full and every lookup answers blocked
+    // until the second record is installed.
+    task automatic release_behind_insert();
+        int index;
+        int g;
+        int t;
+        int gens [4];
+        int held [4];
+        int second;
+        int i;
+        int waited;
+        bit written;
+        longint last_beat;
+        longint install;
+        logic [63:0] key;
+
+        note("release queued behind a second insert of its key, in a full set");
+        index = 256 + urange(RNG_TEST, 0, 255);
+        key = steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'd3, index);
+        b_latency_min[1] = 1500;
+        b_latency_max[1] = 1500;
+
+        // Fill the set, the key last
+        for (int k = 0; k < 3; k++)
+            gens[k] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1,
+                steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'(k), index));
+        gens[3] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1, key);
+        foreach (gens[k]) begin
+            wait_model(gens[k], t);
+            held[k] = txns[txn_index(t)].rec_base;
+        end
+
+        // Wait for the four home writes
+        waited = 0;
+        do begin
+            cycles(1);
+            waited++;
+            written = 1'b1;
+            foreach (held[k]) begin
+                i = rec_index(held[k]);
+                if (recs[i].home_parts == 0 || recs[i].home_next < recs[i].home_parts)
+                    written = 1'b0;
+            end
+        end while (!written && waited < 2000);
+        if (!written)
+            fail("home writes of the four keys in one set never arrived");
+
+        // Lookups of another key of bank 1
+        probe_add(steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'd0, 256 + (index + 1) % 256), cycle + 1, cycle + 120, -1, 0);
+        cycles(4);
+
+        // Two inserts of bank 1 ahead of the second record of the key
+        g = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1,
+            steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'd0, 256 + (index + 2) % 256));
+        g = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1,
+            steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'd1, 256 + (index + 3) % 256));
+        g = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1, key);
+        wait_model(g, t);
+        second = txns[txn_index(t)].rec_base;
+        last_beat = recs[rec_index(second)].hold_start;
+
+        // First install answered at last_beat + 8
+        if (cycle >= last_beat + 7)
+            fail($sformatf("bench saw the last beat at edge %0d too late to time the install", last_beat));
+        home_answer_at(held[3], last_beat + 7);
+        waited = 0;
+        while (!recs[rec_index(held[3])].installed && waited < 200) begin
+            cycles(1);
+            waited++;
+        end
+        if (!recs[rec_index(held[3])].installed) begin
+            fail("first install of the key was never answered");
+            return;
+        end
+        install = recs[rec_index(held[3])].hold_release;
+        note($sformatf("second record's last beat at edge %0d, first record's install answered at edge %0d", last_beat, install));
+
+        // Known blocked from install + 64. The second record's install answers 1500
+        // cycles after its home write, well after the window closes.
+        overflow_known_from = install + 64;
+        overflow_known_to = install + 200;
+        while (cycle < install + 64)
+            cycles(1);
+        csr_expect(REG_OVERFLOW_COUNT, 32'h1);
+        csr_expect(REG_STATUS, 32'h2, 32'h2);
+        lookup_probe({rnd(RNG_TEST), rnd(RNG_TEST)}, 8);
+        csr_sync();
+        if (cycle >= overflow_known_to)
+            fail("checks of the overflow outlasted their window");
+
+        b_latency_min[1] = 2;
+        b_latency_max[1] = 20;
+        settle("release behind an insert");
+        csr_expect(REG_OVERFLOW_COUNT, 32'h0);
+        csr_expect(REG_STATUS, 32'h0, 32'h2);
+        lookup_probe({rnd(RNG_TEST), rnd(RNG_TEST)}, 4);
     endtask
 
     //------------------------------------------------------------------
