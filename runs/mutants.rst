@@ -1,0 +1,56 @@
+Mutation survivors
+==================
+
+The sign-off command's mutation check passed on the RTL and bench of commit
+1b35d49 (``make ci`` on commit f71865c), with two of the 30 mutants drawn
+over all modules surviving and all 20 in control logic caught.
+
+==========  ===========================================================  ==============================
+Survivor    Change                                                       Outcome
+==========  ===========================================================  ==============================
+23          ``rtl/lce_scoreboard.v``: the release's bank stuck at 0 in   killed by a new case in the
+            the test of which in-flight inserts it waits for              lookups run
+19          ``rtl/lce_barrier.v``: bit 0 of a slot's state stuck at 1    equivalent under legal
+            in the test of whether log responses are owed                 stimulus, stays
+==========  ===========================================================  ==============================
+
+Survivor 23
+-----------
+
+By the specification's "Scoreboard" section a release waits for the
+in-flight inserts of its own bank, set and tag that were queued before it.
+The mutant compares the entries' banks with bank 0, so a release in bank 1
+skips that wait. Its one effect that shows at the ports is in a full set:
+the design lands the second insert of a key first, finds the set full and
+counts overflow, so every lookup answers blocked until the next release,
+while the mutant releases first and the insert takes the freed way. The
+lookups run now builds exactly that case. It fills one set of bank 1 with
+four keys, holds a second insert of the last key third in the in-flight
+buffer behind lookups in every cycle, answers the key's first install eight
+cycles after the second record's last beat, and from 64 cycles later checks
+that ``OVERFLOW_COUNT`` and ``STATUS.OVERFLOW`` read 1 and that unrelated
+keys answer blocked. On the mutant the run fails at edge 5377 in both
+simulators, and it failed on seeds 2 to 9 too. With the case in (commit
+e0c34e2), the check caught 29 of 30 and all 20 control mutants.
+
+Survivor 19
+-----------
+
+The mutation hits the comparison "state is open" of one slot (slot 2 in the
+netlist that the check builds), so a free slot whose last transaction
+appended records looks owed. The design and the mutant then differ only
+when a log write response for that slot arrives while the slot is free. No
+legal stimulus gives one:
+
+- a slot is freed only after every log response of its records has
+  returned (specification, "Transaction slots");
+- the log slave returns one response for each accepted AW and no other, and
+  the engine does not guard against a response with no write outstanding
+  (interface, "Log and home, AXI4 write masters");
+- a core reset also resets the fabric side of both masters, so no old
+  response returns after it (specification, "Reset of one domain alone").
+
+A scratch bench outside the project that forced an error response for slot
+2 on an idle engine saw the mutant set ``ERROR.LOG_WRITE`` and the design
+not. That response breaks the interface, so the bench does not send it, and
+the survivor stays listed.
