@@ -49,7 +49,13 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 read_rtl -top $top {*}$defines {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# Write the inner stages for the equivalence check, if asked
+# The stages guide the checker and leave the netlist as it is.
+set stage_options {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+    lappend stage_options -stages $::env(SYNTH_STAGES)
+}
+synthesize {*}$stage_options
 
 # Write the netlist and reports
 write_netlist -flat $out/$top.v

@@ -18,3 +18,4 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --
 
 # Testbench runs
 include tools/sim.mk
+include tools/equiv.mk
