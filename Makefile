@@ -147,7 +147,8 @@ check-slack-case:
 
 # Continuous integration: sources, bench and mutants, the layout through
 # placement with its checks, the four-state bench, the scan shift simulation,
-# and the layout on through routing to GDS
+# the layout on through routing to GDS, and the equivalence of both netlists
+# to the RTL
 ci:
 	signoff run signoff/lce.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lce-$(VARIANT).ci
 	$(MAKE) place
@@ -163,6 +164,9 @@ ci:
 	$(MAKE) scan-sim-case
 	$(MAKE) gds
 	$(PYTHON) scripts/check_slack $(FLOW_DIR)/route.log signoff/pending routed_slack
+	$(MAKE) equiv
+	$(MAKE) equiv-case
+	$(MAKE) equiv-routed
 
 versions:
 	@$(TOOL_VERSIONS)
