@@ -100,7 +100,7 @@ puts "Hung [llength $macro_clocks] macro clock pins on the nearest leaves"
 
 # Time the port budgets from the built trees, then repair
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 estimate_parasitics -placement
 puts "Clock trees built, before repair:"
 report_worst_slack -max -digits 1

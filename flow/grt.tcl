@@ -7,7 +7,7 @@ open_stage cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 
 # Route every net globally
 global_route -congestion_report_file $flow_dir/grt_congestion.rpt -verbose

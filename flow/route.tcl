@@ -7,7 +7,7 @@ open_stage grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Route globally again for the guides, then in detail

@@ -10,8 +10,16 @@ proc read_libraries {} {
     }
 }
 
-proc read_timing {} {
+# Read the constraints, with the scan enable left free
+# Repairs then buffer the enable's tree for slew and pad the shift paths for
+# hold; sign-off's modes hold the enable by case analysis.
+proc read_constraints {} {
     read_sdc $::sdc_file
+    unset_case_analysis [get_ports scan_en]
+}
+
+proc read_timing {} {
+    read_constraints
     source $::platform/setRC.tcl
     set_dont_use $::dont_use_cells
 }
