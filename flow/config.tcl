@@ -14,14 +14,20 @@ set cell_lefs [list \
     $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
-set liberty_files {}
-foreach vt {LVT RVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+# Setup is timed at SS and hold at SS and FF, as sign-off times them. The
+# SRAM macros have one view, which serves both corners.
+set corners {slow SS fast FF}
+foreach {corner pvt} $corners {
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_*.lib*]
+        }
     }
-}
-foreach macro $macro_masters {
-    lappend liberty_files $platform/lib/NLDM/$macro.lib
+    foreach macro $macro_masters {
+        lappend files $platform/lib/NLDM/$macro.lib
+    }
+    dict set liberty_files $corner $files
 }
 
 # Cells the layout may not add

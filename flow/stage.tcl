@@ -5,8 +5,11 @@ set_thread_count $threads
 file mkdir $flow_dir
 
 proc read_libraries {} {
-    foreach liberty $::liberty_files {
-        read_liberty $liberty
+    define_corners {*}[dict keys $::liberty_files]
+    dict for {corner files} $::liberty_files {
+        foreach liberty $files {
+            read_liberty -corner $corner $liberty
+        }
     }
 }
 
