@@ -141,7 +141,7 @@ model:
 
 # The slack check must fail on a log with a negative slack that no pending row names
 check-slack-case:
-	@if $(PYTHON) scripts/check_slack tests/cases/slack_bad.log /dev/null placed_slack; then \
+	@if $(PYTHON) scripts/check_slack tests/cases/slack_bad.log /dev/null placed_slack setup; then \
 	    echo "check-slack-case: the check passed a negative slack"; exit 1; \
 	else echo "check-slack-case: the check failed the negative slack, as it must"; fi
 
@@ -157,7 +157,7 @@ ci:
 	$(MAKE) check-floorplan-case
 	$(MAKE) slvt-share
 	$(MAKE) slvt-share-case
-	$(PYTHON) scripts/check_slack $(FLOW_DIR)/place.log signoff/pending placed_slack
+	$(PYTHON) scripts/check_slack $(FLOW_DIR)/place.log signoff/pending placed_slack setup
 	$(MAKE) check-slack-case
 	$(MAKE) bench-four-state
 	$(MAKE) scan-sim
