@@ -27,7 +27,7 @@ ifneq ($(PLACED_CELL_AREA),)
 export PLACED_CELL_AREA
 endif
 
-.PHONY: synth synth-counts floorplan place cts grt route gds check-floorplan check-floorplan-case check-slack-case slvt-share-case slvt-share picture early model ci scan-plan versions clean-flow
+.PHONY: synth synth-counts floorplan place cts grt route gds check-floorplan check-floorplan-case check-slack-case slvt-share-case slvt-share picture picture-routed early model ci scan-plan versions clean-flow
 
 # Synthesis
 synth:
@@ -128,6 +128,11 @@ scan-plan:
 picture:
 	@mkdir -p doc/img
 	@PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=doc/img/lce_placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui scripts/picture.tcl
+
+picture-routed:
+	@mkdir -p doc/img
+	@PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/img/lce_routed.png PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -gui scripts/picture.tcl
 
 # Constraints and taps against the specification's limits, before routing

@@ -23,11 +23,19 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Shade the placement density, which shows at a small size where single
-# cells would not
-gui::set_display_controls "Heat Maps/Placement Density" visible true
-gui::set_heatmap Placement GridX 4
-gui::set_heatmap Placement GridY 4
-gui::set_heatmap Placement rebuild
+# cells would not, or show the wires of a routed layout
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+} else {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement GridX 4
+    gui::set_heatmap Placement GridY 4
+    gui::set_heatmap Placement rebuild
+}
 
 puts "Writing $image"
 set block [ord::get_db_block]

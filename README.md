@@ -9,35 +9,48 @@ returns its completion, and then installs each record at its home address. A
 576-bit bus of the packet buffer passes through on its own clock. The block is
 one flat hard macro, `lce`, on ASAP7 at 1.175 GHz at the SS corner.
 
-![Placed layout of the base revision](doc/img/lce_placed.png)
+![Routed layout of the base revision](doc/img/lce_routed.png)
 
 ## Targets and results
 
-Layout figures are from commit 1b35d49 (placement) and b2f4916 (clock trees
-and global route), in func at the SS corner with 5% OCV and 3% uncertainty.
+Layout figures are from commit 6324bec (the layout stages as they stand,
+`make gds` at 8 threads), in func with 5% OCV and 3% uncertainty, setup at
+SS and hold at SS and FF, on the router's own extraction. Sign-off figures
+name their run.
 
 | Target | Specification | Measured | Run record, commit |
 |---|---|---|---|
-| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.2 | signoff bench, 1b35d49 |
-| Bench runs | all pass, in both simulators | 10 of 10, four-state too | signoff bench, and the four-state runs that tools/ defines, 1b35d49 |
-| Mutants | 26 of 30 and 14 of 20 caught | pass, 2 survivors | signoff mutants, 1b35d49 |
-| Placed setup WNS | no worse than -43 ps | +12.7 ps (TNS 0) | "Placement at high repair effort", 1b35d49 |
-| Setup and hold after clock trees | | +2.5 ps, +4.8 ps | "Clock trees and global routing", b2f4916 |
-| Setup and hold at global route | | +13.9 ps, +2.7 ps, no overflow | "Clock trees and global routing", b2f4916 |
+| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.2 | signoff bench, 1aa2b59 |
+| Bench runs | all pass, in both simulators | 10 of 10, four-state too | signoff bench and the four-state runs that tools/ defines, 1aa2b59 |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20, 1 survivor equivalent under legal stimulus | "Mutation survivors", e0c34e2 |
+| Placed setup WNS | no worse than -43 ps | +20.2 ps (TNS 0) | "Detailed routing and the first sign-off timing", 6324bec |
+| Setup and hold after routing | met | +2.2 ps, 0.0 ps, no router violation | same record, 6324bec |
 | Cells after synthesis | about 84,000 (one sign-off level fits 110,000) | 129,734 | "Placement at high repair effort", 1b35d49 |
-| Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops | `make check-floorplan`, 1b35d49 |
-| SLVT share | at most 28% | 6.3% placed, 9.2% at global route | `make slvt-share`, 1b35d49 |
-| Utilization | 53% | 54.7% placed | `make check-floorplan`, 1b35d49 |
+| Cells in the routed DEF | | 202,195 with taps, 60,483 um2 | "Detailed routing and the first sign-off timing", 6324bec |
+| Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | `make check-floorplan` and `make scan-sim`, 1aa2b59 |
+| Equivalence of both netlists to the RTL | proved | proved (synthesized and routed, scan off) | `make equiv`, `make equiv-routed`, 2ef2e57 |
+| SLVT share | at most 28% | 6.4% placed, 10.2% routed | `make slvt-share`, 6324bec |
+| Utilization | 53% | 55% placed, 60% routed | `make check-floorplan`, 6324bec |
+
+A full `signoff run` on the routed layout of commit 0bc6cbb (`-D variant=trial`,
+before hold was timed at FF) has so far passed lock, size, design, bench,
+coverage, equiv, rtl, gatesim, lvs, mutants, placement and drc, and failed
+structure: 11 constant outputs (address bits that alignment holds at 0) and
+the two unread `bresp[0]` inputs are not yet listed as allowed. Its timing
+checks had not reported when this was written. The earlier partial run on
+commit b3756c1's layout is in the record "Detailed routing and the first
+sign-off timing".
 
 ## What is closed and what is open
 
-Not signed off: no full `signoff run` has been made. Closed: the
+Not signed off: no `signoff run` has ended in SIGNOFF PASS. Closed: the
 specification, interface, integration notes, review table, Murphi models
 (`make model`), reference model, full RTL, the testbench (all ten runs pass in
 Verilator and in the four-state simulator, mutants pass and run in CI), the
-constraints, and the flow through placement, clock trees and global route,
-with the floorplan and scan check, the SLVT count and the early sign-off in
-CI. Each project check in CI is also run on a bad input and seen to fail.
+constraints, the flow from synthesis to GDS with no router violation and met
+setup and hold in the flow's own timing, the scan shift simulation, and the
+equivalence of both netlists to the RTL. Each of the project's own checks in
+CI is also run on a bad input and seen to fail.
 
 Open:
 
@@ -45,14 +58,16 @@ Open:
   the sign-off command fits on this machine. The partition count stays 4,
   because three or two rings cannot carry the workload's 940 beats per
   1,000 cycles (run record "First synthesis", section "Partition count").
-  A full sign-off needs the layout split into levels or smaller partitions.
-- Two mutants survive: a stuck bit of the barrier's owed-response test and
-  the bank term of the release's wait for earlier inserts. Both are under
-  study for a better test.
-- Hold repair after the clock trees added 7,851 buffers, and the macros'
-  clock pins arrive up to 100 ps after the latest register.
-- Detailed routing, GDS, the scan shift simulation, the equivalence check of
-  the netlist, coverage and the full sign-off have not been run.
+  The full sign-off of the flat block did run, in over an hour at 4 jobs.
+- Sign-off's structure check wants the constant address bits and the unread
+  response bits listed with their reasons.
+- Sign-off's timing, clock and electrical checks on the layout that times
+  hold at both corners have not been run. The layout before it missed hold
+  at TT and FF and the slew limit on the scan enable tree at SS.
+- Hold at both corners took 43,735 hold buffers, which was not broken down
+  by path.
+- One mutant survives, equivalent under legal stimulus (run record
+  "Mutation survivors").
 
 ## Layout of the repository
 
@@ -80,10 +95,14 @@ are used as installed. `make model` needs the Debian package `rumur`.
 
 ## Test command
 
-CI runs `make ci` from a clean checkout (through `.ci/run`). It runs the sign-off
-checks `lock`, `design`, `bench` and `mutants`, synthesizes the block, takes it
-through placement, runs `signoff run --early` on the placed DEF, holds the
-placed design to the floorplan and scan targets, counts the SLVT share and
-checks the placed slack. Each of the project's own checks is then run on a
-bad input from `tests/cases/` and must fail. `make grt` goes on through the
-clock trees and global route.
+CI runs `make ci` from a clean checkout (through `.ci/run`), in about 30
+minutes at 8 threads. It runs the sign-off checks `lock`, `design`, `bench` and
+`mutants`, synthesizes the block, takes it through placement, runs
+`signoff run --early` on the placed DEF, holds the placed design to the
+floorplan and scan targets, counts the SLVT share, checks the placed setup
+slack, runs every bench run in four states, shifts through every scan chain,
+routes the block and streams it to GDS, checks the routed setup and hold
+slack, and proves the synthesized and routed netlists equal to the RTL. Each
+of the project's own checks is also run on a bad input from `tests/cases/`
+and must fail. The full sign-off is `signoff run signoff/lce.toml` after
+`make gds`; it is not part of CI, since it takes over an hour.
