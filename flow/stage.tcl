@@ -13,12 +13,15 @@ proc read_libraries {} {
     }
 }
 
-# Read the constraints, with the scan enable left free
-# Repairs then buffer the enable's tree for slew and pad the shift paths for
-# hold; sign-off's modes hold the enable by case analysis.
+# Read the constraints, with the scan enable left free and the scan ports timed
+# Repairs then buffer the enable's tree for slew and pad the shift paths,
+# from scan_in too, for hold; sign-off's modes hold the enable by case
+# analysis and time the scan ports in shift.
 proc read_constraints {} {
     read_sdc $::sdc_file
     unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to [get_ports {scan_out[*]}]
 }
 
 proc read_timing {} {
