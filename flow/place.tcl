@@ -6,6 +6,11 @@ open_stage scan_stitch
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Buffer every port that switches, as sign-off asks, and keep the buffers
+# through the repairs
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
 # Place again for timing from the places before stitching, now with the chains
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement

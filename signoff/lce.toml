@@ -50,3 +50,15 @@ reason = "asynchronous reset pins, each into a two-stage synchronizer in its own
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Address and length bits that the log master never sets
+[[allow]]
+what = "constant_output"
+names = ["log_awaddr[0]", "log_awaddr[1]", "log_awaddr[2]", "log_awaddr[3]", "log_awaddr[4]", "log_awaddr[5]",
+         "log_awlen[3]", "log_awlen[4]", "log_awlen[5]", "log_awlen[6]", "log_awlen[7]"]
+reason = "log bursts start on a 64-byte beat and are at most eight beats, so AWADDR[5:0] and AWLEN[7:3] are 0 (interface, Log and home, AXI4 write masters)"
+
+[[allow]]
+what = "unread_input"
+names = ["log_bresp[0]", "home_bresp[0]"]
+reason = "OKAY and EXOKAY count as success and SLVERR and DECERR as failure (specification, Write responses), which BRESP[1] alone tells"
