@@ -68,5 +68,79 @@ The hold repair after the clock trees added 33,013 buffers, and global route
 tree's figures are before the repairs of later stages. The router left no
 violation. Which paths took the hold buffers was not broken down.
 
-Not judged yet on this layout: sign-off's timing, slew, clocks and the
-other checks.
+Full sign-off of the scan-free layout
+-------------------------------------
+
+The full ``signoff run -D variant=trial -j 4`` on the layout of
+``route_scan_free`` ran for 1 h 42 min and was stopped before its last
+checks (clocks, crossings, routing, ir, sdc, constrained, exceptions,
+macros) had reported, to free the machine for the next layout. What it
+reported:
+
+===========  ======  ==========================================================
+Check        Result  Note
+===========  ======  ==========================================================
+size         pass
+structure    fail    11 constant outputs and 2 unread inputs not listed
+design       pass
+bench        pass
+coverage     pass
+equiv        pass    compared with scan_en at 0, scan_out left out
+rtl          pass    312 of 163,797 compare points rest on random cycles
+gatesim      pass
+lvs          pass    SRAMs as black boxes; no device extraction on asap7
+mutants      pass    one survivor
+placement    pass
+drc          pass    212 of 1,058 windows; markers of 13 rules that stock
+                     blocks break too are not judged
+grid         pass
+power        pass    SRAM power only as stated, so an estimate
+electrical   fail    976 ports meet logic with no buffer
+parasitics   pass
+slack        fail    hold in func and shift at SS, TT and FF (below)
+corners      pass
+===========  ======  ==========================================================
+
+============  =====================================  ====================================
+Hold          func                                   shift
+============  =====================================  ====================================
+SS            -5.9 ps, 25 ends (``ing_tdata`` to     -80.3 ps, 59 ends (``scan_in[94]``
+              ``u_ingest.m_data``)                   to the chain's first flop)
+TT            -11.6 ps, 571 ends                     -60.3 ps, 606 ends
+FF            -38.1 ps, 8,313 ends (ring macro       -51.6 ps, 8,349 ends
+              write data)
+============  =====================================  ====================================
+
+Setup was met in every mode and corner, and no pin broke the slew limit.
+The FF misses were already taken up by ``route_corners``. The shift misses
+from ``scan_in`` came from the func constraints' false paths on the scan
+ports, which kept those paths out of the layout's hold repair. The
+structure misses are the log master's AWADDR[5:0] and AWLEN[7:3], which are
+always 0, and BRESP[0] of both masters, which is not read.
+
+Scan ports timed and every port buffered
+----------------------------------------
+
+Run ``route_scan_ports``: commit 1647b68, 8 threads. The stages take back
+the false paths on the scan ports, so hold from ``scan_in`` is repaired.
+Setup +2.7 ps and hold 0.0 ps at SS and FF after routing, 196,694 cells,
+59,983 um2.
+
+Run ``route``: commit db6c01f, 8 threads. Placement puts a buffer on every
+switching port (1,346 input and 1,895 output buffers) and the repairs keep
+them, and the sign-off configuration lists the 13 structure items with
+their reasons.
+
+=============================  ==========  ==========  ==========  ==========
+Figure, func                   Placed      Clock       Global      Routed,
+                               (ideal)     trees       route       extracted
+=============================  ==========  ==========  ==========  ==========
+Setup at SS (ps)               +18.8       -7.4        +2.1        +0.5
+Worst hold, SS and FF (ps)     +6.4        -1.8        -0.3        +0.1
+Area with macros (um2)         55,787      58,864      60,435      60,878
+=============================  ==========  ==========  ==========  ==========
+
+The router left no violation, the GDS merge no missing cell, and the DEF
+has 205,776 cells (SLVT 9.4%). The flow's setup margin after routing is
+thin; in the earlier sign-off runs, setup at SS read 8 ps better than the
+flow's own figure.

@@ -13,3 +13,8 @@ synthesis,1b35d49,synthesis,-231,,,,,49039,129734
 placement,1b35d49,placement,12.7,0,0.0,0,,55187,146488
 clock_tree,b2f4916,clock tree,2.5,0,4.8,,,57041,159544
 global_route,b2f4916,global route,13.9,0,2.7,0,,57433,163413
+route_first,b3756c1,routing,28.8,0,8.8,0,0,57778,
+route_scan_free,0bc6cbb,routing,30.3,0,0.5,0,0,57961,169201
+route_corners,6324bec,routing,2.2,0,0.0,0,0,60483,202195
+route_scan_ports,1647b68,routing,2.7,0,0.0,0,0,59983,196694
+route,db6c01f,routing,0.5,0,0.1,0,0,60878,205776

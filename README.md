@@ -9,11 +9,11 @@ returns its completion, and then installs each record at its home address. A
 576-bit bus of the packet buffer passes through on its own clock. The block is
 one flat hard macro, `lce`, on ASAP7 at 1.175 GHz at the SS corner.
 
-![Routed layout of the base revision](doc/img/lce_routed.png)
+![Routed layout of the base revision, commit db6c01f](doc/img/lce_routed.png)
 
 ## Targets and results
 
-Layout figures are from commit 6324bec (the layout stages as they stand,
+Layout figures are from commit db6c01f (the layout stages as they stand,
 `make gds` at 8 threads), in func with 5% OCV and 3% uncertainty, setup at
 SS and hold at SS and FF, on the router's own extraction. Sign-off figures
 name their run.
@@ -23,14 +23,14 @@ name their run.
 | Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.2 | signoff bench, 1aa2b59 |
 | Bench runs | all pass, in both simulators | 10 of 10, four-state too | signoff bench and the four-state runs that tools/ defines, 1aa2b59 |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20, 1 survivor equivalent under legal stimulus | "Mutation survivors", e0c34e2 |
-| Placed setup WNS | no worse than -43 ps | +20.2 ps (TNS 0) | "Detailed routing and the first sign-off timing", 6324bec |
-| Setup and hold after routing | met | +2.2 ps, 0.0 ps, no router violation | same record, 6324bec |
+| Placed setup WNS | no worse than -43 ps | +18.8 ps (TNS 0) | "Detailed routing and the first sign-off timing", db6c01f |
+| Setup and hold after routing, flow's own timing | met | +0.5 ps, +0.1 ps, no router violation | same record, db6c01f |
 | Cells after synthesis | about 84,000 (one sign-off level fits 110,000) | 129,734 | "Placement at high repair effort", 1b35d49 |
-| Cells in the routed DEF | | 202,195 with taps, 60,483 um2 | "Detailed routing and the first sign-off timing", 6324bec |
+| Cells in the routed DEF | | 205,776 with taps, 60,878 um2 | "Detailed routing and the first sign-off timing", db6c01f |
 | Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | `make check-floorplan` and `make scan-sim`, 1aa2b59 |
 | Equivalence of both netlists to the RTL | proved | proved (synthesized and routed, scan off) | `make equiv`, `make equiv-routed`, 2ef2e57 |
-| SLVT share | at most 28% | 6.4% placed, 10.2% routed | `make slvt-share`, 6324bec |
-| Utilization | 53% | 55% placed, 60% routed | `make check-floorplan`, 6324bec |
+| SLVT share | at most 28% | 9.4% routed | `make slvt-share`, db6c01f |
+| Utilization | 53% | 55% placed, 60% routed | `make check-floorplan`, db6c01f |
 
 A full `signoff run` on the routed layout of commit 0bc6cbb (`-D variant=trial`,
 before hold was timed at FF) has so far passed lock, size, design, bench,
