@@ -96,11 +96,11 @@ equiv-case: equiv-hints equiv-reference
 # Routed netlist against the RTL, with scan held off and the scan outputs taken off both
 equiv-routed: equiv-hints
 	@FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
-	    EQUIV_DEF=$(EQUIV_DEF) EQUIV_NETLIST=$(EQUIV_DIR)/routed/$(TOP)_routed.v \
+	    LAYOUT_DEF=$(EQUIV_DEF) LAYOUT_NETLIST=$(EQUIV_DIR)/routed/$(TOP)_routed.v \
 	    $(STAGE) --dir $(EQUIV_DIR)/routed --name netlist \
-	    --input $(EQUIV_DEF) --input scripts/equiv_routed_netlist.tcl --input flow/config.tcl \
+	    --input $(EQUIV_DEF) --input scripts/layout_netlist.tcl --input flow/config.tcl \
 	    --output $(EQUIV_DIR)/routed/$(TOP)_routed.v \
-	    -- openroad -no_init -no_splash -exit scripts/equiv_routed_netlist.tcl
+	    -- openroad -no_init -no_splash -exit scripts/layout_netlist.tcl
 	@$(PYTHON) scripts/equiv_remove_ports $(EQUIV_DIR)/routed/$(TOP)_routed.v $(EQUIV_DIR)/routed/$(TOP).v \
 	    --top $(TOP) --port scan_out
 	$(call equiv_reference,routed,--remove-port scan_out)

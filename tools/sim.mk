@@ -94,12 +94,12 @@ SCAN_SIM_SOURCES = $(SCAN_SIM_CELLS) $(BENCH_MODELS) $(SCAN_SIM_NETLIST) tests/s
 # Run both in bash, whose pipefail keeps the simulator's exit code through tee
 scan-sim scan-sim-case: SHELL = /bin/bash
 
-$(SCAN_SIM_NETLIST): $(SCAN_DEF) scripts/scan_netlist.tcl flow/config.tcl
+$(SCAN_SIM_NETLIST): $(SCAN_DEF) scripts/layout_netlist.tcl flow/config.tcl
 	@mkdir -p $(SCAN_SIM_DIR)
 	@echo "Writing $@ from $(SCAN_DEF)"
 	@FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
-	    SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$@ \
-	    openroad -no_init -no_splash -exit scripts/scan_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1 \
+	    LAYOUT_DEF=$(SCAN_DEF) LAYOUT_NETLIST=$@ LAYOUT_RVT_TWINS=1 \
+	    openroad -no_init -no_splash -exit scripts/layout_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1 \
 	    || { tail -20 $(SCAN_SIM_DIR)/netlist.log; rm -f $@; exit 1; }
 	@grep -v '^\[INFO' $(SCAN_SIM_DIR)/netlist.log
 
