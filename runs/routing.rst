@@ -144,3 +144,52 @@ The router left no violation, the GDS merge no missing cell, and the DEF
 has 205,776 cells (SLVT 9.4%). The flow's setup margin after routing is
 thin; in the earlier sign-off runs, setup at SS read 8 ps better than the
 flow's own figure.
+
+Full sign-off of the routed layout
+----------------------------------
+
+``signoff run signoff/lce.toml -j 6`` on the layout of run ``route``
+(commit db6c01f, files in ``build/flow/base``):
+
+===========  ======  ==========================================================
+Check        Result  Note
+===========  ======  ==========================================================
+size         pass
+design       pass
+structure    pass    with the 13 listed ports
+bench        pass
+coverage     pass
+equiv        pass    compared with scan_en at 0
+gatesim      pass
+mutants      pass    one survivor
+rtl          pass
+crossings    pass
+drc          pass    on a sample of windows, as before
+lvs          pass    SRAMs as black boxes
+power        pass    SRAM power only as stated, so an estimate
+grid         pass
+placement    pass
+electrical   pass    every switching port has its buffer, no slew miss
+parasitics   pass
+slack        fail    hold alone, below
+corners      pass
+===========  ======  ==========================================================
+
+========  =====================================  ======================
+Hold      func                                   shift
+========  =====================================  ======================
+SS        -5.1 ps, 2 ends (``ing_tdata[39]`` to  -5.1 ps, 3 ends
+          ``u_ingest.m_data[39]``)
+TT        -5.1 ps, 3 ends                        -5.1 ps, 4 ends
+FF        -2.8 ps, 54 ends (``ing_tdata[131]``)  -2.8 ps, 59 ends
+========  =====================================  ======================
+
+Setup was met in both modes at every corner. The misses are all port paths
+from ``ing_tdata`` into the landing register, where the layout's own
+extraction read the hold as met (+0.1 ps worst), so its repair, which aims
+at 0 ps, stopped a few ps short. They stand in ``signoff/pending``. A hold
+margin in the layout's repairs, or an ECO stage on the routed database that
+pads these paths, is the next step; neither was run. The checks that had
+not reported when this record was written (clocks, routing, ir, sdc,
+constrained, exceptions, macros, levels, goals, faults, record) are not
+judged here.

@@ -32,14 +32,15 @@ name their run.
 | SLVT share | at most 28% | 9.4% routed | `make slvt-share`, db6c01f |
 | Utilization | 53% | 55% placed, 60% routed | `make check-floorplan`, db6c01f |
 
-A full `signoff run` on the routed layout of commit 0bc6cbb (`-D variant=trial`,
-before hold was timed at FF) has so far passed lock, size, design, bench,
-coverage, equiv, rtl, gatesim, lvs, mutants, placement and drc, and failed
-structure: 11 constant outputs (address bits that alignment holds at 0) and
-the two unread `bresp[0]` inputs are not yet listed as allowed. Its timing
-checks had not reported when this was written. The earlier partial run on
-commit b3756c1's layout is in the record "Detailed routing and the first
-sign-off timing".
+The full `signoff run signoff/lce.toml -j 6` on the routed layout of commit
+db6c01f passed lock, size, design, structure, bench, coverage, equiv, rtl,
+gatesim, mutants, crossings, drc, lvs, power, grid, placement, electrical,
+parasitics and corners, with setup met in both modes at SS, TT and FF. It
+failed slack on hold alone: up to 5.1 ps on a few paths from `ing_tdata`
+into ingest's landing register (2 ends at SS, 54 at FF in func, and the same
+paths in shift). These six items stand in `signoff/pending`. The checks that
+had not reported when this was written are named in the run record
+"Detailed routing and the first sign-off timing".
 
 ## What is closed and what is open
 
@@ -58,14 +59,13 @@ Open:
   the sign-off command fits on this machine. The partition count stays 4,
   because three or two rings cannot carry the workload's 940 beats per
   1,000 cycles (run record "First synthesis", section "Partition count").
-  The full sign-off of the flat block did run, in over an hour at 4 jobs.
-- Sign-off's structure check wants the constant address bits and the unread
-  response bits listed with their reasons.
-- Sign-off's timing, clock and electrical checks on the layout that times
-  hold at both corners have not been run. The layout before it missed hold
-  at TT and FF and the slew limit on the scan enable tree at SS.
-- Hold at both corners took 43,735 hold buffers, which was not broken down
-  by path.
+  The full sign-off of the flat block did run on this machine, in over
+  95 minutes at 6 jobs.
+- Hold misses of up to 5.1 ps on paths from `ing_tdata` (signoff/pending).
+  The layout's hold repair aims at 0 ps on its own extraction; a margin of
+  a few ps, or an ECO stage on the routed database, is the next step.
+- Hold at both corners took over 40,000 hold buffers, which were not broken
+  down by path.
 - One mutant survives, equivalent under legal stimulus (run record
   "Mutation survivors").
 
@@ -79,7 +79,7 @@ Open:
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock-tree and global-route stages |
 | `scripts/` | The project's own checks (floorplan and scan targets, SLVT share, placed slack) and pictures |
-| `signoff/` | Sign-off configuration and locked limits |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `tests/cases/` | Bad inputs on which each of the project's own checks must fail |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Table of runs and a record of each run that decided something |
