@@ -101,3 +101,17 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_ingest_beats_per_kcycle"
 min = 940
+
+# Outline at 53% utilization, twice as wide as tall: 55,787 um2 of placed
+# cells, taps and macros (placed layout of commit db6c01f) need a core of
+# about 105,300 um2, about 459 x 229 um, and a die of about 108,200 um2 with
+# its margins. The bound leaves one step of the 2.16 um outline grid.
+[[goal]]
+figure = "die_area_um2"
+max = 110000
+
+# Lookup answer within 6 cycles of an accepted request, over every run that
+# prints FIGURE lookup_latency_cycles (its longest in that run)
+[[goal]]
+figure = "bench_max_lookup_latency_cycles"
+max = 6
