@@ -229,6 +229,7 @@ module lce_tb;
     string test_name = "workload";
     int seed = 1;
     int errors = 0;
+    int error_limit = 25;
     bit finished = 1'b0;
     longint cycle = 0;
     longint watchdog_cycles = 200000;
@@ -237,8 +238,9 @@ module lce_tb;
     function automatic void fail(string message);
         errors++;
         $display("ERROR %0t edge %0d: %s", $realtime, cycle, message);
-        if (errors >= 25 && !finished) begin
+        if (errors >= error_limit && !finished) begin
             finished = 1'b1;
+            latency_report();
             $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
             $error("bench stopped after %0d errors", errors);
             $finish;
@@ -1787,6 +1789,56 @@ module lce_tb;
     endfunction
 
     //------------------------------------------------------------------
+    // Lookup latency, measured at the ports
+    //------------------------------------------------------------------
+
+    longint latency_edge = 0;
+    longint latency_requests [$];
+    int latency_accepted = 0;
+    longint latency_longest = 0;
+    bit latency_reported = 1'b0;
+    bit lookups_stopped = 1'b0;
+
+    always @(posedge core_clk) begin : lookup_latency
+        // Drop lookups in flight at a core reset, since the reset loses their answers
+        if (core_rst_n !== 1'b1)
+            latency_requests.delete();
+        else begin
+            // Match answers to requests in order
+            if (lkp_rsp_valid === 1'b1 && latency_requests.size() > 0) begin
+                if (latency_edge - latency_requests[0] > latency_longest)
+                    latency_longest = latency_edge - latency_requests[0];
+                void'(latency_requests.pop_front());
+            end
+            if (lkp_valid_q === 1'b1 && lkp_ready === 1'b1) begin
+                latency_requests.push_back(latency_edge);
+                latency_accepted++;
+            end
+        end
+        latency_edge++;
+    end
+
+    // Fail every lookup that is still unanswered at the end of the run
+    function automatic void latency_final_check();
+        foreach (latency_requests[k])
+            fail($sformatf("lookup accepted at edge %0d never answered (%0d edges before the end of the run)",
+                latency_requests[k], latency_edge - latency_requests[k]));
+    endfunction
+
+    // Print the longest latency once, ahead of the verdict, counting the wait of any lookup still unanswered
+    function automatic void latency_report();
+        if (latency_reported || latency_accepted == 0)
+            return;
+        latency_reported = 1'b1;
+        foreach (latency_requests[k])
+            if (latency_edge - latency_requests[k] > latency_longest)
+                latency_longest = latency_edge - latency_requests[k];
+        note($sformatf("%0d lookups accepted, %0d waiting, longest %0d cycles from request to answer",
+            latency_accepted, latency_requests.size(), latency_longest));
+        $display("FIGURE lookup_latency_cycles %0d", latency_longest);
+    endfunction
+
+    //------------------------------------------------------------------
     // Core clock domain: transport, completions, lookups, AXI4 slaves
     //------------------------------------------------------------------
 
@@ -2239,7 +2291,9 @@ module lce_tb;
         lkp_key_n = lkp_key_q;
         if (!lkp_valid_q || accepted) begin
             pick = probe_pick(now + 1);
-            if (pick >= 0) begin
+            if (lookups_stopped)
+                lkp_valid_n = 1'b0;
+            else if (pick >= 0) begin
                 lkp_valid_n = 1'b1;
                 lkp_key_n = probe_key[pick];
             end else if (lkp_rate > 0 && (chance(RNG_LOOKUP, lkp_rate) || (!core_rst_n && lkp_hold_in_reset))) begin
@@ -3052,6 +3106,8 @@ module lce_tb;
             test_name = "workload";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("error_limit=%d", error_limit))
+            error_limit = 25;
         for (int k = 0; k < 8; k++)
             rng_state[k] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 8) ^ 64'(k * 977 + 1);
         for (int k = 0; k < 8; k++)
@@ -3108,6 +3164,7 @@ module lce_tb;
             @(negedge core_clk);
         if (!finished) begin
             finished = 1'b1;
+            latency_report();
             $display("BENCH FAIL: watchdog after %0d core_clk cycles in run %s", cycle, test_name);
             $error("watchdog");
             $finish;
@@ -3125,14 +3182,18 @@ module lce_tb;
     endfunction
 
     task automatic finish_run();
+        // Stop new lookups so that every one accepted has time for its answer
+        lookups_stopped = 1'b1;
         cycles(20);
         if (finished)
             return;
         finished = 1'b1;
+        latency_final_check();
         note($sformatf("%0d cycles, %0d beats taken, %0d completions, %0d lookups (%0d blocked), %0d lkp_ready drops, %0d log and %0d home bursts, %0d pass-through checks",
             cycle, acc_count, completions, lookups_accepted, lookups_blocked, lkp_drops, bursts_done[0], bursts_done[1], pt_checked));
         if (address_errors > 3)
             note($sformatf("%0d wrong log addresses in all", address_errors));
+        latency_report();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
