@@ -9,6 +9,8 @@ PYTHON ?= python3
 export THREADS PLATFORM_DIR
 
 include tools/tools.mk
+include mk/views.mk
+include mk/checks.mk
 
 TOP = lce
 FUNC_SDC = constraints/lce_func.sdc
@@ -21,13 +23,7 @@ FLOW_DIR = $(BUILD)/flow/$(VARIANT)
 STAGE = scripts/run_stage
 FLOW_COMMON = flow/config.tcl flow/stage.tcl $(FUNC_SDC)
 
-# An empty PLACED_CELL_AREA lets the floorplan size the core from the netlist
-PLACED_CELL_AREA ?=
-ifneq ($(PLACED_CELL_AREA),)
-export PLACED_CELL_AREA
-endif
-
-.PHONY: synth synth-counts floorplan place cts grt route gds check-floorplan check-floorplan-case check-slack-case slvt-share-case slvt-share picture picture-routed early model ci scan-plan versions clean-flow
+.PHONY: ci-base ci-short feed-points check-feed-points signoff synth synth-counts floorplan place cts grt route eco gds check-floorplan check-floorplan-case check-slack-case slvt-share-case slvt-share picture picture-routed early model ci scan-plan versions clean-flow
 
 # Synthesis
 synth:
@@ -47,10 +43,10 @@ synth-counts:
 
 # Layout stages, each run again only when the hash of its inputs changes
 define layout_stage
-	@NETLIST=$(abspath $(NETLIST)) FLOW_DIR=$(abspath $(FLOW_DIR)) FLOW_SDC=$(FUNC_SDC) \
+	@NETLIST=$(abspath $(NETLIST)) FLOW_DIR=$(abspath $(FLOW_DIR)) FLOW_SDC=$(FUNC_SDC) VARIANT=$(VARIANT) \
 	    $(STAGE) --dir $(FLOW_DIR) --name $(1) \
 	    --input flow/$(1).tcl $(foreach file,$(FLOW_COMMON) $(2),--input $(file)) \
-	    --value PLACED_CELL_AREA=$(PLACED_CELL_AREA) \
+	    --value VARIANT=$(VARIANT) \
 	    --output $(FLOW_DIR)/$(1).odb --output $(FLOW_DIR)/$(1).def \
 	    -- $(LAYOUT) flow/$(1).tcl
 endef
@@ -77,6 +73,10 @@ grt: cts
 route: grt
 	$(call layout_stage,route,$(FLOW_DIR)/grt.odb)
 
+# Repair the last misses on the routed layout, at sign-off's corners
+eco: route
+	$(call layout_stage,eco,$(FLOW_DIR)/route.odb)
+
 # Stream the routed layout to GDS with the cells' layouts; the SRAM macros
 # of the kit have an abstract alone and stay empty
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -84,28 +84,39 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-gds: route
+gds: eco
 	@$(STAGE) --dir $(FLOW_DIR) --name gds --input $(FLOW_DIR)/final.def --input scripts/gds_merge \
 	    --output $(FLOW_DIR)/final.gds -- $(PYTHON) scripts/gds_merge --def $(FLOW_DIR)/final.def --top $(TOP) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(GDS_CELLS),--gds $(gds)) $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,--allow-empty $(macro)) --out $(FLOW_DIR)/final.gds
 
+# Feed points of the static IR drop check, from the power grid
+feed-points:
+	@$(PYTHON) scripts/feed_points $(FLOW_DIR)/pdn.def $(VARIANT) signoff/feeds_$(VARIANT).toml
+
+# The committed feed points must be those of the layout's grid
+check-feed-points:
+	@$(PYTHON) scripts/feed_points $(FLOW_DIR)/pdn.def $(VARIANT) $(FLOW_DIR)/feeds.toml
+	@if cmp -s $(FLOW_DIR)/feeds.toml signoff/feeds_$(VARIANT).toml; then \
+	    echo "check-feed-points: signoff/feeds_$(VARIANT).toml matches the grid"; \
+	else echo "check-feed-points: signoff/feeds_$(VARIANT).toml differs from the grid; run make feed-points"; exit 1; fi
+
 # Checks of the placed layout
 check-floorplan:
-	@FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
+	@FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) VARIANT=$(VARIANT) \
 	    CHECK_DEF=$(abspath $(FLOW_DIR))/place.def \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the layout, and on one of the chain list, with the edits of the bad cases
 check-floorplan-case:
 	@sed -f tests/cases/floorplan_bad.sed $(FLOW_DIR)/place.def > $(FLOW_DIR)/place_bad.def
-	@if FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
+	@if FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) VARIANT=$(VARIANT) \
 	    CHECK_DEF=$(abspath $(FLOW_DIR))/place_bad.def \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; then \
 	    echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; \
 	else echo "check-floorplan-case: the check failed the bad floorplan, as it must"; fi
 	@sed -f tests/cases/scan_chains_bad.sed $(FLOW_DIR)/scan_chains.tsv > $(FLOW_DIR)/scan_chains_bad.tsv
-	@if FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
+	@if FLOW_DIR=$(abspath $(FLOW_DIR)) NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) VARIANT=$(VARIANT) \
 	    CHECK_DEF=$(abspath $(FLOW_DIR))/place.def CHECK_CHAINS=$(abspath $(FLOW_DIR))/scan_chains_bad.tsv \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; then \
 	    echo "check-floorplan-case: the check passed a bad chain list"; exit 1; \
@@ -150,11 +161,19 @@ check-slack-case:
 	    echo "check-slack-case: the check passed a negative slack"; exit 1; \
 	else echo "check-slack-case: the check failed the negative slack, as it must"; fi
 
-# Continuous integration: sources, bench and mutants, the layout through
-# placement with its checks, the four-state bench, the scan shift simulation,
-# the layout on through routing to GDS, and the equivalence of both netlists
-# to the RTL
+# Continuous integration: sources, bench and mutants, both revisions through
+# placement with their checks and on through routing to GDS side by side, the
+# four-state bench, the scan shift simulation, the hold cells, the pins of the
+# two revisions, and the equivalence of both netlists to the RTL
+CI_SHORT_THREADS ?= 6
+
 ci:
+	$(MAKE) synth
+	$(MAKE) -j2 --no-print-directory ci-base ci-short
+	$(MAKE) compare-pins
+	$(MAKE) compare-pins-case
+
+ci-base:
 	signoff run signoff/lce.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lce-$(VARIANT).ci
 	$(MAKE) place
 	$(MAKE) early
@@ -165,13 +184,48 @@ ci:
 	$(PYTHON) scripts/check_slack $(FLOW_DIR)/place.log signoff/pending placed_slack setup
 	$(MAKE) check-slack-case
 	$(MAKE) bench-four-state
+	$(MAKE) gds
+	$(PYTHON) scripts/check_slack $(FLOW_DIR)/eco.log signoff/pending routed_slack
+	$(MAKE) check-feed-points
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-case
-	$(MAKE) gds
-	$(PYTHON) scripts/check_slack $(FLOW_DIR)/route.log signoff/pending routed_slack
+	$(MAKE) hold-cells
+	$(MAKE) hold-cells-case
 	$(MAKE) equiv
 	$(MAKE) equiv-case
 	$(MAKE) equiv-routed
+
+ci-short:
+	$(MAKE) gds VARIANT=short THREADS=$(CI_SHORT_THREADS)
+	$(MAKE) check-floorplan VARIANT=short
+	$(MAKE) slvt-share VARIANT=short
+	$(PYTHON) scripts/check_slack $(BUILD)/flow/short/eco.log signoff/pending routed_slack
+	$(MAKE) check-feed-points VARIANT=short
+
+# Sign-off of one revision: the layout to GDS with its ECO, the sign-off
+# command with its figures recorded, and the project's own checks. Every step
+# runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OUT = $(BUILD)/signoff/lce-$(VARIANT)
+PROJECT_CHECKS = check-feed-points check-floorplan check-floorplan-case slvt-share slvt-share-case \
+    bench-four-state scan-sim scan-sim-case hold-cells hold-cells-case clock-report clock-report-case
+ifeq ($(VARIANT),short)
+PROJECT_CHECKS += compare-pins compare-pins-case
+endif
+
+signoff:
+	@$(MAKE) gds || { echo "signoff: the layout of $(VARIANT) did not reach GDS"; exit 1; }
+	@failed=""; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/lce.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record \
+	    2>&1 | tee $(BUILD)/signoff/lce-$(VARIANT).log; \
+	tail -n 1 $(BUILD)/signoff/lce-$(VARIANT).log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
+	for check in $(PROJECT_CHECKS); do \
+	    echo "signoff: make $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: $(VARIANT) failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(VARIANT) passed the sign-off command and every project check"
 
 versions:
 	@$(TOOL_VERSIONS)

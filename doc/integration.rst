@@ -53,6 +53,39 @@ chain's domain and length is written by the flow with the layout. Each scan
 flop's data output is QN, so a chain inverts once a flop; the list gives the
 count.
 
+Timing exceptions
+-----------------
+
+Both constraint files, ``constraints/lce_func.sdc`` (mode ``func``) and
+``constraints/lce_shift.sdc`` (mode ``shift``), hold these exceptions and no
+others. Each is explained beside it in the file too.
+
+======  ==================================================  ===================================================
+Mode    Exception                                           Reason
+======  ==================================================  ===================================================
+both    ``set_max_delay 851 -ignore_clock_latency`` from    The pin is asynchronous and enters a two-stage
+        ``core_rst_n``, ``cfg_rst_n``, ``dma_rst_n``        synchronizer. The bound keeps the pin's path into
+                                                            the first stage within one core_clk period, from
+                                                            the pin, since the pin has no clock of its own.
+both    ``set_false_path -hold`` from the three resets      A hold check against an asynchronous pin has no
+                                                            meaning. The synchronizer takes the release.
+func    ``set_case_analysis 0`` on ``scan_en``              Scan is off in functional mode. Every scan flop
+                                                            takes its data input and every clock gate opens by
+                                                            its functional enable alone.
+func    ``set_false_path`` from ``scan_in[*]`` and to       With ``scan_en`` at 0 no flop takes its scan input,
+        ``scan_out[*]``                                     so these ports carry no function. The equivalence
+                                                            check proves the netlist equal to the RTL with
+                                                            ``scan_en`` at 0 and ``scan_out`` left out. The
+                                                            shift mode times both ports at 10 ns.
+shift   ``set_case_analysis 1`` on ``scan_en``              Shift mode. Every flop takes its scan input and
+                                                            every clock gate is open.
+======  ==================================================  ===================================================
+
+There is no multicycle path, no clock group and no false path between
+clocks. dma_clk shares no path with core_clk or cfg_clk, and none is cut, so
+that a path that appears between them shows as a timing failure. core_clk and
+cfg_clk are timed together.
+
 Power
 -----
 

@@ -395,6 +395,10 @@ master must send a W beat in every cycle of steady state. With a write-response
 latency of 200 cycles a slot lives about 700 cycles, and the workload holds
 about 40 of the 64 slots.
 
+The workload run measured 941.2 beats per 1,000 cycles at four partitions,
+but 526.9 at three and 533.6 at two, so the goal needs all four rings (run
+record "First synthesis", section "Throughput at fewer partitions").
+
 Clocks, resets and modes
 ------------------------
 
@@ -462,9 +466,34 @@ Clock gates stand behind ``lce_clock_gate``, whose test enable is ``scan_en``.
 Floorplan
 ---------
 
-The core area is the macro area plus the placed standard-cell area, divided by
-0.53, in a rectangle twice as wide as tall. The macros take 25,515 um2
-(32 x 16.72 x 42.00 + 8 x 8.36 x 42.00 + 8.36 x 28.00).
+The outline is fixed from the placed area of the frozen netlist: 55,787 um2 of
+standard cells, taps and macros at placement (layout of commit db6c01f), of
+which the macros take 25,515 um2 (32 x 16.72 x 42.00 + 8 x 8.36 x 42.00 +
+8.36 x 28.00). Core edges sit on a 2.16 um grid from the origin, where the
+0.27 um rows and the 0.048 um M4 tracks meet, and the die adds 2.16 um on each
+side of the base core.
+
+=========================  ======================  ======================
+                           ``base``                ``short``
+=========================  ======================  ======================
+Target utilization         53%                     58%
+Core area needed           55,787 / 0.53 =         55,787 / 0.58 =
+                           105,258 um2             96,184 um2
+Core height                sqrt(105,258 / 2) =     die height - 2.16 -
+                           229.4, taken as         3.60 = 218.16 um
+                           228.96 um (106 steps)   (101 steps)
+Core width                 2 x 228.96 = 457.92 um  96,184 / 218.16 = 440.9,
+                                                   taken as 440.64 um
+Core area                  104,846 um2             96,130 um2
+Core origin                (2.16, 2.16)            (10.80, 2.16)
+Die                        462.24 x 233.28 um      462.24 x 223.92 um
+Die area                   107,831 um2             103,505 um2
+=========================  ======================  ======================
+
+The short die is 96% of the base height, rounded down to the 0.048 um track
+pitch, so its north edge gives up 9.36 um (4.01%). Its core keeps the base's
+centre line and loses 8.64 um at each side. The floorplan check holds placed
+utilization within 1 point of each revision's target.
 
 ==========================================  ===============  ==================  =====
 Use                                         Kit macro        Size (um)           Count
@@ -497,7 +526,7 @@ VDD and VSS pins as M7 straps. M8 and M9 are left to the top, whose M8 straps
 (a VDD and VSS pair every 20 um) are the feed points for IR drop. Static IR
 drop is at most 3% of the supply on each rail.
 
-The outline is fixed from the placed area of the first full pass. The
-``short`` revision keeps the die width, south edge and every west, east and
-south pin, and is 4% of the base die height shorter, with a core about 10 um
-narrower at each side to land near 58% utilization.
+The ``short`` revision keeps the die width, south edge and every west, east
+and south pin (name, layer, position and size). Its north pins keep their x
+and move down with the edge, and both macro rows are placed again for the new
+height, the north row flush with the new north core edge.

@@ -9,97 +9,162 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 
-# Follow a clock net back through buffers and inverters to its port or gate
-proc clock_source {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
+# Build the trees of core_clk, cfg_clk and dma_clk
+# The macros' clock pins stay on their nets, so that the tree builder counts
+# their insertion delay and balances them with the registers. Hung on the
+# register tree afterwards, the ring macros were clocked about 100 ps after
+# the registers that drive them (run record "Hold cells by class").
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_sink_slew $clock_sink_slew -max_slew $clock_max_slew
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Mean clock arrival at the registers of a clock, at the slow corner
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_property $clocks name] ne $clock} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival < -1e9} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "No registers on $clock"
+    }
+    expr {$total / $count}
+}
+
+# Delay cfg_clk's tree to core_clk's
+# cfg_clk is core_clk divided outside the block with aligned edges, and the
+# two trade data in the register file. The tree builder balances each tree
+# alone, which left cfg_clk about 200 ps ahead of core_clk and cost hold
+# buffers on every path between them.
+set core_arrival [mean_register_arrival core_clk]
+set cfg_arrival [mean_register_arrival cfg_clk]
+puts [format "Mean arrival at the registers: core_clk %.1f ps, cfg_clk %.1f ps" $core_arrival $cfg_arrival]
+set port_net [[$block findBTerm cfg_clk] getNet]
+lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+set delay_count 0
+while {$core_arrival - $cfg_arrival > $clock_delay_step / 2} {
+    if {$delay_count >= 64} {
+        error "cfg_clk still [expr {$core_arrival - $cfg_arrival}] ps ahead after $delay_count delay buffers"
+    }
+    insert_buffer -net [$port_net getName] -buffer_cell $clock_delay_buffer \
+        -buffer_name cfg_clk_delay -net_name cfg_clk_delay \
+        -location [list [expr {$port_x / 1000.0}] [expr {$port_y / 1000.0 + 2.0}]]
+    incr delay_count
+    estimate_parasitics -placement
+    set cfg_arrival [mean_register_arrival cfg_clk]
+}
+puts [format "Delayed cfg_clk by %d buffers: core_clk %.1f ps, cfg_clk %.1f ps" $delay_count $core_arrival $cfg_arrival]
+detailed_placement
+
+# Order each scan chain by clock leaf
+# Flops on one leaf get their clock together, so a shift path between them
+# needs no hold padding; stitched by place alone, most links crossed leaves
+# and took hold buffers (run record "Hold cells by class"). Each chain keeps
+# its flops, its first and its last; the leaves follow in the order in which
+# the chain first reached them.
+proc next_scan_flop {net} {
+    set seen {}
+    set nets [list $net]
+    set found {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
             }
         }
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-            return "[$inst getName]/[[$driver getMTerm] getName]"
-        }
-        set net [[$inst findITerm A] getNet]
     }
-    return ""
+    return $found
 }
+set links_before 0
+set links_after 0
+set chain 0
+while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+    set order {}
+    set net [$port getNet]
+    while {1} {
+        set next [next_scan_flop $net]
+        if {[llength $next] == 0} break
+        if {[llength $next] > 1} {
+            error "scan chain $chain forks after [llength $order] flops"
+        }
+        lappend order [lindex $next 0]
+        set net [[[lindex $next 0] findITerm QN] getNet]
+    }
+    if {[llength $order] < 3} {
+        incr chain
+        continue
+    }
+    set leaf_flops {}
+    foreach flop [lrange $order 1 end-1] {
+        dict lappend leaf_flops [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set reordered [list [lindex $order 0]]
+    dict for {leaf flops} $leaf_flops {
+        lappend reordered {*}$flops
+    }
+    lappend reordered [lindex $order end]
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        foreach list {order reordered} counter {links_before links_after} {
+            set from [[[lindex [set $list] [expr {$index - 1}]] findITerm CLK] getNet]
+            set to [[[lindex [set $list] $index] findITerm CLK] getNet]
+            if {$from ne $to} {
+                incr $counter
+            }
+        }
+    }
+    for {set index 1} {$index < [llength $reordered]} {incr index} {
+        set flop [lindex $reordered $index]
+        set driver [[[lindex $reordered [expr {$index - 1}]] findITerm QN] getNet]
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne $driver} {
+            $si disconnect
+            $si connect $driver
+        }
+    }
+    incr chain
+}
+puts "Ordered $chain scan chains by clock leaf: links across leaves $links_before before, $links_after after"
 
-# Take the macros' clock pins off their nets
-# The tree builder would give the macros a tree of their own, whose arrival
-# differs from the registers'; they are hung on the register tree afterwards.
-set macro_clocks {}
-foreach macro [instances_of $macro_masters] {
-    foreach iterm [$macro getITerms] {
-        if {![regexp {clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        lappend macro_clocks [list $iterm [clock_source $net] $net]
-        $iterm disconnect
-    }
-}
-puts "Took [llength $macro_clocks] macro clock pins off their nets"
-
-# Build the trees of core_clk, cfg_clk and dma_clk
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_sink_slew $clock_sink_slew
-
-# Hang each macro clock pin on the nearest leaf of its own clock
-# A leaf is a net from a tree buffer to register clock pins.
-set leaves {}
-set leaf_nets {}
-foreach inst [$block getInsts] {
-    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL"} {
-        dict set leaf_nets [$net getName] $net
-    }
-}
-dict for {name net} $leaf_nets {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+# Remove buffers that drive nothing now
+set removed 1
+set total 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+        if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
         }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} continue
-    dict lappend leaves [clock_source $net] [list $net {*}[$driver getLocation]]
-}
-# Each macro takes a leaf of its own where it can, and that leaf's buffer is
-# sized up for the pin's load.
-set taken {}
-set leaf_master [[ord::get_db] findMaster $macro_leaf_buffer]
-foreach entry $macro_clocks {
-    lassign $entry iterm source old_net
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach leaf [expr {[dict exists $leaves $source] ? [dict get $leaves $source] : {}}] {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + ([dict exists $taken [$net getName]] ? 1e9 : 0)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "No leaf of $source for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $best
-    dict set taken [$best getName] 1
-    foreach pin [$best getITerms] {
-        if {[$pin isOutputSignal]} {
-            [$pin getInst] swapMaster $leaf_master
-        }
+        incr removed
+        incr total
     }
 }
-puts "Hung [llength $macro_clocks] macro clock pins on the nearest leaves"
+puts "Removed $total buffers left without loads"
 
 # Time the port budgets from the built trees, then repair
-set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 puts "Clock trees built, before repair:"
@@ -108,7 +173,7 @@ report_worst_slack -min -digits 1
 report_clock_skew -digits 1
 
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

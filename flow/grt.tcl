@@ -29,7 +29,7 @@ report_tns -min -digits 1
 # Repair on the global routes, then place and route the changes
 repair_design
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_repaired.rpt

@@ -18,7 +18,12 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.000 -extend_to_boundary
+# The M7 straps, which are the supply pins, stand at the same x in both
+# revisions, whose cores start at different x.
+set block [ord::get_db_block]
+set core_llx [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+set m7_offset [expr {fmod(fmod($m7_first_x - $core_llx, $m7_pitch) + $m7_pitch, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

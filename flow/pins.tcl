@@ -71,7 +71,7 @@ proc take_track {layer place} {
 # Place a west or east edge from top to bottom
 # The pins share the window evenly and alternate between the two layers.
 proc place_side {edge names} {
-    set top [expr {$::side_pin_top_share * $::die_height}]
+    set top [expr {$::side_pin_top_share * $::base_die_height}]
     set bottom $::side_pin_bottom_gap
     set step [expr {($top - $bottom) / [llength $names]}]
     set x [expr {$edge eq "west" ? 0.0 : $::die_width}]

@@ -15,7 +15,9 @@ global_route -congestion_report_file $flow_dir/route_congestion.rpt
 detailed_route -output_drc $flow_dir/route_drc.rpt -droute_end_iter $route_iterations
 
 # Repair on extracted wires, route the changes and extract again
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -hold_args [list -hold_margin $routed_hold_margin -hold_missed_only] \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 # Fill the rows and join the fillers to the supplies
 filler_placement $filler_cells
@@ -27,7 +29,6 @@ check_placement -verbose
 
 # Save before extraction, which drops the router's patches
 save_stage route
-write_def $flow_dir/final.def
 
 # Report timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

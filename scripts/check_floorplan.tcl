@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Utilization at the base outline
+# Utilization of the core
 set used 0.0
 foreach inst [concat $macros $cells] {
     set master [$inst getMaster]
@@ -230,8 +230,8 @@ proc expected_side {name} {
     if {[regexp {^lkp_} $name]} { return north }
     return south
 }
-set base_height [expr {$die_height / $base_height_share}]
-set side_limit [expr {$side_pin_limit_share * $base_height}]
+set base_height $base_die_height
+set side_limit [expr {min($side_pin_limit_share * $base_height, $side_pin_edge_share * $die_height)}]
 set wrong_side {}
 set wrong_layer {}
 set too_high {}
@@ -264,8 +264,8 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {[llength $wrong_side] == 0}] "[llength $wrong_side] ports off their edge [lrange $wrong_side 0 2]"
 verdict pin_layers [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] on other layers [lrange $wrong_layer 0 2]"
 verdict pin_heights [expr {[llength $too_high] == 0}] \
-    [format "%d west or east pins above %.3f um (%.1f%% of the base die height %.3f um) %s" \
-    [llength $too_high] $side_limit [expr {100 * $side_pin_limit_share}] $base_height [lrange $too_high 0 2]]
+    [format "%d west or east pins above %.3f um (%.1f%% of the base die height %.3f um, or %.0f%% of this one's) %s" \
+    [llength $too_high] $side_limit [expr {100 * $side_pin_limit_share}] $base_height [expr {100 * $side_pin_edge_share}] [lrange $too_high 0 2]]
 
 # Lane order: lanes 0 to 3 above the pass-through, lanes 4 to 7 below
 proc heights {pattern} {

@@ -1,4 +1,4 @@
-include = "signoff/lce.limits.toml"
+include = ["signoff/lce.limits.toml", "signoff/feeds_$variant.toml"]
 name = "lce-$variant"
 design = "design.json"
 

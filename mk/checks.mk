@@ -1,0 +1,62 @@
+# Hold cells and clock trees of the layout
+
+REPORT_DIR ?= $(FLOW_DIR)/reports
+HOLD_CELL_STAGES ?= cts final
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_JOBS ?= 3
+CLOCK_THREADS ?= 1
+
+.PHONY: hold-cells hold-cells-case clock-report clock-report-case
+
+# Hold cells by the class of their sinks, after the clock trees and routed
+hold-cells:
+	@mkdir -p $(REPORT_DIR)
+	@for stage in $(HOLD_CELL_STAGES); do \
+	    $(PYTHON) scripts/hold_cells $(FLOW_DIR)/$$stage.def $(REPORT_DIR)/hold_cells_$$stage.tsv || exit 1; \
+	done
+
+# The breakdown must fail on a hold cell that drives nothing, and on a
+# layout without its component section
+hold-cells-case:
+	@mkdir -p $(REPORT_DIR)
+	@if $(PYTHON) scripts/hold_cells tests/cases/hold_cells_bad.def $(REPORT_DIR)/hold_cells_bad.tsv \
+	    > $(REPORT_DIR)/hold_cells_bad.log 2>&1; then \
+	    echo "hold-cells-case: the breakdown passed a hold cell that drives nothing"; exit 1; \
+	elif ! grep -q "cannot classify hold2" $(REPORT_DIR)/hold_cells_bad.log; then \
+	    cat $(REPORT_DIR)/hold_cells_bad.log; echo "hold-cells-case: the breakdown failed for another reason"; exit 1; \
+	else echo "hold-cells-case: the breakdown failed the unclassified hold cell, as it must"; fi
+	@sed -f tests/cases/hold_cells_bad.sed tests/cases/hold_cells_bad.def > $(REPORT_DIR)/hold_cells_bad_components.def
+	@if $(PYTHON) scripts/hold_cells $(REPORT_DIR)/hold_cells_bad_components.def $(REPORT_DIR)/hold_cells_bad.tsv \
+	    > $(REPORT_DIR)/hold_cells_bad.log 2>&1; then \
+	    echo "hold-cells-case: the breakdown passed a layout without components"; exit 1; \
+	elif ! grep -q "has no COMPONENTS section" $(REPORT_DIR)/hold_cells_bad.log; then \
+	    cat $(REPORT_DIR)/hold_cells_bad.log; echo "hold-cells-case: the breakdown failed for another reason"; exit 1; \
+	else echo "hold-cells-case: the breakdown failed the layout without components, as it must"; fi
+
+# Clock latency and skew of the routed layout at each corner, on extracted wires
+clock-report:
+	@mkdir -p $(REPORT_DIR)
+	@$(PYTHON) scripts/clock_report --def $(FLOW_DIR)/final.def --sdc $(FUNC_SDC) \
+	    --tsv $(REPORT_DIR)/clock_report.tsv --work $(REPORT_DIR)/clock_report \
+	    --corners $(CLOCK_CORNERS) --jobs $(CLOCK_JOBS) --threads $(CLOCK_THREADS)
+
+# The report must fail on a corner without libraries, and on constraints
+# that put cfg_clk on a pin reaching no register; the placed layout and
+# estimated wires keep the second case short, since it stops before timing
+clock-report-case:
+	@mkdir -p $(REPORT_DIR)
+	@if $(PYTHON) scripts/clock_report --def $(FLOW_DIR)/place.def --sdc $(FUNC_SDC) \
+	    --tsv $(REPORT_DIR)/clock_report_bad.tsv --work $(REPORT_DIR)/clock_report_bad --corners XX \
+	    > $(REPORT_DIR)/clock_report_bad.log 2>&1; then \
+	    echo "clock-report-case: the report passed a corner without libraries"; exit 1; \
+	elif ! grep -q "library for corner XX" $(REPORT_DIR)/clock_report_bad.log; then \
+	    cat $(REPORT_DIR)/clock_report_bad.log; echo "clock-report-case: the report failed for another reason"; exit 1; \
+	else echo "clock-report-case: the report failed the corner without libraries, as it must"; fi
+	@sed -f tests/cases/clock_report_bad.sed $(FUNC_SDC) > $(REPORT_DIR)/clock_report_bad.sdc
+	@if $(PYTHON) scripts/clock_report --def $(FLOW_DIR)/place.def --sdc $(REPORT_DIR)/clock_report_bad.sdc \
+	    --tsv $(REPORT_DIR)/clock_report_bad.tsv --work $(REPORT_DIR)/clock_report_bad --corners TT \
+	    --parasitics placement --threads $(CLOCK_THREADS) > $(REPORT_DIR)/clock_report_bad.log 2>&1; then \
+	    echo "clock-report-case: the report passed a clock that reaches no register"; exit 1; \
+	elif ! grep -q "clock cfg_clk reaches no register" $(REPORT_DIR)/clock_report_bad.log; then \
+	    cat $(REPORT_DIR)/clock_report_bad.log; echo "clock-report-case: the report failed for another reason"; exit 1; \
+	else echo "clock-report-case: the report failed the clock that reaches no register, as it must"; fi

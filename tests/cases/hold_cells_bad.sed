@@ -1,0 +1,2 @@
+# Bad layout: the component section taken out
+/^COMPONENTS/,/^END COMPONENTS/d
