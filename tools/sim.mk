@@ -78,10 +78,10 @@ bench-random-start: $(BENCH_PROGRAM)
 	done; \
 	echo "$$failed failed"; [ $$failed -eq 0 ]
 
-# Scan shift simulation of the placed netlist, written anew on every run
-SCAN_DEF ?= $(BUILD)/flow/$(VARIANT)/place.def
+# Scan shift simulation of the routed netlist, written anew on every run
+SCAN_DEF ?= $(BUILD)/flow/$(VARIANT)/final.def
 SCAN_CHAIN_LIST ?= $(BUILD)/flow/$(VARIANT)/scan_chains.tsv
-SCAN_SIM_DIR ?= build/scan-sim
+SCAN_SIM_DIR ?= $(BUILD)/scan-sim/$(VARIANT)
 SCAN_SIM_SEED ?= 1
 SCAN_SIM_THREADS ?= 4
 SCAN_SIM_TOP = lce_scan_tb
