@@ -18,3 +18,6 @@ route_scan_free,0bc6cbb,routing,30.3,0,0.5,0,0,57961,169201
 route_corners,6324bec,routing,2.2,0,0.0,0,0,60483,202195
 route_scan_ports,1647b68,routing,2.7,0,0.0,0,0,59983,196694
 route,db6c01f,routing,0.5,0,0.1,0,0,60878,205776
+hold_a,26df39b+,routing,11.0,0,15.1,0,0,,215499
+hold_b,26df39b+,routing,10.4,0,3.5,0,0,,183426
+hold_d,26df39b+,routing,15.0,0,3.1,0,0,57071,168280
