@@ -40,9 +40,9 @@ clock-report:
 	    --tsv $(REPORT_DIR)/clock_report.tsv --work $(REPORT_DIR)/clock_report \
 	    --corners $(CLOCK_CORNERS) --jobs $(CLOCK_JOBS) --threads $(CLOCK_THREADS)
 
-# The report must fail on a corner without libraries, and on constraints
-# that put cfg_clk on a pin reaching no register; the placed layout and
-# estimated wires keep the second case short, since it stops before timing
+# The report must fail on a corner without libraries, on constraints that
+# put cfg_clk on a pin reaching no register, and on an unrouted layout whose
+# clock nets get no parasitics; the placed layout keeps the cases short
 clock-report-case:
 	@mkdir -p $(REPORT_DIR)
 	@if $(PYTHON) scripts/clock_report --def $(FLOW_DIR)/place.def --sdc $(FUNC_SDC) \
@@ -60,3 +60,10 @@ clock-report-case:
 	elif ! grep -q "clock cfg_clk reaches no register" $(REPORT_DIR)/clock_report_bad.log; then \
 	    cat $(REPORT_DIR)/clock_report_bad.log; echo "clock-report-case: the report failed for another reason"; exit 1; \
 	else echo "clock-report-case: the report failed the clock that reaches no register, as it must"; fi
+	@if $(PYTHON) scripts/clock_report --def $(FLOW_DIR)/place.def --sdc $(FUNC_SDC) \
+	    --tsv $(REPORT_DIR)/clock_report_bad.tsv --work $(REPORT_DIR)/clock_report_bad --corners TT \
+	    --threads $(CLOCK_THREADS) > $(REPORT_DIR)/clock_report_bad.log 2>&1; then \
+	    echo "clock-report-case: the report passed clock nets without parasitics"; exit 1; \
+	elif ! grep -q "no parasitics on the clock net" $(REPORT_DIR)/clock_report_bad.log; then \
+	    cat $(REPORT_DIR)/clock_report_bad.log; echo "clock-report-case: the report failed for another reason"; exit 1; \
+	else echo "clock-report-case: the report failed the clock nets without parasitics, as it must"; fi
