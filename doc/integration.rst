@@ -2,9 +2,70 @@ Log commit engine integration notes
 ===================================
 
 The log commit engine is delivered as one hard block, ``lce``, in two outline
-revisions (``base`` and ``short``) with the same netlist. This page lists what
-the chip top must provide around it. Ports and registers are in the interface
-description ("Log commit engine interface").
+revisions with the same netlist, constraints and limits. This page gives what
+the chip top needs to place, connect, clock, power and time it. Ports and
+registers are in the interface description ("Log commit engine interface").
+Figures name the run and the commit that made them. Layout figures come from
+the layout of commit 6208652 (run ``hold_d``), sign-off figures from the run
+record "Sign-off of the base revision".
+
+Revisions
+---------
+
+Use ``base`` where the packet buffer to the north keeps its present size, and
+``short`` where it adds a queue bank and takes the top 4% of the base height.
+
+=====================  ====================  ====================
+                       ``base``              ``short``
+=====================  ====================  ====================
+Die (um)               462.24 x 233.28       462.24 x 223.92
+Core (um)              457.92 x 228.96 at    440.64 x 218.16 at
+                       (2.16, 2.16)          (10.80, 2.16)
+Placed utilization     53.0%                 57.9%
+Cells, fill and taps   168,280               166,985
+left out
+Hold cells             14,160                13,202
+=====================  ====================  ====================
+
+What differs between them:
+
+* the north edge, 9.36 um lower in ``short``, and the north pins with it;
+* the core, 8.64 um narrower at each side in ``short``, so two M7 straps of
+  each supply fall away at the sides;
+* the macro rows, placed again for the new height, the north row flush with
+  the new north core edge;
+* the placement, clock trees and routing, which each revision gets from its
+  own run of the flow.
+
+Every west, east and south pin, and every M7 supply strap that both have,
+stands at the same place, layer and size in both (``make compare-pins``).
+
+Pins
+----
+
+=====  ======  =====  ===========================  =======================================
+Edge   Layer   Pins   Along the edge (um)          Contents
+=====  ======  =====  ===========================  =======================================
+west   M4, M6  1,111  y 4.09 to 209.87             Ingest, completion, pass-through input
+                                                   (in the middle), lane 0 to 3 bits in
+                                                   the upper half, lane 4 to 7 bits in the
+                                                   lower half
+east   M4, M6  1,758  y 4.05 to 209.92             Log and home masters, pass-through
+                                                   output (in the middle), same lane order
+north  M5      68     x 46.00 to 92.70             Lookup, above scoreboard bank 0
+south  M5      329    x 89.87 to 459.04            Registers, clocks, resets and scan,
+                                                   ``core_clk`` at x 231.13
+=====  ======  =====  ===========================  =======================================
+
+West and east pins alternate between M4 and M6. North pins sit at y 233.24
+in ``base`` and 223.88 in ``short``. No west or east pin stands above
+210.42 um, which keeps them out of the top 6% of either revision's edge
+(219.28 um in ``base``, 210.48 um in ``short``). ``make views`` writes each
+revision's full pin table (name, direction, side, layer, x, y) as
+``lce_pins.tsv``.
+
+Signals use M1 to M7 inside the block. Routing of the top over the block is
+limited to M8 and M9.
 
 Clocks
 ------
@@ -19,6 +80,46 @@ cfg_clk    core_clk divided by two, with its rising edges aligned to core_clk's 
            within the skew it budgets for core_clk.
 dma_clk    1.0 GHz, asynchronous to the other two. Only the pass-through uses it.
 =========  ========================================================================
+
+The block's insertion delays, from each clock pin to the register clock pins,
+on the base layout's extracted wires (``make clock-report``, mean of early
+and late arrival, in ps):
+
+========  ==============  ==============  ==============  ===============
+Corner    core_clk        cfg_clk         dma_clk         core_clk macros
+========  ==============  ==============  ==============  ===============
+SS        307 (276-338)   325 (322-326)   204 (196-210)   307 (296-319)
+TT        238 (209-263)   236 (233-237)   165 (158-170)   241 (232-257)
+FF        201 (175-224)   186 (182-188)   145 (138-151)   206 (195-226)
+========  ==============  ==============  ==============  ===============
+
+The top must balance its clock tree to these latencies: the mean register
+latency of each clock is the point from which the block's port budgets count.
+Inside the block, cfg_clk is delayed to core_clk's latency by a chain of
+buffers at its pin. At the registers that trade data between the two, cfg_clk
+arrives 22 ps after core_clk at SS, within 4 ps at TT and 12 ps before it at
+FF.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock latency at the block's registers of
+the port's clock. Inputs may change from 0 ps after that clock edge, and
+outputs are held 0 ps after it.
+
+=====================  =========  ====================  ======================
+Ports                  Clock      Input arrives by      Output is valid within
+=====================  =========  ====================  ======================
+``ing_*``, ``cpl_*``   core_clk   340 ps                340 ps
+``lkp_*``              core_clk   385 ps                385 ps
+``log_*``, ``home_*``  core_clk   425 ps                470 ps
+``pt_*``               dma_clk    500 ps                500 ps
+``csr_*``              cfg_clk    850 ps                850 ps
+=====================  =========  ====================  ======================
+
+The block meets these budgets at SS, TT and FF in both modes; the figures
+are in the run record "Sign-off of the base revision". In shift every port has
+2 ns either way at 10 ns.
 
 Resets
 ------
@@ -47,11 +148,13 @@ Scan
 
 ``scan_en`` is 0 in functional mode. In shift mode every clock runs at 10 ns
 and ``scan_en`` is 1. ``scan_in`` and ``scan_out`` are ``SCAN_CHAINS`` bits
-wide (108). Each chain stays in one clock domain: chains 0 to 103 run on
-core_clk, 104 on cfg_clk and 105 to 107 on dma_clk. The chain list with each
-chain's domain and length is written by the flow with the layout. Each scan
-flop's data output is QN, so a chain inverts once a flop; the list gives the
-count.
+wide (108) and sit on the south edge, east of ``core_clk``. Each chain stays
+in one clock domain: chains 0 to 103 run on core_clk, 104 on cfg_clk and 105
+to 107 on dma_clk, at most 500 flops each. The flow writes the chain list with
+each chain's domain, length, inversions and end flops (``scan_chains.tsv``).
+Each scan flop's data output is QN, so a chain inverts once a flop; the list
+gives the count. Within a chain the flops are ordered by clock leaf, so the
+order differs between the revisions while the ends and lengths do not.
 
 Timing exceptions
 -----------------
@@ -89,31 +192,39 @@ cfg_clk are timed together.
 Power
 -----
 
-The block's grid ends at M7, where VDD and VSS are pins as straps. M8 and M9
+The block's grid has rails on M1 and M2, straps on M5 and M6, and VDD and
+VSS pins as M7 straps, 0.544 um wide, a VDD and VSS pair every 10.8 um across
+the die, the first VSS strap centred at x 4.16 um in both revisions. M8 and M9
 belong to the top. The block's static IR drop is computed with the top's M8
-straps, a VDD and VSS pair every 20 um, as its feed points. The top must
-place its M8 straps at that pitch over the block, and the drop inside the
-block adds to the top's own.
+straps as its feed points: a VDD and VSS pair every 20 um, VDD 5 um and VSS
+15 um above each multiple of 20 um, over every M7 strap of the same supply
+(989 feed points in ``base``, 902 in ``short``). The top must place its M8
+straps at that pitch over the block, and the drop inside the block adds to the
+top's own. The drop on each rail is in the run record "Sign-off of the base
+revision".
 
-Pins and outline
-----------------
+Views and rebuild
+-----------------
 
-=========  ===================================================================
-Edge       Pins
-=========  ===================================================================
-west       Ingest, completion, pass-through input (in the middle), lane 0 to 3
-           bits in the upper half and lane 4 to 7 bits in the lower half
-east       Log and home masters, pass-through output (in the middle), in the
-           same lane order
-north      Lookup, above scoreboard bank 0
-south      Registers, clocks, resets and scan, with ``core_clk`` in the middle
-=========  ===================================================================
+The views of each revision are build products, made from its final routed
+database:
 
-No pin lies in the top 6% of the west or east edge of either revision, and every
-west and east pin is below 90.2% of the base revision's height. The ``short``
-revision keeps the die width, the south edge and every west, east and south
-pin exactly in place. Its north edge is 4% of the base height lower, and its
-north pins keep their x positions.
+====================================  ===========================================
+Command                               Result
+====================================  ===========================================
+``make gds VARIANT=base``             Layout through routing, the ECO stage and
+                                      the merged GDS (``final.gds``)
+``make views VARIANT=base``           LEF abstract, Liberty models at SS and FF
+                                      in ``func``, routed netlists with and
+                                      without physical cells, SPEF at SS and
+                                      FF, both SDC files, pin table
+``make views-reports VARIANT=base``   The final sign-off's timing and IR drop
+                                      reports beside the views
+``make signoff VARIANT=base``         The layout to GDS, the sign-off command
+                                      and the project's own checks
+====================================  ===========================================
 
-Signals use M1 to M7 inside the block. Routing of the top over the block is
-limited to M8 and M9.
+``VARIANT=short`` builds the other revision. The Liberty models are written
+from a copy of the ``func`` constraints without ``set_driving_cell``, one
+corner a session. The SDC copies source the sign-off command's helper for
+the port budgets, which the top needs too.

@@ -20,4 +20,5 @@ route_scan_ports,1647b68,routing,2.7,0,0.0,0,0,59983,196694
 route,db6c01f,routing,0.5,0,0.1,0,0,60878,205776
 hold_a,26df39b+,routing,11.0,0,15.1,0,0,,215499
 hold_b,26df39b+,routing,10.4,0,3.5,0,0,,183426
-hold_d,26df39b+,routing,15.0,0,3.1,0,0,57071,168280
+hold_d,6208652,routing,15.0,0,3.1,0,0,57071,168280
+hold_d_short,6208652,routing,8.7,0,3.0,0,0,56871,166985
