@@ -11,6 +11,7 @@ export THREADS PLATFORM_DIR
 include tools/tools.mk
 include mk/views.mk
 include mk/checks.mk
+include mk/pictures.mk
 
 TOP = lce
 FUNC_SDC = constraints/lce_func.sdc
@@ -23,7 +24,7 @@ FLOW_DIR = $(BUILD)/flow/$(VARIANT)
 STAGE = scripts/run_stage
 FLOW_COMMON = flow/config.tcl flow/stage.tcl $(FUNC_SDC)
 
-.PHONY: ci-base ci-short feed-points check-feed-points signoff synth synth-counts floorplan place cts grt route eco gds check-floorplan check-floorplan-case check-slack-case slvt-share-case slvt-share picture picture-routed early model ci scan-plan versions clean-flow
+.PHONY: ci-base ci-short feed-points check-feed-points signoff synth synth-counts floorplan place cts grt route eco gds check-floorplan check-floorplan-case check-slack-case slvt-share-case slvt-share early model ci scan-plan versions clean-flow
 
 # Synthesis
 synth:
@@ -135,16 +136,6 @@ scan-plan:
 	@PLAN_DEF=$(FLOW_DIR)/place.def PLAN_TSV=$(FLOW_DIR)/scan_plan.tsv FLOW_DIR=$(abspath $(FLOW_DIR)) \
 	    NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(FUNC_SDC) \
 	    openroad -no_init -no_splash -exit scripts/scan_plan.tcl
-
-picture:
-	@mkdir -p doc/img
-	@PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=doc/img/lce_placed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -gui scripts/picture.tcl
-
-picture-routed:
-	@mkdir -p doc/img
-	@PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/img/lce_routed.png PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -gui scripts/picture.tcl
 
 # Constraints and taps against the specification's limits, before routing
 early:

@@ -9,7 +9,7 @@ returns its completion, and then installs each record at its home address. A
 576-bit bus of the packet buffer passes through on its own clock. The block is
 one flat hard macro, `lce`, on ASAP7 at 1.175 GHz at the SS corner.
 
-![Routed layout of the base revision, commit db6c01f](doc/img/lce_routed.png)
+![Placed base revision, cells coloured by unit, commit 6208652](doc/img/lce_base.png)
 
 ## Targets and results
 
