@@ -46,11 +46,15 @@ set before [cell_masters]
 remove_fillers
 
 # Size cells first, then let buffers in, for setup, hold, slew and load
-set hold_args [list -hold_margin $routed_hold_margin -hold_missed_only]
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $routed_hold_margin \
+# Sign-off read hold at FF up to 4.4 ps worse than this extraction on shift
+# paths between registers (run record "Sign-off of the base revision"), so
+# the ECO pads every end below 6 ps.
+set eco_hold_margin 6
+set hold_args [list -hold_margin $eco_hold_margin -hold_missed_only]
+repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $eco_hold_margin \
     -repair_args {-sequence size} -hold_args $hold_args \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $routed_hold_margin -hold_args $hold_args \
+repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $eco_hold_margin -hold_args $hold_args \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 # Fill the rows again and join every cell to the supplies
