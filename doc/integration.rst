@@ -6,7 +6,7 @@ revisions with the same netlist, constraints and limits. This page gives what
 the chip top needs to place, connect, clock, power and time it. Ports and
 registers are in the interface description ("Log commit engine interface").
 Figures name the run and the commit that made them. Layout figures come from
-the layout of commit 6208652 (run ``hold_d``), sign-off figures from the run
+the layouts of commit 6d844d4 (run ``hold_e``), sign-off figures from the run
 record "Sign-off of the base revision".
 
 Revisions
@@ -22,9 +22,9 @@ Die (um)               462.24 x 233.28       462.24 x 223.92
 Core (um)              457.92 x 228.96 at    440.64 x 218.16 at
                        (2.16, 2.16)          (10.80, 2.16)
 Placed utilization     53.0%                 57.9%
-Cells, fill and taps   168,280               166,985
+Cells, fill and taps   170,838               169,913
 left out
-Hold cells             14,160                13,202
+Hold cells             16,718                16,130
 =====================  ====================  ====================
 
 What differs between them:
@@ -82,8 +82,9 @@ dma_clk    1.0 GHz, asynchronous to the other two. Only the pass-through uses it
 =========  ========================================================================
 
 The block's insertion delays, from each clock pin to the register clock pins,
-on the base layout's extracted wires (``make clock-report``, mean of early
-and late arrival, in ps):
+on the extracted wires of the base layout of run ``hold_d``, whose clock
+trees the ECO of run ``hold_e`` leaves as they are (``make clock-report``,
+mean of early and late arrival, in ps):
 
 ========  ==============  ==============  ==============  ===============
 Corner    core_clk        cfg_clk         dma_clk         core_clk macros

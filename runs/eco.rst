@@ -34,5 +34,24 @@ short      +8.7 ps          +3.0 ps          none     0
 =========  ===============  ===============  =======  ======
 
 The slacks are the layout's own extraction. The stage took about 21 s of tool time on the base.
-It has not yet been seen to repair a miss on this design, so its sizing and
-buffering rounds are untested here beyond their running.
+Run ``hold_e``
+--------------
+
+The first full sign-off read hold at FF up to 4.4 ps worse than the layout's
+extraction on shift paths between registers (run record "Sign-off of the base
+revision"), so the stage now pads every end below 6 ps:
+
+=========  ==============  ==================  ===============  ======
+Revision   Hold FF before  Hold FF after       Changes          Router
+=========  ==============  ==================  ===============  ======
+base       +3.1 ps         +6.0 ps             2,558 added      0
+                                               (HB1xp67), 8
+                                               resized
+short      +3.0 ps         +6.0 ps             2,928 added, 5   0
+                                               resized
+=========  ==============  ==================  ===============  ======
+
+Setup at SS stayed at +15.0 ps on the base and moved from +8.7 to +9.0 ps on
+the short revision. The stage took under a minute of tool time. Its setup
+rounds have not yet had a miss to repair on this design, so they are untested
+here beyond their running.

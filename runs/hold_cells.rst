@@ -109,6 +109,7 @@ hold_b  15 ps only behind the inputs, chains ordered   29,250       +10.4 ps  +3
         by leaf
 hold_d  repairs pad only missed ends, 3 ps on routed   14,160       +15.0 ps  +3.1 ps
         wires
+hold_e  the ECO stage pads every end below 6 ps        16,718       +15.0 ps  +6.0 ps
 ======  =============================================  ===========  ========  ========
 
 Slacks are the layout's own, on its extraction, after the ECO stage at SS, TT
@@ -126,9 +127,19 @@ the enable path from ``gen_part[0].u_partition.stage_count[2]`` (clocked at
 skew. Setup is met there, and these paths cost no hold cells, so the gates
 stay where the placer put them. This is listed as open.
 
-What was not checked
---------------------
+Sign-off of run ``hold_d``
+--------------------------
 
-The per-class figures of run ``hold_d`` come from the layout's own
-extraction. Sign-off's figures for the same layout are in run record
-"Sign-off of the base revision".
+The full sign-off of the base layout of run ``hold_d`` met hold at SS and TT
+in both modes, and at FF everywhere but 3 scan shift paths, which missed by
+up to 0.4 ps (run record "Sign-off of the base revision"). The layout's
+extraction had read them at +3.4 to +4.0 ps, so at FF sign-off is up to
+4.4 ps stricter on paths between registers too. The ECO stage now pads every
+end below 6 ps at SS, TT and FF: 2,558 HB cells on the base and 2,928 on the
+short revision (run ``hold_e``), after which the three paths read +16 to
++18 ps in the layout's timing. Sign-off's slack check of the padded short
+layout then met hold at every corner in both modes (+2.2 ps at FF). The
+padded base layout has not been through sign-off. By class, run ``hold_e``
+has on the base 2,036 ring macro cells, 12,508 on scan shift paths, 1,129 on
+port paths and 1,045 between registers: 16,718 in all, 9.8% of its 170,838
+cells.

@@ -22,3 +22,5 @@ hold_a,26df39b+,routing,11.0,0,15.1,0,0,,215499
 hold_b,26df39b+,routing,10.4,0,3.5,0,0,,183426
 hold_d,6208652,routing,15.0,0,3.1,0,0,57071,168280
 hold_d_short,6208652,routing,8.7,0,3.0,0,0,56871,166985
+hold_e,6d844d4,eco,15.0,0,6.0,0,0,57220,170838
+hold_e_short,6d844d4,eco,9.0,0,6.0,0,0,57042,169913

@@ -2,6 +2,10 @@ include = ["signoff/lce.limits.toml", "signoff/feeds_$variant.toml"]
 name = "lce-$variant"
 design = "design.json"
 
+# The constraint audit of one mode took over 60 minutes at this size, the
+# tools' time-out at a patience of 1
+patience = 3
+
 # cfg_clk is core_clk divided by two outside the block, with aligned edges
 related_clocks = [["core_clk", "cfg_clk"]]
 
