@@ -24,3 +24,4 @@ hold_d,6208652,routing,15.0,0,3.1,0,0,57071,168280
 hold_d_short,6208652,routing,8.7,0,3.0,0,0,56871,166985
 hold_e,6d844d4,eco,15.0,0,6.0,0,0,57220,170838
 hold_e_short,6d844d4,eco,9.0,0,6.0,0,0,57042,169913
+signoff_base,6208652,signoff,20.4,0,-0.4,0,0,57071,168280
