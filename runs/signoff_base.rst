@@ -12,7 +12,13 @@ block to reach its verdict:
    sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt,
    levels, faults, record
 
-Its figures are in ``runs/signoff.csv`` (``--record``).
+Its figures are in ``runs/signoff.csv`` (``--record``). The project's own
+checks that ``make signoff`` runs after it all passed, each bad case failing
+as it must: feed points, floorplan and chains, SLVT share (6.2%), the
+four-state bench (10 runs), the scan shift simulation through all 108 chains,
+the hold cell breakdown and the clock report. They read the layout as it
+stood when they ran, with the ECO's 6 ps padding (run ``hold_e``). The target
+failed on the sign-off verdict alone.
 
 Checks
 ------
