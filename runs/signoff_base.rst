@@ -124,8 +124,8 @@ against 55 on a scoreboard macro of the same width, and the default macro
 straps cross it on M5 every 5.4 um. Its own grid now has M5 straps every
 1.8 um. On that layout (same flow otherwise, setup +10.6 ps and hold +6.0 ps
 in the layout's timing, no router violation), ``signoff run --only ir`` read
-3.04% on VDD: 21.3 mV at the table's centre, 0.679 V against 0.691 V around
-it, and the drop inside the table halved. It is still 0.04 points over the
+3.04% on VDD and 3.01% on VSS: 21.3 mV at the table's centre, 0.679 V
+against 0.691 V around it, and the drop inside the table halved. It is still 0.04 points over the
 limit, so the item stays pending; straps every 0.9 um are the next attempt.
 Sign-off's drc and grid checks have not run on the denser straps.
 

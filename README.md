@@ -44,7 +44,7 @@ own figures are marked as the flow's.
 | Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | | `make compare-pins` |
 | Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | checked, not shifted | `make check-floorplan`, `make scan-sim` |
 | Equivalence to the RTL | proved | synthesized and routed netlists, scan off | not run | `make equiv`, `make equiv-routed` |
-| Static IR drop | at most 3% a rail, at the M8 feed points | 4.95% VDD, 4.85% VSS, at the transaction table (299 mW at TT); 3.04% VDD with its denser straps | not run | same record |
+| Static IR drop | at most 3% a rail, at the M8 feed points | 4.95% VDD, 4.85% VSS, at the transaction table (299 mW at TT); 3.04% VDD, 3.01% VSS with its denser straps | not run | same record |
 | Power, workload at TT | | 299 mW | not run | same record |
 
 ## What is signed off and what is open
