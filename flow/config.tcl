@@ -116,7 +116,7 @@ set m7_first_x 4.160
 # V6 cuts at 78 nm keep the deck's 45 nm spacing between them.
 set m6_m7_cut_pitch {0.078 0.078}
 set macro_grid_halo 1.0
-set slot_table_m5_pitch 1.800
+set slot_table_m5_pitch 0.900
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R

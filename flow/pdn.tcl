@@ -33,7 +33,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 # M5 straps over each macro cross its M4 supply pins, and reach the core's
 # M6 straps above. The transaction table, alone in the band with a third of
 # the supply pins of a scoreboard macro, read 5% of drop at its centre with
-# the default straps, so its straps stand three times as close.
+# the default straps, so its straps stand six times as close.
 set slot_table [lindex [instances_of fakeregfile_64x64] 0]
 define_pdn_grid -name slot_table -macro -instances [$slot_table getName] -voltage_domains CORE -halo $macro_grid_halo
 add_pdn_stripe -grid slot_table -layer M5 -width $m5_width -spacing $m5_spacing -pitch $slot_table_m5_pitch -offset 0.500
