@@ -25,3 +25,5 @@ hold_d_short,6208652,routing,8.7,0,3.0,0,0,56871,166985
 hold_e,6d844d4,eco,15.0,0,6.0,0,0,57220,170838
 hold_e_short,6d844d4,eco,9.0,0,6.0,0,0,57042,169913
 signoff_base,6208652,signoff,20.4,0,-0.4,0,0,57071,168280
+ir_slot_1p8,c9c4ada,eco,10.6,0,6.0,0,0,,
+ir_slot_0p9,59b7780,eco,14.1,0,6.1,0,0,,

@@ -126,8 +126,10 @@ straps cross it on M5 every 5.4 um. Its own grid now has M5 straps every
 in the layout's timing, no router violation), ``signoff run --only ir`` read
 3.04% on VDD and 3.01% on VSS: 21.3 mV at the table's centre, 0.679 V
 against 0.691 V around it, and the drop inside the table halved. It is still 0.04 points over the
-limit, so the item stays pending; straps every 0.9 um are the next attempt.
-Sign-off's drc and grid checks have not run on the denser straps.
+limit. With straps every 0.9 um (setup +14.1 ps and hold +6.1 ps in the
+layout's timing, no router violation) the ir check alone read 2.64% on VDD
+and 2.76% on VSS, within the limit, and the two items left the pending
+list. Sign-off's drc and grid checks have not run on the denser straps.
 
 Constraint audit
 ----------------
@@ -141,6 +143,6 @@ ideal clocks, passed sdc (24 items), exceptions (3) and constrained (19) in
 12 minutes, and ``make clock-report`` gives each clock's latency and skew.
 The four items stand in ``signoff/pending`` with these reasons.
 
-After this run, ``signoff/pending`` lists the two IR drop items with their
-best figure and the four items of the constraint audit. The hold items are
+After this run, ``signoff/pending`` lists the four items of the constraint
+audit. The hold items are
 not listed, since the padded layout is expected to meet them.

@@ -44,7 +44,7 @@ own figures are marked as the flow's.
 | Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | | `make compare-pins` |
 | Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | checked, not shifted | `make check-floorplan`, `make scan-sim` |
 | Equivalence to the RTL | proved | synthesized and routed netlists, scan off | not run | `make equiv`, `make equiv-routed` |
-| Static IR drop | at most 3% a rail, at the M8 feed points | 4.95% VDD, 4.85% VSS, at the transaction table (299 mW at TT); 3.04% VDD, 3.01% VSS with its denser straps | not run | same record |
+| Static IR drop | at most 3% a rail, at the M8 feed points | 4.95% VDD, 4.85% VSS, at the transaction table (299 mW at TT); 2.64% VDD, 2.76% VSS with its own straps every 0.9 um, ir check alone | not run | same record |
 | Power, workload at TT | | 299 mW | not run | same record |
 
 ## What is signed off and what is open
@@ -69,9 +69,10 @@ Open:
   the padded base has not been through sign-off. The items are not listed in
   `signoff/pending`, because the committed flow's layout is expected to meet
   them.
-- IR drop: 4.95% at the transaction table on the signed layout. The table's own
-  denser M5 straps (commit c9c4ada) brought it to 3.04% in a run of the
-  ir check alone, still over 3%; both supplies stand in `signoff/pending`.
+- IR drop: 4.95% at the transaction table on the signed layout. The table's
+  own M5 straps every 0.9 um brought it to 2.64% on VDD and 2.76% on VSS in a
+  run of the ir check alone; sign-off's drc and grid checks have not run on
+  them.
 - The constraint audit: `patience` is now 3, and the four checks stand in
   `signoff/pending` with a reason starting 'tool:' and the checks that stand
   in for them (the early run in CI and `make clock-report`).
@@ -123,7 +124,7 @@ Python 3 are used as installed. `make model` needs the Debian package `rumur`.
 ## Test command
 
 CI runs `make ci` from a clean checkout (through `.ci/run`), in about 35
-minutes at 8 threads. It runs the sign-off checks `lock`, `design`, `bench` and
+minutes at 8 threads (a run at 4 threads beside other work passed in about 46 minutes). It runs the sign-off checks `lock`, `design`, `bench` and
 `mutants`, synthesizes the block, and takes both revisions side by side
 through placement, routing, the ECO stage and GDS. On the base it runs
 `signoff run --early` on the placed DEF, holds the placed design to the
