@@ -197,6 +197,9 @@ ci-short:
 # command with its figures recorded, and the project's own checks. Every step
 # runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 6
+# RELEASE=1 applies the release bars, under which any open item fails
+RELEASE ?=
+SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_OUT = $(BUILD)/signoff/lce-$(VARIANT)
 PROJECT_CHECKS = check-feed-points check-floorplan check-floorplan-case slvt-share slvt-share-case \
     bench-four-state scan-sim scan-sim-case hold-cells hold-cells-case clock-report clock-report-case
@@ -208,7 +211,7 @@ signoff:
 	@$(MAKE) gds || { echo "signoff: the layout of $(VARIANT) did not reach GDS"; exit 1; }
 	@failed=""; \
 	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/lce.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record \
+	signoff run signoff/lce.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record $(SIGNOFF_RELEASE) \
 	    2>&1 | tee $(BUILD)/signoff/lce-$(VARIANT).log; \
 	tail -n 1 $(BUILD)/signoff/lce-$(VARIANT).log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
 	for check in $(PROJECT_CHECKS); do \
