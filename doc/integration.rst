@@ -215,10 +215,11 @@ Command                               Result
 ====================================  ===========================================
 ``make gds VARIANT=base``             Layout through routing, the ECO stage and
                                       the merged GDS (``final.gds``)
-``make views VARIANT=base``           LEF abstract, Liberty models at SS and FF
-                                      in ``func``, routed netlists with and
-                                      without physical cells, SPEF at SS and
-                                      FF, both SDC files, pin table
+``make views VARIANT=base``           Merged GDS, LEF abstract, Liberty models
+                                      at SS and FF in ``func``, routed
+                                      netlists with and without physical
+                                      cells, SPEF at SS and FF, both SDC
+                                      files, pin table
 ``make views-reports VARIANT=base``   The final sign-off's timing and IR drop
                                       reports beside the views
 ``make signoff VARIANT=base``         The layout to GDS, the sign-off command

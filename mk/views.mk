@@ -10,12 +10,12 @@ BASE_DEF ?= $(BUILD)/flow/base/final.def
 SHORT_DEF ?= $(BUILD)/flow/short/final.def
 PINS_CASE_DIR ?= $(BUILD)/pins_case
 
-.PHONY: views views-layout views-model-sdc views-slow views-fast views-sdc views-reports compare-pins compare-pins-case
+.PHONY: views views-gds views-layout views-model-sdc views-slow views-fast views-sdc views-reports compare-pins compare-pins-case
 
-VIEWS_FILES = $(TOP).lef $(TOP).v $(TOP)_physical.v $(TOP)_pins.tsv $(TOP)_ss.spef $(TOP)_ff.spef \
+VIEWS_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v $(TOP)_pins.tsv $(TOP)_ss.spef $(TOP)_ff.spef \
     $(TOP)_func_ss.lib $(TOP)_func_ff.lib $(notdir $(FUNC_SDC) $(SHIFT_SDC))
 
-views: views-layout views-slow views-fast views-sdc
+views: views-gds views-layout views-slow views-fast views-sdc
 	@for file in $(VIEWS_FILES); do \
 	    test -s $(VIEWS_DIR)/$$file || { echo "views: $(VIEWS_DIR)/$$file is missing or empty"; exit 1; }; \
 	done
@@ -32,6 +32,13 @@ define views_session
 	    --value VARIANT=$(VARIANT) $(foreach file,$(3),--output $(VIEWS_DIR)/$(file)) \
 	    -- $(LAYOUT) flow/views.tcl
 endef
+
+# The merged layout of make gds, which the views do not rebuild
+views-gds:
+	@test -s $(FLOW_DIR)/final.gds || { echo "views-gds: $(FLOW_DIR)/final.gds is missing; run make gds VARIANT=$(VARIANT)"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	@cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	@echo "views-gds: copied $(FLOW_DIR)/final.gds to $(VIEWS_DIR)/$(TOP).gds"
 
 views-layout:
 	$(call views_session,layout,,$(TOP).lef $(TOP).v $(TOP)_physical.v $(TOP)_pins.tsv)
