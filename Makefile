@@ -197,9 +197,10 @@ ci-short:
 # command with its figures recorded, and the project's own checks. Every step
 # runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 6
-# RELEASE=1 applies the release bars, under which any open item fails
+# RELEASE=1 applies the release bars, under which any open item fails, and
+# compares the figures with runs/signoff.csv; a run without it records them
 RELEASE ?=
-SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_MODE = $(if $(filter 1,$(RELEASE)),--release,--record)
 SIGNOFF_OUT = $(BUILD)/signoff/lce-$(VARIANT)
 PROJECT_CHECKS = check-feed-points check-floorplan check-floorplan-case slvt-share slvt-share-case \
     bench-four-state scan-sim scan-sim-case hold-cells hold-cells-case clock-report clock-report-case
@@ -211,7 +212,7 @@ signoff:
 	@$(MAKE) gds || { echo "signoff: the layout of $(VARIANT) did not reach GDS"; exit 1; }
 	@failed=""; \
 	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/lce.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record $(SIGNOFF_RELEASE) \
+	signoff run signoff/lce.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_MODE) \
 	    2>&1 | tee $(BUILD)/signoff/lce-$(VARIANT).log; \
 	tail -n 1 $(BUILD)/signoff/lce-$(VARIANT).log | grep -q '^SIGNOFF PASS' || failed="$$failed sign-off"; \
 	for check in $(PROJECT_CHECKS); do \
