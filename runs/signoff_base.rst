@@ -129,7 +129,10 @@ against 0.691 V around it, and the drop inside the table halved. It is still 0.0
 limit. With straps every 0.9 um (setup +14.1 ps and hold +6.1 ps in the
 layout's timing, no router violation) the ir check alone read 2.64% on VDD
 and 2.76% on VSS, within the limit, and the two items left the pending
-list. Sign-off's drc and grid checks have not run on the denser straps.
+list. ``signoff run --only drc,grid`` then ran on that layout (commit
+59b7780, run ``drctest``) and passed both: drc 3 of 3 items on 226 of the
+1,128 windows, with 133,848 markers in the 13 rules that stock blocks break
+too, against 141,170 before, and grid 7 of 7 items.
 
 Constraint audit
 ----------------

@@ -71,8 +71,8 @@ Open:
   them.
 - IR drop: 4.95% at the transaction table on the signed layout. The table's
   own M5 straps every 0.9 um brought it to 2.64% on VDD and 2.76% on VSS in a
-  run of the ir check alone; sign-off's drc and grid checks have not run on
-  them.
+  run of the ir check alone, and sign-off's drc and grid checks passed on
+  them (run ``drctest``, layout of commit 59b7780).
 - The constraint audit: `patience` is now 3, and the four checks stand in
   `signoff/pending` with a reason starting 'tool:' and the checks that stand
   in for them (the early run in CI and `make clock-report`).
@@ -140,5 +140,7 @@ checks is also run on a bad input from `tests/cases/` and must fail.
 `make signoff VARIANT=base` (or `short`) is the sign-off and release run: it
 rebuilds the revision to GDS with its ECO stage, runs `signoff run
 signoff/lce.toml -D variant=...` with `--record`, and then the project's own
-checks and their bad cases, and fails if any of them fails. It is not part of
-CI, since it takes about two hours.
+checks and their bad cases, and fails if any of them fails. `make signoff
+RELEASE=1` runs the sign-off command with `--release` in place of `--record`:
+it then compares the figures with `runs/signoff.csv` and fails on any open
+item. Neither is part of CI, since a whole sign-off takes over four hours.
