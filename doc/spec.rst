@@ -392,8 +392,16 @@ transaction, so a workload of 16-beat transactions (four records of four beats,
 one record in each partition) can reach at most 16/17 of a beat a cycle, or
 941.2 beats per 1,000 cycles. The specification's goal is 940, so the log
 master must send a W beat in every cycle of steady state. With a write-response
-latency of 200 cycles a slot lives about 700 cycles, and the workload holds
-about 40 of the 64 slots.
+latency of 200 cycles, a slot whose records find the log master free lives
+about 700 cycles, which at one transaction in 17 cycles would hold about 41 of
+the 64 slots. The workload offers a beat in every cycle, however, which is
+more than the log master carries, so records queue in the rings ahead of it
+and every transaction waits longer than the one before. The queue grows until
+all 64 slots are open. From then on the full table holds ingest back for one
+cycle in every transaction, which brings ingest down to the log master's rate,
+and a slot lives 64 x 17, about 1,090 cycles. The workload run therefore reads
+up to 64 slots open while it meets the throughput bound. A source that offers
+no more than 16 beats in 17 cycles would see about 41.
 
 The workload run measured 941.2 beats per 1,000 cycles at four partitions,
 but 526.9 at three and 533.6 at two, so the goal needs all four rings (run

@@ -85,8 +85,6 @@ Open:
   size, but its constraint audit alone took over three hours a mode.
 - The clock gates sit early in the core_clk tree (233 ps of setup skew on
   the worst enable path at SS); setup is met there, and they were not moved.
-- The workload run sees up to 64 transaction slots open at four partitions,
-  where the specification's estimate is about 40; the cause is not traced.
 - One mutant survives, equivalent under legal stimulus (run record
   "Mutation survivors").
 
