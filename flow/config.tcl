@@ -146,14 +146,15 @@ set clock_delay_step 20
 # Every repair pads only the ends that miss its margin, since by default it
 # also pads ends that meet hold narrowly, thousands of them. Sign-off read
 # hold at the ingest ports about 15 ps worse than the layout's own timing
-# (run record "Hold cells by class"), so the registers behind the functional
-# inputs get that much more hold uncertainty in the layout. The repairs on
-# routed wires keep 3 ps in hand elsewhere.
+# (run record "Hold cells by class"), so the registers behind the inputs get
+# that much more hold uncertainty in the layout. The scan inputs need it too:
+# in shift, sign-off missed hold by up to 5.1 ps from scan_in to the first
+# flop of a chain. The repairs on routed wires keep 3 ps in hand elsewhere.
 set hold_margin 0
 set routed_hold_margin 3
 set port_hold_margin 15
 set clock_hold_uncertainty 8
-set port_hold_inputs {ing_* cpl_* lkp_* log_* home_* pt_* csr_*}
+set port_hold_inputs {ing_* cpl_* lkp_* log_* home_* pt_* csr_* scan_in*}
 
 # Setup repair on routed wires
 # Sign-off read setup 3.4 ps better than the layout's extraction at commit
