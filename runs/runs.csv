@@ -27,3 +27,6 @@ hold_e_short,6d844d4,eco,9.0,0,6.0,0,0,57042,169913
 signoff_base,6208652,signoff,20.4,0,-0.4,0,0,57071,168280
 ir_slot_1p8,c9c4ada,eco,10.6,0,6.0,0,0,,
 ir_slot_0p9,59b7780,eco,14.1,0,6.1,0,0,,
+signoff_base_2,398d124,eco,14.1,0,6.1,0,0,57528,
+scan_margin_base,951ab08,eco,10.4,0,6.0,0,0,57704,
+scan_margin_short,951ab08,eco,13.3,0,6.0,0,0,57534,

@@ -11,7 +11,7 @@ one flat hard macro, `lce`, on ASAP7 at 1.175 GHz at the SS corner, with 41 SRAM
 macros, in two outline revisions of the same netlist: `base`, and `short`,
 which gives the top 4% of its height to the packet buffer to the north.
 
-![Placed base revision, cells coloured by unit, commit 6208652](doc/img/lce_base.png)
+![Placed base revision, cells coloured by unit, commit 951ab08](doc/img/lce_base.png)
 
 More pictures of both revisions are in `doc/img/`: the routed wires
 (`lce_base_routed.png`, `lce_short_routed.png`) and the global-route
