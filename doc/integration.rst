@@ -6,8 +6,9 @@ revisions with the same netlist, constraints and limits. This page gives what
 the chip top needs to place, connect, clock, power and time it. Ports and
 registers are in the interface description ("Log commit engine interface").
 Figures name the run and the commit that made them. Layout figures come from
-the layouts of commit 6d844d4 (run ``hold_e``), sign-off figures from the run
-record "Sign-off of the base revision".
+the layouts of commit 951ab08 (runs ``scan_margin_base`` and
+``scan_margin_short``), sign-off figures from the run record "Sign-off of the
+base revision".
 
 Revisions
 ---------
@@ -21,10 +22,10 @@ Use ``base`` where the packet buffer to the north keeps its present size, and
 Die (um)               462.24 x 233.28       462.24 x 223.92
 Core (um)              457.92 x 228.96 at    440.64 x 218.16 at
                        (2.16, 2.16)          (10.80, 2.16)
-Placed utilization     53.0%                 57.9%
-Cells, fill and taps   170,838               169,913
+Placed utilization     53.2%                 57.6%
+Cells, fill and taps   171,504               172,251
 left out
-Hold cells             16,718                16,130
+Hold cells             16,765                18,399
 =====================  ====================  ====================
 
 What differs between them:
@@ -82,24 +83,38 @@ dma_clk    1.0 GHz, asynchronous to the other two. Only the pass-through uses it
 =========  ========================================================================
 
 The block's insertion delays, from each clock pin to the register clock pins,
-on the extracted wires of the base layout of run ``hold_d``, whose clock
-trees the ECO of run ``hold_e`` leaves as they are (``make clock-report``,
-mean of early and late arrival, in ps):
+on the extracted wires of the layouts of commit 951ab08 (``make
+clock-report``, mean of early and late arrival, with the range in
+parentheses, in ps). The ECO stage adds no clock buffer, so these are the
+final trees.
+
+``base``:
 
 ========  ==============  ==============  ==============  ===============
 Corner    core_clk        cfg_clk         dma_clk         core_clk macros
 ========  ==============  ==============  ==============  ===============
-SS        307 (276-338)   325 (322-326)   204 (196-210)   307 (296-319)
-TT        238 (209-263)   236 (233-237)   165 (158-170)   241 (232-257)
-FF        201 (175-224)   186 (182-188)   145 (138-151)   206 (195-226)
+SS        299 (268-324)   305 (302-306)   218 (212-222)   297 (272-315)
+TT        233 (211-253)   221 (219-222)   175 (169-179)   233 (214-249)
+FF        198 (180-218)   174 (173-175)   153 (146-158)   199 (182-217)
 ========  ==============  ==============  ==============  ===============
 
-The top must balance its clock tree to these latencies: the mean register
-latency of each clock is the point from which the block's port budgets count.
+``short``:
+
+========  ==============  ==============  ==============  ===============
+Corner    core_clk        cfg_clk         dma_clk         core_clk macros
+========  ==============  ==============  ==============  ===============
+SS        319 (290-343)   325 (323-328)   243 (234-249)   313 (295-328)
+TT        244 (223-270)   235 (233-238)   194 (184-202)   243 (229-257)
+FF        205 (186-231)   185 (183-188)   169 (157-177)   206 (192-220)
+========  ==============  ==============  ==============  ===============
+
+The top must balance its clock tree to the latencies of the revision that it
+places, since the two differ by up to 25 ps: the mean register latency of
+each clock is the point from which the block's port budgets count.
 Inside the block, cfg_clk is delayed to core_clk's latency by a chain of
 buffers at its pin. At the registers that trade data between the two, cfg_clk
-arrives 22 ps after core_clk at SS, within 4 ps at TT and 12 ps before it at
-FF.
+arrives 17 to 31 ps after core_clk at SS, within 6 ps of it at TT and 8 to
+19 ps before it at FF, on average over the register pairs of both revisions.
 
 Port budgets
 ------------
@@ -201,8 +216,11 @@ straps as its feed points: a VDD and VSS pair every 20 um, VDD 5 um and VSS
 15 um above each multiple of 20 um, over every M7 strap of the same supply
 (989 feed points in ``base``, 902 in ``short``). The top must place its M8
 straps at that pitch over the block, and the drop inside the block adds to the
-top's own. The drop on each rail is in the run record "Sign-off of the base
-revision".
+top's own. The transaction table, which has few supply pins, gets its own
+M5 straps every 0.9 um. On the base layout of commit 398d124, whose grid the
+later commits keep, sign-off read a static drop of 2.64% on VDD and 2.76% on
+VSS, against 3%, with the workload's power at TT (run record "Sign-off of the
+base revision"). The short revision's drop has not been computed yet.
 
 Views and rebuild
 -----------------
