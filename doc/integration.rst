@@ -7,8 +7,8 @@ the chip top needs to place, connect, clock, power and time it. Ports and
 registers are in the interface description ("Log commit engine interface").
 Figures name the run and the commit that made them. Layout figures come from
 the layouts of commit 951ab08 (runs ``scan_margin_base`` and
-``scan_margin_short``), sign-off figures from the run record "Sign-off of the
-base revision".
+``scan_margin_short``), sign-off figures from the run record "Second
+sign-off of the base revision", on the base layout of commit 398d124.
 
 Revisions
 ---------
@@ -133,9 +133,11 @@ Ports                  Clock      Input arrives by      Output is valid within
 ``csr_*``              cfg_clk    850 ps                850 ps
 =====================  =========  ====================  ======================
 
-The block meets these budgets at SS, TT and FF in both modes; the figures
-are in the run record "Sign-off of the base revision". In shift every port has
-2 ns either way at 10 ns.
+In ``func`` the base layout of commit 398d124 met these budgets at SS, TT
+and FF in sign-off (run record "Second sign-off of the base revision"). In
+shift every port has 2 ns either way at 10 ns. There, that layout missed hold
+by up to 5.1 ps from ``scan_in`` to the first flop of five chains, and the
+layout of commit 951ab08 pads those inputs.
 
 Resets
 ------

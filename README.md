@@ -19,80 +19,78 @@ congestion (`lce_base_congestion.png`, `lce_short_congestion.png`).
 
 ## Targets and results
 
-Figures are from the layouts of commit 6208652 (run `hold_d`, `make gds` at 8
-threads), in `func` with 5% OCV, unless the row names another run. Sign-off
-figures come from the full `signoff run signoff/lce.toml -D variant=base` on
-that base layout (run record "Sign-off of the base revision"); the layout's
-own figures are marked as the flow's.
+Sign-off figures of the base come from `make signoff VARIANT=base` on a clean
+checkout of commit 398d124 (run record "Second sign-off of the base
+revision"). Layout figures of both revisions come from the layouts of commit
+951ab08 (runs `scan_margin_base` and `scan_margin_short`, `make gds` at 8 and
+4 threads), which add the scan inputs' hold margin to that layout, in `func`
+with 5% OCV. The layout's own figures are marked as the flow's.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.2 | same netlist | sign-off bench, 6208652 |
-| Lookup latency | at most 6 cycles | 3 | same netlist | sign-off bench, 6208652 |
-| Bench runs | all pass, in both simulators | 10 of 10, four-state too | same netlist | sign-off bench, `make bench-four-state` |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 1 survivor equivalent under legal stimulus | same netlist | "Mutation survivors" |
+| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.2 | same netlist | sign-off bench, 398d124 |
+| Lookup latency | at most 6 cycles | 3 | same netlist | sign-off bench, 398d124 |
+| Bench runs | all pass, in both simulators | 15 of 15 items, four-state runs too | same netlist | sign-off bench, `make bench-four-state`, 398d124 |
+| Mutants | 26 of 30 and 14 of 20 caught | passed, 1 survivor equivalent under legal stimulus | same netlist | sign-off mutants, "Mutation survivors" |
 | Cells after synthesis | about 84,000, corrected to the measured 129,734 | 129,734 | same netlist | "First synthesis" |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
-| Placed utilization | 53% base, 58% short, within 1 point | 53.0% | 57.9% | `make check-floorplan` |
-| Setup, SS | met | +20.4 ps sign-off (flow +15.0 ps) | flow +8.7 ps | "Sign-off of the base revision" |
-| Hold, SS / TT / FF | met | +13.5 / +9.2 / -0.4 ps sign-off (3 scan paths at FF) | flow +8.4 / +7.9 / +6.0 ps after the 6 ps ECO | same record |
-| Hold cells | a few thousand | 14,160 (8.4% of 168,280 cells), 2,558 more from the ECO at 6 ps | 13,202, 2,928 more from the ECO | "Hold cells by class" |
-| core_clk insertion, SS | about 300 ps | 307 ps mean, 62 ps skew at the registers | not measured | `make clock-report` |
-| Router violations | none | 0 | 0 | `make eco` |
-| Global-route overflow | none | 0 tracks | 0 tracks | `make picture` |
-| SLVT share | at most 28% | 6.2% placed | not measured | `make slvt-share` |
-| Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | | `make compare-pins` |
-| Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | checked, not shifted | `make check-floorplan`, `make scan-sim` |
-| Equivalence to the RTL | proved | synthesized and routed netlists, scan off | not run | `make equiv`, `make equiv-routed` |
-| Static IR drop | at most 3% a rail, at the M8 feed points | 4.95% VDD, 4.85% VSS, at the transaction table (299 mW at TT); 2.64% VDD, 2.76% VSS with its own straps every 0.9 um, ir check alone | not run | same record |
-| Power, workload at TT | | 299 mW | not run | same record |
+| Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.6% | `make check-floorplan`, 951ab08 |
+| Setup, SS | met | +26.4 ps sign-off, 398d124 (flow +14.1 ps); flow +10.4 ps at 951ab08 | flow +13.3 ps | "Second sign-off of the base revision" |
+| Hold, SS / TT / FF, `func` | met | +16.8 / +12.1 / +1.6 ps sign-off, 398d124 | flow +11.0 / +11.2 / +6.0 ps | same record |
+| Hold, SS / TT / FF, `shift` | met | -1.8 / -1.6 / -5.1 ps sign-off at scan_in, 398d124; flow +6.0 ps at FF with the scan inputs' margin, 951ab08 | not run | same record |
+| Hold cells | a few thousand | 16,765 (9.8% of 171,504 cells) | 18,399 (10.7% of 172,251) | `make hold-cells`, 951ab08 |
+| core_clk insertion, SS | about 300 ps | 299 ps mean, 55 ps skew at the registers | 319 ps mean, 52 ps skew | `make clock-report`, 951ab08 |
+| Router violations | none | 0 | 0 | `make eco`, 951ab08 |
+| Global-route overflow | none | 0 | 0 | `make picture`, 951ab08 |
+| SLVT share | at most 28% | 6.9% placed | 6.7% placed | `make slvt-share` |
+| Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | | `make compare-pins`, 951ab08 |
+| Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | checked, not shifted | `make check-floorplan`, `make scan-sim`, 398d124 |
+| Equivalence to the RTL | proved | sign-off equiv and rtl passed, scan off | same netlist; routed netlist not compared | sign-off, 398d124 |
+| Static IR drop | at most 3% a rail, at the M8 feed points | 2.64% VDD, 2.76% VSS | not run | sign-off ir, 398d124 |
+| Power, workload at TT | | 298.8 mW | not run | sign-off power, 398d124 |
+| Constraint audit | sdc, exceptions, constrained, clocks pass | all four passed | not run | sign-off, 398d124 |
 
 ## What is signed off and what is open
 
 Not signed off: no `signoff run` of either revision has ended in SIGNOFF
-PASS.
+PASS, and `signoff/pending` is empty.
 
-The full sign-off of the base layout of commit 6208652 reached its verdict,
-SIGNOFF FAIL, with 22 checks passed: lock, size, structure, design, bench,
-coverage, equiv, gatesim, rtl, mutants, drc, crossings, electrical,
-parasitics, corners, power, lvs, placement, grid, macros, routing and goals.
-It failed slack by 0.4 ps of hold at FF on 3 scan shift paths, in `func` and
-`shift`, and ir by 4.95% of drop at the transaction table, against 3%. The
-constraint audit behind sdc, exceptions, constrained and clocks passed the
-tools' 60-minute time-out, and those four ended in errors (run record
-"Sign-off of the base revision").
+The second full sign-off of the base, `make signoff VARIANT=base` on a clean
+checkout of commit 398d124, ended in SIGNOFF FAIL with 27 checks passed and
+slack alone failed. Every other check passed, among them the constraint
+audit (sdc, exceptions, constrained, clocks), which ran to its end at a
+patience of 3, and ir, at 2.64% on VDD and 2.76% on VSS with the transaction
+table's own straps. Slack missed hold in `shift` alone, by up to 5.1 ps at FF
+on 5 paths from `scan_in` to the first flop of a chain, since the scan inputs
+lacked the layout's port hold margin. Commit 951ab08 gives them that margin.
+The layout with the margin has not yet been through sign-off. The
+project's own checks of that `make signoff` all passed, each bad case
+failing as it must, so the target failed on the sign-off verdict alone.
 
 Open:
 
-- Hold at FF on the base: the ECO stage now pads hold to 6 ps (commit
-  6d844d4), which passed sign-off's slack check on the short revision, but
-  the padded base has not been through sign-off. The items are not listed in
-  `signoff/pending`, because the committed flow's layout is expected to meet
-  them.
-- IR drop: 4.95% at the transaction table on the signed layout. The table's
-  own M5 straps every 0.9 um brought it to 2.64% on VDD and 2.76% on VSS in a
-  run of the ir check alone, and sign-off's drc and grid checks passed on
-  them (run ``drctest``, layout of commit 59b7780).
-- The constraint audit: `patience` is now 3, and the four checks stand in
-  `signoff/pending` with a reason starting 'tool:' and the checks that stand
-  in for them (the early run in CI and `make clock-report`).
-- The short revision has run only `signoff run --only slack,electrical`,
-  which passed (setup +13.5 ps, hold +2.2 ps).
-- Release 1.0 is not made: neither revision has a SIGNOFF PASS, and
-  `signoff run --release` has not run.
+- The base needs a whole sign-off of the layout of commit 951ab08 or later
+  to reach SIGNOFF PASS. Each whole run takes about four hours at this size.
+- The short revision has not had a whole sign-off. Its layout of commit
+  951ab08 meets setup and hold in the flow (+13.3 ps and +6.0 ps), and its
+  pins match the base; its IR drop has not been computed.
+- Release 1.0 is not made: `make signoff RELEASE=1` of each revision must
+  follow a recorded SIGNOFF PASS of it.
 - The netlist has 129,734 cells, above the 110,000 that one ASAP7 level of
   the sign-off command fits on this machine. The full sign-off runs at this
-  size, but its constraint audit alone took over three hours a mode.
+  size in about four hours, two of them in the constraint audit.
 - The clock gates sit early in the core_clk tree (233 ps of setup skew on
-  the worst enable path at SS); setup is met there, and they were not moved.
+  the worst enable path at SS in run `hold_d`); setup is met there, and they
+  were not moved.
 - One mutant survives, equivalent under legal stimulus (run record
   "Mutation survivors").
 
 ## Release 1.0
 
 Release 1.0 is not recorded. It needs a SIGNOFF PASS of both revisions
-under the same limits and a `signoff run --release` of each, from `make
-signoff VARIANT=base` and `make signoff VARIANT=short` on a clean checkout.
+under the same limits, recorded by `make signoff VARIANT=base` and `make
+signoff VARIANT=short` on a clean checkout, and then `make signoff RELEASE=1`
+of each, which runs `signoff run --release` against those figures.
 
 ## Layout of the repository
 
