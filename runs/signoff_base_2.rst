@@ -99,7 +99,14 @@ HB2 delay cell behind ``scan_in[77]`` and ``scan_in[83]``, and the margin
 reaches 104 more registers. Base after the ECO: setup +10.4 ps, hold
 +6.0 ps at FF, 2,589 cells added by the ECO; short: setup +13.3 ps, hold
 +6.0 ps.
-Sign-off has not yet timed the layout with the margin.
+A partial run, ``signoff run signoff/lce.toml -D variant=base --only slack``
+on the base layout of commit 951ab08 (run ``slack-951ab08``), timed that
+layout in ``shift`` at TT and FF and in ``func`` at TT. Worst hold in
+``shift`` is +11.3 ps at TT and +1.2 ps at FF, where the layout of 398d124
+missed by 1.6 and 5.1 ps, and no scan input is among the worst paths. In
+``func`` at TT setup is +156.5 ps and hold +11.3 ps. The run's SS corner and
+``func`` at FF were not read for this record, and a partial run is no
+sign-off.
 
 The project's own checks that ``make signoff`` runs after the sign-off
 command all passed, each bad case failing as it must: feed points, floorplan

@@ -37,7 +37,7 @@ with 5% OCV. The layout's own figures are marked as the flow's.
 | Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.6% | `make check-floorplan`, 951ab08 |
 | Setup, SS | met | +26.4 ps sign-off, 398d124 (flow +14.1 ps); flow +10.4 ps at 951ab08 | flow +13.3 ps | "Second sign-off of the base revision" |
 | Hold, SS / TT / FF, `func` | met | +16.8 / +12.1 / +1.6 ps sign-off, 398d124 | flow +11.0 / +11.2 / +6.0 ps | same record |
-| Hold, SS / TT / FF, `shift` | met | -1.8 / -1.6 / -5.1 ps sign-off at scan_in, 398d124; flow +6.0 ps at FF with the scan inputs' margin, 951ab08 | not run | same record |
+| Hold, SS / TT / FF, `shift` | met | -1.8 / -1.6 / -5.1 ps sign-off at scan_in, 398d124; with the scan inputs' margin, TT +11.3 and FF +1.2 ps in a partial slack run, 951ab08 | not run | same record |
 | Hold cells | a few thousand | 16,765 (9.8% of 171,504 cells) | 18,399 (10.7% of 172,251) | `make hold-cells`, 951ab08 |
 | core_clk insertion, SS | about 300 ps | 299 ps mean, 55 ps skew at the registers | 319 ps mean, 52 ps skew | `make clock-report`, 951ab08 |
 | Router violations | none | 0 | 0 | `make eco`, 951ab08 |
@@ -63,7 +63,9 @@ patience of 3, and ir, at 2.64% on VDD and 2.76% on VSS with the transaction
 table's own straps. Slack missed hold in `shift` alone, by up to 5.1 ps at FF
 on 5 paths from `scan_in` to the first flop of a chain, since the scan inputs
 lacked the layout's port hold margin. Commit 951ab08 gives them that margin.
-The layout with the margin has not yet been through sign-off. The
+On the layout with the margin, a partial run of sign-off's slack check read
+hold in `shift` at +11.3 ps at TT and +1.2 ps at FF (run `slack-951ab08`);
+that layout has not had a whole sign-off. The
 project's own checks of that `make signoff` all passed, each bad case
 failing as it must, so the target failed on the sign-off verdict alone.
 
