@@ -30,4 +30,4 @@ ir_slot_0p9,59b7780,eco,14.1,0,6.1,0,0,,
 signoff_base_2,398d124,eco,14.1,0,6.1,0,0,57528,
 scan_margin_base,951ab08,eco,10.4,0,6.0,0,0,57704,
 scan_margin_short,951ab08,eco,13.3,0,6.0,0,0,57534,
-slack-951ab08,951ab08,signoff-slack-partial,,,1.2,,,,
+slack-951ab08,951ab08,signoff-slack-partial,23.6,,1.2,,,,

@@ -35,7 +35,7 @@ with 5% OCV. The layout's own figures are marked as the flow's.
 | Cells after synthesis | about 84,000, corrected to the measured 129,734 | 129,734 | same netlist | "First synthesis" |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
 | Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.6% | `make check-floorplan`, 951ab08 |
-| Setup, SS | met | +26.4 ps sign-off, 398d124 (flow +14.1 ps); flow +10.4 ps at 951ab08 | flow +13.3 ps | "Second sign-off of the base revision" |
+| Setup, SS | met | +26.4 ps sign-off, 398d124 (flow +14.1 ps); +23.6 ps in a partial slack run at 951ab08 (flow +10.4 ps) | flow +13.3 ps | "Second sign-off of the base revision" |
 | Hold, SS / TT / FF, `func` | met | +16.8 / +12.1 / +1.6 ps sign-off, 398d124 | flow +11.0 / +11.2 / +6.0 ps | same record |
 | Hold, SS / TT / FF, `shift` | met | -1.8 / -1.6 / -5.1 ps sign-off at scan_in, 398d124; with the scan inputs' margin, TT +11.3 and FF +1.2 ps in a partial slack run, 951ab08 | not run | same record |
 | Hold cells | a few thousand | 16,765 (9.8% of 171,504 cells) | 18,399 (10.7% of 172,251) | `make hold-cells`, 951ab08 |
