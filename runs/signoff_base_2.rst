@@ -101,12 +101,12 @@ reaches 104 more registers. Base after the ECO: setup +10.4 ps, hold
 +6.0 ps.
 A partial run, ``signoff run signoff/lce.toml -D variant=base --only slack``
 on the base layout of commit 951ab08 (run ``slack-951ab08``), timed that
-layout in ``shift`` at TT and FF and in ``func`` at SS and TT. Worst hold in
+layout in ``shift`` at TT and FF and in ``func`` at every corner. Worst hold in
 ``shift`` is +11.3 ps at TT and +1.2 ps at FF, where the layout of 398d124
 missed by 1.6 and 5.1 ps, and no scan input is among the worst paths. In
-``func`` setup is +23.6 ps at SS and +156.5 ps at TT, and hold +14.5 ps at SS
-and +11.3 ps at TT. ``shift`` at SS and ``func`` at FF had not ended when
-this record was written, and a partial run is no sign-off.
+``func`` setup is +23.6 ps at SS, +156.5 ps at TT and +203.7 ps at FF, and
+hold +14.5, +11.3 and +1.2 ps. ``shift`` at SS had not ended when the run
+was stopped at the end of the session, and a partial run is no sign-off.
 
 The project's own checks that ``make signoff`` runs after the sign-off
 command all passed, each bad case failing as it must: feed points, floorplan
