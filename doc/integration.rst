@@ -221,8 +221,11 @@ straps at that pitch over the block, and the drop inside the block adds to the
 top's own. The transaction table, which has few supply pins, gets its own
 M5 straps every 0.9 um. On the base layout of commit 398d124, whose grid the
 later commits keep, sign-off read a static drop of 2.64% on VDD and 2.76% on
-VSS, against 3%, with the workload's power at TT (run record "Sign-off of the
-base revision"). The short revision's drop has not been computed yet.
+VSS, against 3%, with the workload's power at TT (run record "Second sign-off
+of the base revision"). On the short layout of commit 951ab08, a partial run
+of sign-off's ir check read 2.07% on VDD and 2.44% on VSS (run record
+"Sign-off checks of the short revision"); a whole sign-off of the short
+revision has not run yet.
 
 Views and rebuild
 -----------------

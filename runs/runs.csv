@@ -31,3 +31,5 @@ signoff_base_2,398d124,eco,14.1,0,6.1,0,0,57528,
 scan_margin_base,951ab08,eco,10.4,0,6.0,0,0,57704,
 scan_margin_short,951ab08,eco,13.3,0,6.0,0,0,57534,
 slack-951ab08,951ab08,signoff-slack-partial,23.6,,1.2,,,,
+short-slack-ir,951ab08,signoff-slack-ir-partial,12.9,,1.4,,,,
+short-layout,951ab08,signoff-layout-partial-stopped,,,,,,,

@@ -35,9 +35,9 @@ with 5% OCV. The layout's own figures are marked as the flow's.
 | Cells after synthesis | about 84,000, corrected to the measured 129,734 | 129,734 | same netlist | "First synthesis" |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
 | Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.6% | `make check-floorplan`, 951ab08 |
-| Setup, SS | met | +26.4 ps sign-off, 398d124 (flow +14.1 ps); +23.6 ps in a partial slack run at 951ab08 (flow +10.4 ps) | flow +13.3 ps | "Second sign-off of the base revision" |
-| Hold, SS / TT / FF, `func` | met | +16.8 / +12.1 / +1.6 ps sign-off, 398d124 | flow +11.0 / +11.2 / +6.0 ps | same record |
-| Hold, SS / TT / FF, `shift` | met | -1.8 / -1.6 / -5.1 ps sign-off at scan_in, 398d124; with the scan inputs' margin, TT +11.3 and FF +1.2 ps in a partial slack run, 951ab08 | not run | same record |
+| Setup, SS | met | +26.4 ps sign-off, 398d124 (flow +14.1 ps); +23.6 ps in a partial slack run at 951ab08 (flow +10.4 ps) | +12.9 ps in a partial slack run (flow +13.3 ps), 951ab08 | "Second sign-off of the base revision"; "Sign-off checks of the short revision" |
+| Hold, SS / TT / FF, `func` | met | +16.8 / +12.1 / +1.6 ps sign-off, 398d124 | +11.8 / +10.3 / +1.4 ps in a partial slack run, 951ab08 | same records |
+| Hold, SS / TT / FF, `shift` | met | -1.8 / -1.6 / -5.1 ps sign-off at scan_in, 398d124; with the scan inputs' margin, TT +11.3 and FF +1.2 ps in a partial slack run, 951ab08 | +11.8 / +10.3 / +1.4 ps in a partial slack run, 951ab08 | same records |
 | Hold cells | a few thousand | 16,765 (9.8% of 171,504 cells) | 18,399 (10.7% of 172,251) | `make hold-cells`, 951ab08 |
 | core_clk insertion, SS | about 300 ps | 299 ps mean, 55 ps skew at the registers | 319 ps mean, 52 ps skew | `make clock-report`, 951ab08 |
 | Router violations | none | 0 | 0 | `make eco`, 951ab08 |
@@ -46,7 +46,7 @@ with 5% OCV. The layout's own figures are marked as the flow's.
 | Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | | `make compare-pins`, 951ab08 |
 | Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | checked, not shifted | `make check-floorplan`, `make scan-sim`, 398d124 |
 | Equivalence to the RTL | proved | sign-off equiv and rtl passed, scan off | same netlist; routed netlist not compared | sign-off, 398d124 |
-| Static IR drop | at most 3% a rail, at the M8 feed points | 2.64% VDD, 2.76% VSS | not run | sign-off ir, 398d124 |
+| Static IR drop | at most 3% a rail, at the M8 feed points | 2.64% VDD, 2.76% VSS | 2.07% VDD, 2.44% VSS in a partial run, 951ab08 | sign-off ir, 398d124; run `short-slack-ir` |
 | Power, workload at TT | | 298.8 mW | not run | sign-off power, 398d124 |
 | Constraint audit | sdc, exceptions, constrained, clocks pass | all four passed | not run | sign-off, 398d124 |
 
@@ -73,9 +73,12 @@ Open:
 
 - The base needs a whole sign-off of the layout of commit 951ab08 or later
   to reach SIGNOFF PASS. Each whole run takes about four hours at this size.
-- The short revision has not had a whole sign-off. Its layout of commit
-  951ab08 meets setup and hold in the flow (+13.3 ps and +6.0 ps), and its
-  pins match the base; its IR drop has not been computed.
+- The short revision has not had a whole sign-off. On its layout of
+  commit 951ab08, partial runs of the sign-off command passed slack (setup
+  +12.9 ps at SS, hold +1.4 ps at FF, both modes), ir (2.07% VDD, 2.44%
+  VSS), grid, lvs and macros; its drc, routing, electrical, corners,
+  parasitics and the constraint audit have not run on it (run record
+  "Sign-off checks of the short revision"). Its pins match the base.
 - Release 1.0 is not made: `make signoff RELEASE=1` of each revision must
   follow a recorded SIGNOFF PASS of it.
 - The netlist has 129,734 cells, above the 110,000 that one ASAP7 level of
