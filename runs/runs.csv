@@ -33,3 +33,5 @@ scan_margin_short,951ab08,eco,13.3,0,6.0,0,0,57534,
 slack-951ab08,951ab08,signoff-slack-partial,23.6,,1.2,,,,
 short-slack-ir,951ab08,signoff-slack-ir-partial,12.9,,1.4,,,,
 short-layout,951ab08,signoff-layout-partial-stopped,,,,,,,
+signoff-base-3,be66caf,signoff,23.6,,1.2,0,0,,
+short-drc,951ab08,signoff-drc-routing-partial,,,,,0,,

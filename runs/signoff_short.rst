@@ -71,3 +71,22 @@ stopped:
 
 drc, routing, electrical, corners and parasitics of the short layout had not
 ended and have no result from this run.
+
+Run ``short-drc``
+-----------------
+
+``signoff run signoff/lce.toml -D variant=short --only drc,routing -j 2``,
+from 14:39 to about 16:15, beside the base's whole sign-off, under a guard
+that would have stopped it below 5 GB of free memory (it was not needed):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2465 s
+   PASS  drc          3 of 3 items passed, 5710 s
+   figures: wire_length_um=2.3325e+06
+
+Routing: 0 of 175,938 signal nets open, 0 shorts, 0 rule violations, no net
+above M7. DRC: the GDS holds every wire, via, pin and cell of the database;
+the deck ran 258 rules on 217 of the die's 1,081 windows, and its 132,431
+markers lie in the 13 rules that stock blocks break too, which sign-off does
+not judge (the base: 134,223 markers in the same rules).

@@ -19,71 +19,78 @@ congestion (`lce_base_congestion.png`, `lce_short_congestion.png`).
 
 ## Targets and results
 
-Sign-off figures of the base come from `make signoff VARIANT=base` on a clean
-checkout of commit 398d124 (run record "Second sign-off of the base
-revision"). Layout figures of both revisions come from the layouts of commit
-951ab08 (runs `scan_margin_base` and `scan_margin_short`, `make gds` at 8 and
-4 threads), which add the scan inputs' hold margin to that layout, in `func`
-with 5% OCV. The layout's own figures are marked as the flow's.
+The base revision is signed off: `make signoff VARIANT=base` on a clean
+checkout of commit be66caf gave SIGNOFF PASS for `lce-base`, and every
+project check passed (run record "Third sign-off of the base revision").
+Its figures below come from that run; its layout inputs are those of commit
+951ab08, and it rebuilt the layout exactly as runs `scan_margin_base` and
+`slack-951ab08` had. The short revision's figures come from its layout of
+commit 951ab08 (run `scan_margin_short`, `make gds` at 4 threads) and from
+partial runs of the sign-off command on it (run record "Sign-off checks of
+the short revision"), which are no sign-off. Timing is in `func` with 5%
+OCV unless a mode is named. The layout's own figures are marked as the
+flow's.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.2 | same netlist | sign-off bench, 398d124 |
-| Lookup latency | at most 6 cycles | 3 | same netlist | sign-off bench, 398d124 |
-| Bench runs | all pass, in both simulators | 15 of 15 items, four-state runs too | same netlist | sign-off bench, `make bench-four-state`, 398d124 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | no whole run yet | "Third sign-off of the base revision", be66caf |
+| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.2 | same netlist | sign-off bench, be66caf |
+| Lookup latency | at most 6 cycles | 3 | same netlist | sign-off bench, be66caf |
+| Bench runs | all pass, in both simulators | 15 of 15 items, four-state runs too | same netlist | sign-off bench, `make bench-four-state`, be66caf |
 | Mutants | 26 of 30 and 14 of 20 caught | passed, 1 survivor equivalent under legal stimulus | same netlist | sign-off mutants, "Mutation survivors" |
 | Cells after synthesis | about 84,000, corrected to the measured 129,734 | 129,734 | same netlist | "First synthesis" |
-| Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
-| Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.6% | `make check-floorplan`, 951ab08 |
-| Setup, SS | met | +26.4 ps sign-off, 398d124 (flow +14.1 ps); +23.6 ps in a partial slack run at 951ab08 (flow +10.4 ps) | +12.9 ps in a partial slack run (flow +13.3 ps), 951ab08 | "Second sign-off of the base revision"; "Sign-off checks of the short revision" |
-| Hold, SS / TT / FF, `func` | met | +16.8 / +12.1 / +1.6 ps sign-off, 398d124 | +11.8 / +10.3 / +1.4 ps in a partial slack run, 951ab08 | same records |
-| Hold, SS / TT / FF, `shift` | met | -1.8 / -1.6 / -5.1 ps sign-off at scan_in, 398d124; with the scan inputs' margin, TT +11.3 and FF +1.2 ps in a partial slack run, 951ab08 | +11.8 / +10.3 / +1.4 ps in a partial slack run, 951ab08 | same records |
-| Hold cells | a few thousand | 16,765 (9.8% of 171,504 cells) | 18,399 (10.7% of 172,251) | `make hold-cells`, 951ab08 |
-| core_clk insertion, SS | about 300 ps | 299 ps mean, 55 ps skew at the registers | 319 ps mean, 52 ps skew | `make clock-report`, 951ab08 |
-| Router violations | none | 0 | 0 | `make eco`, 951ab08 |
+| Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | sign-off goals, be66caf; specification, Floorplan |
+| Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.6% | `make check-floorplan`, be66caf and 951ab08 |
+| Setup, SS | met | +23.6 ps (flow +10.4 ps) | +12.9 ps in a partial slack run (flow +13.3 ps) | base be66caf; short 951ab08, run `short-slack-ir` |
+| Hold, SS / TT / FF, `func` | met | +14.5 / +11.3 / +1.2 ps | +11.8 / +10.3 / +1.4 ps, partial run | same runs |
+| Hold, SS / TT / FF, `shift` | met | +14.5 / +11.3 / +1.2 ps | +11.8 / +10.3 / +1.4 ps, partial run | same runs |
+| Hold cells | a few thousand | 16,765 (9.8% of 171,504 cells) | 18,399 (10.7% of 172,251) | `make hold-cells`, be66caf and 951ab08 |
+| core_clk insertion, SS | about 300 ps | 299 ps mean, 55 ps skew at the registers | 319 ps mean, 52 ps skew | `make clock-report`, be66caf and 951ab08 |
+| Router violations | none | 0; sign-off routing 0 opens, 0 shorts | 0; sign-off routing 0 opens, 0 shorts, partial run | base be66caf; short run `short-drc` |
 | Global-route overflow | none | 0 | 0 | `make picture`, 951ab08 |
+| DRC | sign-off deck passes | passed | passed, partial run | base be66caf; short run `short-drc` |
 | SLVT share | at most 28% | 6.9% placed | 6.7% placed | `make slvt-share` |
 | Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | | `make compare-pins`, 951ab08 |
-| Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | checked, not shifted | `make check-floorplan`, `make scan-sim`, 398d124 |
-| Equivalence to the RTL | proved | sign-off equiv and rtl passed, scan off | same netlist; routed netlist not compared | sign-off, 398d124 |
-| Static IR drop | at most 3% a rail, at the M8 feed points | 2.64% VDD, 2.76% VSS | 2.07% VDD, 2.44% VSS in a partial run, 951ab08 | sign-off ir, 398d124; run `short-slack-ir` |
-| Power, workload at TT | | 298.8 mW | not run | sign-off power, 398d124 |
-| Constraint audit | sdc, exceptions, constrained, clocks pass | all four passed | not run | sign-off, 398d124 |
+| Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | checked, not shifted | `make check-floorplan`, `make scan-sim`, be66caf |
+| Equivalence to the RTL | proved | sign-off equiv and rtl passed, scan off; 308 of 163,797 points by random cycles | same netlist; routed netlist not compared | sign-off, be66caf |
+| Static IR drop | at most 3% a rail, at the M8 feed points | 2.64% VDD, 2.76% VSS | 2.07% VDD, 2.44% VSS, partial run | sign-off ir, be66caf; run `short-slack-ir` |
+| Power, workload at TT | | 299.5 mW | not run | sign-off power, be66caf |
+| Constraint audit | sdc, exceptions, constrained, clocks pass | all four passed | not run | sign-off, be66caf |
 
 ## What is signed off and what is open
 
-Not signed off: no `signoff run` of either revision has ended in SIGNOFF
-PASS, and `signoff/pending` is empty.
+Signed off: the base revision, `lce-base`. `make signoff VARIANT=base` on a
+clean checkout of commit be66caf ended in SIGNOFF PASS with 28 checks
+passed (frozen, antenna, rebuilt, levels, faults and record not
+applicable), recorded its 15 figures in `runs/signoff.csv`, and every
+project check passed, each bad case failing as it must. The sign-off
+command ran for 4.3 hours, 2.3 of them in the constraint audit.
+`signoff/pending` is empty.
 
-The second full sign-off of the base, `make signoff VARIANT=base` on a clean
-checkout of commit 398d124, ended in SIGNOFF FAIL with 27 checks passed and
-slack alone failed. Every other check passed, among them the constraint
-audit (sdc, exceptions, constrained, clocks), which ran to its end at a
-patience of 3, and ir, at 2.64% on VDD and 2.76% on VSS with the transaction
-table's own straps. Slack missed hold in `shift` alone, by up to 5.1 ps at FF
-on 5 paths from `scan_in` to the first flop of a chain, since the scan inputs
-lacked the layout's port hold margin. Commit 951ab08 gives them that margin.
-On the layout with the margin, a partial run of sign-off's slack check read
-hold in `shift` at +11.3 ps at TT and +1.2 ps at FF (run `slack-951ab08`);
-that layout has not had a whole sign-off. The
-project's own checks of that `make signoff` all passed, each bad case
-failing as it must, so the target failed on the sign-off verdict alone.
+Not signed off: the short revision, `lce-short`, and so not the block in
+both outlines, and release 1.0.
 
 Open:
 
-- The base needs a whole sign-off of the layout of commit 951ab08 or later
-  to reach SIGNOFF PASS. Each whole run takes about four hours at this size.
-- The short revision has not had a whole sign-off. On its layout of
-  commit 951ab08, partial runs of the sign-off command passed slack (setup
-  +12.9 ps at SS, hold +1.4 ps at FF, both modes), ir (2.07% VDD, 2.44%
-  VSS), grid, lvs and macros; its drc, routing, electrical, corners,
-  parasitics and the constraint audit have not run on it (run record
-  "Sign-off checks of the short revision"). Its pins match the base.
+- The short revision has not had a whole sign-off. On its layout of commit
+  951ab08, partial runs of the sign-off command passed slack (setup +12.9 ps
+  at SS, hold +1.4 ps at FF, both modes), ir (2.07% VDD, 2.44% VSS), grid,
+  lvs, macros, drc and routing; its electrical, corners, parasitics, the
+  constraint audit and the function checks have not run on that layout.
+  Its pins match the base.
 - Release 1.0 is not made: `make signoff RELEASE=1` of each revision must
-  follow a recorded SIGNOFF PASS of it.
+  follow a recorded SIGNOFF PASS of it. The short revision has no recorded
+  figures yet.
+- Hold at FF is met by 1.2 ps on the base and 1.4 ps on the short
+  revision, on register-to-register paths, where the layout reads about
+  6 ps: the ECO stage's 6 ps hold margin covers the 4.6 to 4.8 ps by which
+  sign-off reads worse, with little to spare.
 - The netlist has 129,734 cells, above the 110,000 that one ASAP7 level of
-  the sign-off command fits on this machine. The full sign-off runs at this
-  size in about four hours, two of them in the constraint audit.
+  the sign-off command fits on this machine. A whole sign-off runs at this
+  size in over four hours.
+- The equivalence check of the synthesized netlist to the RTL leaves 308
+  of 163,797 compare points to 20,000 random cycles rather than a proof
+  (sign-off rtl, a note of a passed check).
 - The clock gates sit early in the core_clk tree (233 ps of setup skew on
   the worst enable path at SS in run `hold_d`); setup is met there, and they
   were not moved.
@@ -92,10 +99,10 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is not recorded. It needs a SIGNOFF PASS of both revisions
-under the same limits, recorded by `make signoff VARIANT=base` and `make
-signoff VARIANT=short` on a clean checkout, and then `make signoff RELEASE=1`
-of each, which runs `signoff run --release` against those figures.
+Release 1.0 is not recorded. The base has its recorded SIGNOFF PASS; the
+short revision needs its own, from `make signoff VARIANT=short` on a clean
+checkout, and then `make signoff RELEASE=1` of each, which runs `signoff
+run --release` against those figures.
 
 ## Layout of the repository
 
