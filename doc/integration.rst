@@ -7,8 +7,12 @@ the chip top needs to place, connect, clock, power and time it. Ports and
 registers are in the interface description ("Log commit engine interface").
 Figures name the run and the commit that made them. Layout figures come from
 the layouts of commit 951ab08 (runs ``scan_margin_base`` and
-``scan_margin_short``), sign-off figures from the run record "Second
-sign-off of the base revision", on the base layout of commit 398d124.
+``scan_margin_short``). Sign-off figures of the base come from the run
+record "Third sign-off of the base revision" (``make signoff`` on a clean
+checkout of commit be66caf, whose layout is that of commit 951ab08), which
+ended in SIGNOFF PASS; those of the short revision from partial runs of the
+sign-off command (run record "Sign-off checks of the short revision"), which
+are no sign-off.
 
 Revisions
 ---------
@@ -133,11 +137,15 @@ Ports                  Clock      Input arrives by      Output is valid within
 ``csr_*``              cfg_clk    850 ps                850 ps
 =====================  =========  ====================  ======================
 
-In ``func`` the base layout of commit 398d124 met these budgets at SS, TT
-and FF in sign-off (run record "Second sign-off of the base revision"). In
-shift every port has 2 ns either way at 10 ns. There, that layout missed hold
-by up to 5.1 ps from ``scan_in`` to the first flop of five chains, and the
-layout of commit 951ab08 pads those inputs.
+The base layout met these budgets at SS, TT and FF in both modes in its
+signed-off run (run record "Third sign-off of the base revision"): the
+worst input path has +23.6 ps of setup at SS (``ing_tdata[157]``), and the
+outputs +84.8 ps of setup at SS and +52.0 ps of hold at FF. The short
+layout met them in a partial run of sign-off's slack check (worst input
+path +12.9 ps at SS, on ``cpl_ready``; outputs +105.4 ps and +51.3 ps). In
+shift every port has 2 ns either way at 10 ns; the scan inputs carry the
+layout's port hold margin since commit 951ab08, after the layout of commit
+398d124 missed hold there by up to 5.1 ps.
 
 Resets
 ------
@@ -219,10 +227,10 @@ straps as its feed points: a VDD and VSS pair every 20 um, VDD 5 um and VSS
 (989 feed points in ``base``, 902 in ``short``). The top must place its M8
 straps at that pitch over the block, and the drop inside the block adds to the
 top's own. The transaction table, which has few supply pins, gets its own
-M5 straps every 0.9 um. On the base layout of commit 398d124, whose grid the
-later commits keep, sign-off read a static drop of 2.64% on VDD and 2.76% on
-VSS, against 3%, with the workload's power at TT (run record "Second sign-off
-of the base revision"). On the short layout of commit 951ab08, a partial run
+M5 straps every 0.9 um. On the signed-off base layout, sign-off read a
+static drop of 2.64% on VDD and 2.76% on VSS, against 3%, with the
+workload's power at TT, 299.5 mW (run record "Third sign-off of the base
+revision"). On the short layout of commit 951ab08, a partial run
 of sign-off's ir check read 2.07% on VDD and 2.44% on VSS (run record
 "Sign-off checks of the short revision"); a whole sign-off of the short
 revision has not run yet.
