@@ -209,6 +209,10 @@ PROJECT_CHECKS += compare-pins compare-pins-case
 endif
 
 signoff:
+ifeq ($(VARIANT),short)
+	@# The pin comparison reads the base's routed pins, so a clean checkout builds the base too
+	@test -s $(BASE_DEF) || $(MAKE) gds VARIANT=base || { echo "signoff: the base layout, whose pins the short's are compared with, did not reach GDS"; exit 1; }
+endif
 	@$(MAKE) gds || { echo "signoff: the layout of $(VARIANT) did not reach GDS"; exit 1; }
 	@failed=""; \
 	mkdir -p $(BUILD)/signoff; \

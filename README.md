@@ -146,7 +146,8 @@ points, and then compares the pins of the two. Each of the project's own
 checks is also run on a bad input from `tests/cases/` and must fail.
 
 `make signoff VARIANT=base` (or `short`) is the sign-off and release run: it
-rebuilds the revision to GDS with its ECO stage, runs `signoff run
+rebuilds the revision to GDS with its ECO stage (for `short`, first the base
+layout too when the build has none, since the pin comparison reads it), runs `signoff run
 signoff/lce.toml -D variant=...` with `--record`, and then the project's own
 checks and their bad cases, and fails if any of them fails. `make signoff
 RELEASE=1` runs the sign-off command with `--release` in place of `--record`:
