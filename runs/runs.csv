@@ -35,3 +35,4 @@ short-slack-ir,951ab08,signoff-slack-ir-partial,12.9,,1.4,,,,
 short-layout,951ab08,signoff-layout-partial-stopped,,,,,,,
 signoff-base-3,be66caf,signoff,23.6,,1.2,0,0,,
 short-drc,951ab08,signoff-drc-routing-partial,,,,,0,,
+short-elec,951ab08,signoff-electrical-partial,,,,,,,

@@ -90,3 +90,28 @@ above M7. DRC: the GDS holds every wire, via, pin and cell of the database;
 the deck ran 258 rules on 217 of the die's 1,081 windows, and its 132,431
 markers lie in the 13 rules that stock blocks break too, which sign-off does
 not judge (the base: 134,223 markers in the same rules).
+
+Run ``short-elec``
+------------------
+
+``signoff run signoff/lce.toml -D variant=short --only
+electrical,corners,parasitics -j 4``, from 16:26 to about 17:23, after the
+base's sign-off command had ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 3383 s
+   PASS  parasitics   3 of 3 items passed, 3388 s
+   PASS  corners      11 of 11 items passed, 3389 s
+
+What the partial runs leave out
+-------------------------------
+
+On the short layout of commit 951ab08, slack, ir, grid, lvs, macros, drc,
+routing, electrical, parasitics and corners have passed in partial runs.
+Not run on it: the constraint audit (sdc, exceptions, constrained, clocks),
+placement, power, crossings, goals, and the checks of the netlist and the
+bench (lock, size, structure, design, bench, coverage, equiv, gatesim,
+mutants, rtl), which the two revisions share and which passed in the base's
+signed-off run. Only a whole run of ``make signoff VARIANT=short`` can sign
+the short revision off and record its figures.

@@ -75,8 +75,9 @@ Open:
 - The short revision has not had a whole sign-off. On its layout of commit
   951ab08, partial runs of the sign-off command passed slack (setup +12.9 ps
   at SS, hold +1.4 ps at FF, both modes), ir (2.07% VDD, 2.44% VSS), grid,
-  lvs, macros, drc and routing; its electrical, corners, parasitics, the
-  constraint audit and the function checks have not run on that layout.
+  lvs, macros, drc, routing, electrical, corners and parasitics; the
+  constraint audit, placement, power, crossings and goals have not run on
+  that layout, nor the netlist and bench checks, which the revisions share.
   Its pins match the base.
 - Release 1.0 is not made: `make signoff RELEASE=1` of each revision must
   follow a recorded SIGNOFF PASS of it. The short revision has no recorded
