@@ -247,9 +247,9 @@ Command                               Result
 ``make gds VARIANT=base``             Layout through routing, the ECO stage and
                                       the merged GDS (``final.gds``)
 ``make views VARIANT=base``           Merged GDS, LEF abstract, Liberty models
-                                      at SS and FF in ``func``, routed
+                                      at SS, TT and FF in ``func``, routed
                                       netlists with and without physical
-                                      cells, SPEF at SS and FF, both SDC
+                                      cells, SPEF at SS, TT and FF, both SDC
                                       files, pin table
 ``make views-reports VARIANT=base``   The final sign-off's timing and IR drop
                                       reports beside the views
@@ -259,5 +259,9 @@ Command                               Result
 
 ``VARIANT=short`` builds the other revision. The Liberty models are written
 from a copy of the ``func`` constraints without ``set_driving_cell``, one
-corner a session. The SDC copies source the sign-off command's helper for
+corner a session, so that each model holds its own corner's delays: on the
+base layout of commit 951ab08 the clock-to-output of ``home_wdata[207]`` at
+the smallest load reads 391.6 ps at SS, 295.6 ps at TT and 246.2 ps at FF
+(``make views`` of both revisions, rebuilt on 2026-12-25 from the layouts of
+commit 951ab08). The SDC copies source the sign-off command's helper for
 the port budgets, which the top needs too.

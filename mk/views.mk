@@ -10,12 +10,12 @@ BASE_DEF ?= $(BUILD)/flow/base/final.def
 SHORT_DEF ?= $(BUILD)/flow/short/final.def
 PINS_CASE_DIR ?= $(BUILD)/pins_case
 
-.PHONY: views views-gds views-layout views-model-sdc views-slow views-fast views-sdc views-reports compare-pins compare-pins-case
+.PHONY: views views-gds views-layout views-model-sdc views-slow views-typical views-fast views-sdc views-reports compare-pins compare-pins-case
 
-VIEWS_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v $(TOP)_pins.tsv $(TOP)_ss.spef $(TOP)_ff.spef \
-    $(TOP)_func_ss.lib $(TOP)_func_ff.lib $(notdir $(FUNC_SDC) $(SHIFT_SDC))
+VIEWS_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v $(TOP)_pins.tsv $(TOP)_ss.spef $(TOP)_tt.spef $(TOP)_ff.spef \
+    $(TOP)_func_ss.lib $(TOP)_func_tt.lib $(TOP)_func_ff.lib $(notdir $(FUNC_SDC) $(SHIFT_SDC))
 
-views: views-gds views-layout views-slow views-fast views-sdc
+views: views-gds views-layout views-slow views-typical views-fast views-sdc
 	@for file in $(VIEWS_FILES); do \
 	    test -s $(VIEWS_DIR)/$$file || { echo "views: $(VIEWS_DIR)/$$file is missing or empty"; exit 1; }; \
 	done
@@ -52,6 +52,10 @@ views-model-sdc:
 
 views-slow: views-model-sdc
 	$(call views_session,slow,$(VIEWS_MODEL_SDC),$(TOP)_ss.spef $(TOP)_func_ss.lib)
+
+# SPEF at every sign-off corner; the typical model comes with it
+views-typical: views-model-sdc
+	$(call views_session,typical,$(VIEWS_MODEL_SDC),$(TOP)_tt.spef $(TOP)_func_tt.lib)
 
 views-fast: views-model-sdc
 	$(call views_session,fast,$(VIEWS_MODEL_SDC),$(TOP)_ff.spef $(TOP)_func_ff.lib)
