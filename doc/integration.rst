@@ -10,9 +10,10 @@ the layouts of commit 951ab08 (runs ``scan_margin_base`` and
 ``scan_margin_short``). Sign-off figures of the base come from the run
 record "Third sign-off of the base revision" (``make signoff`` on a clean
 checkout of commit be66caf, whose layout is that of commit 951ab08), which
-ended in SIGNOFF PASS; those of the short revision from partial runs of the
-sign-off command (run record "Sign-off checks of the short revision"), which
-are no sign-off.
+ended in SIGNOFF PASS; those of the short revision from the run record
+"Sign-off of the short revision" (``make signoff`` on a clean checkout of
+commit b5a58ac, whose layout is also that of commit 951ab08), which ended
+in SIGNOFF PASS too.
 
 Revisions
 ---------
@@ -141,11 +142,24 @@ The base layout met these budgets at SS, TT and FF in both modes in its
 signed-off run (run record "Third sign-off of the base revision"): the
 worst input path has +23.6 ps of setup at SS (``ing_tdata[157]``), and the
 outputs +84.8 ps of setup at SS and +52.0 ps of hold at FF. The short
-layout met them in a partial run of sign-off's slack check (worst input
-path +12.9 ps at SS, on ``cpl_ready``; outputs +105.4 ps and +51.3 ps). In
+layout met them in its signed-off run (run record "Sign-off of the short
+revision"): worst input path +12.9 ps at SS, on ``cpl_ready``; outputs
++105.4 ps of setup and +51.3 ps of hold, figures that the partial run
+``short-slack-ir`` on the same layout read first. In
 shift every port has 2 ns either way at 10 ns; the scan inputs carry the
 layout's port hold margin since commit 951ab08, after the layout of commit
 398d124 missed hold there by up to 5.1 ps.
+
+Hold inside the block is met at FF with little to spare: +1.2 ps on the
+base and +1.4 ps on the short revision, on register-to-register paths, in
+both modes (the signed-off run of each). A top that times the block
+flat, from its routed netlist and SPEF, reads these paths with its own
+tools and settings and may find them a few ps worse than the block's
+sign-off does; no such flat run has been made here. The per-corner Liberty
+models carry the block's boundary timing only. A hold miss inside the
+block found by flat timing is real: it needs a new ECO stage of the block
+with a larger hold margin (``eco_hold_margin`` in the ECO stage's script,
+now 6 ps of the layout's extraction), and a new sign-off of the revision.
 
 Resets
 ------
@@ -230,10 +244,9 @@ top's own. The transaction table, which has few supply pins, gets its own
 M5 straps every 0.9 um. On the signed-off base layout, sign-off read a
 static drop of 2.64% on VDD and 2.76% on VSS, against 3%, with the
 workload's power at TT, 299.5 mW (run record "Third sign-off of the base
-revision"). On the short layout of commit 951ab08, a partial run
-of sign-off's ir check read 2.07% on VDD and 2.44% on VSS (run record
-"Sign-off checks of the short revision"); a whole sign-off of the short
-revision has not run yet.
+revision"). On the signed-off short layout, sign-off read 2.07% on VDD and
+2.44% on VSS, with the workload's power at TT, 298.6 mW (run record
+"Sign-off of the short revision").
 
 Views and rebuild
 -----------------

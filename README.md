@@ -19,73 +19,74 @@ congestion (`lce_base_congestion.png`, `lce_short_congestion.png`).
 
 ## Targets and results
 
-The base revision is signed off: `make signoff VARIANT=base` on a clean
-checkout of commit be66caf gave SIGNOFF PASS for `lce-base`, and every
-project check passed (run record "Third sign-off of the base revision").
-Its figures below come from that run; its layout inputs are those of commit
-951ab08, and it rebuilt the layout exactly as runs `scan_margin_base` and
-`slack-951ab08` had. The short revision's figures come from its layout of
-commit 951ab08 (run `scan_margin_short`, `make gds` at 4 threads) and from
-partial runs of the sign-off command on it (run record "Sign-off checks of
-the short revision"), which are no sign-off. Timing is in `func` with 5%
+Both revisions are signed off under the same limits. `make signoff
+VARIANT=base` on a clean checkout of commit be66caf gave SIGNOFF PASS for
+`lce-base` (run record "Third sign-off of the base revision"), and `make
+signoff VARIANT=short` on a clean checkout of commit b5a58ac gave SIGNOFF
+PASS for `lce-short` (run record "Sign-off of the short revision"); every
+project check passed after each. The figures below come from those two
+runs. The layout inputs of both commits are those of commit 951ab08, and
+each run rebuilt its layout exactly as runs `scan_margin_base`,
+`scan_margin_short` and `slack-951ab08` had. Timing is in `func` with 5%
 OCV unless a mode is named. The layout's own figures are marked as the
 flow's.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | no whole run yet | "Third sign-off of the base revision", be66caf |
-| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.2 | same netlist | sign-off bench, be66caf |
-| Lookup latency | at most 6 cycles | 3 | same netlist | sign-off bench, be66caf |
-| Bench runs | all pass, in both simulators | 15 of 15 items, four-state runs too | same netlist | sign-off bench, `make bench-four-state`, be66caf |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 1 survivor equivalent under legal stimulus | same netlist | sign-off mutants, "Mutation survivors" |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 28 checks passed | "Third sign-off of the base revision", be66caf; "Sign-off of the short revision", b5a58ac |
+| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.2 | 941.2 | sign-off bench, be66caf and b5a58ac |
+| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, be66caf and b5a58ac |
+| Bench runs | all pass, in both simulators | 15 of 15 items, four-state runs too | 15 of 15 items, four-state runs too | sign-off bench, `make bench-four-state`, be66caf and b5a58ac |
+| Mutants | 26 of 30 and 14 of 20 caught | passed, 1 survivor equivalent under legal stimulus | the same | sign-off mutants, "Mutation survivors" |
 | Cells after synthesis | about 84,000, corrected to the measured 129,734 | 129,734 | same netlist | "First synthesis" |
-| Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | sign-off goals, be66caf; specification, Floorplan |
-| Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.6% | `make check-floorplan`, be66caf and 951ab08 |
-| Setup, SS | met | +23.6 ps (flow +10.4 ps) | +12.9 ps in a partial slack run (flow +13.3 ps) | base be66caf; short 951ab08, run `short-slack-ir` |
-| Hold, SS / TT / FF, `func` | met | +14.5 / +11.3 / +1.2 ps | +11.8 / +10.3 / +1.4 ps, partial run | same runs |
-| Hold, SS / TT / FF, `shift` | met | +14.5 / +11.3 / +1.2 ps | +11.8 / +10.3 / +1.4 ps, partial run | same runs |
-| Hold cells | a few thousand | 16,765 (9.8% of 171,504 cells) | 18,399 (10.7% of 172,251) | `make hold-cells`, be66caf and 951ab08 |
-| core_clk insertion, SS | about 300 ps | 299 ps mean, 55 ps skew at the registers | 319 ps mean, 52 ps skew | `make clock-report`, be66caf and 951ab08 |
-| Router violations | none | 0; sign-off routing 0 opens, 0 shorts | 0; sign-off routing 0 opens, 0 shorts, partial run | base be66caf; short run `short-drc` |
+| Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | sign-off goals, be66caf and b5a58ac; specification, Floorplan |
+| Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.6% | `make check-floorplan`, be66caf and b5a58ac |
+| Setup, SS | met | +23.6 ps (flow +10.4 ps) | +12.9 ps (flow +13.3 ps) | sign-off slack, be66caf and b5a58ac |
+| Hold, SS / TT / FF, `func` | met | +14.5 / +11.3 / +1.2 ps | +11.8 / +10.3 / +1.4 ps | same runs |
+| Hold, SS / TT / FF, `shift` | met | +14.5 / +11.3 / +1.2 ps | +11.8 / +10.3 / +1.4 ps | same runs |
+| Hold cells | a few thousand | 16,765 (9.8% of 171,504 cells) | 18,399 (10.7% of 172,251) | `make hold-cells`, be66caf and b5a58ac |
+| core_clk insertion, SS | about 300 ps | 299 ps mean, 55 ps skew at the registers | 319 ps mean, 52 ps skew | `make clock-report`, be66caf and b5a58ac |
+| Router violations | none | 0; sign-off routing 0 opens, 0 shorts | 0; sign-off routing 0 opens, 0 shorts | sign-off routing, be66caf and b5a58ac |
 | Global-route overflow | none | 0 | 0 | `make picture`, 951ab08 |
-| DRC | sign-off deck passes | passed | passed, partial run | base be66caf; short run `short-drc` |
-| SLVT share | at most 28% | 6.9% placed | 6.7% placed | `make slvt-share` |
-| Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | | `make compare-pins`, 951ab08 |
-| Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | checked, not shifted | `make check-floorplan`, `make scan-sim`, be66caf |
-| Equivalence to the RTL | proved | sign-off equiv and rtl passed, scan off; 308 of 163,797 points by random cycles | same netlist; routed netlist not compared | sign-off, be66caf |
-| Static IR drop | at most 3% a rail, at the M8 feed points | 2.64% VDD, 2.76% VSS | 2.07% VDD, 2.44% VSS, partial run | sign-off ir, be66caf; run `short-slack-ir` |
-| Power, workload at TT | | 299.5 mW | not run | sign-off power, be66caf |
-| Constraint audit | sdc, exceptions, constrained, clocks pass | all four passed | not run | sign-off, be66caf |
+| DRC | sign-off deck passes | passed | passed | sign-off drc, be66caf and b5a58ac |
+| SLVT share | at most 28% | 6.9% placed | 6.7% placed | `make slvt-share`, be66caf and b5a58ac |
+| Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | the same comparison | `make compare-pins`, b5a58ac |
+| Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | 108 chains, 53,037 flops, every chain shifts | `make check-floorplan`, `make scan-sim`, be66caf and b5a58ac |
+| Equivalence to the RTL | proved | sign-off equiv and rtl passed, scan off; 308 of 163,797 points by random cycles | the same netlist; 310 of 163,797 points by random cycles | sign-off, be66caf and b5a58ac |
+| Static IR drop | at most 3% a rail, at the M8 feed points | 2.64% VDD, 2.76% VSS | 2.07% VDD, 2.44% VSS | sign-off ir, be66caf and b5a58ac |
+| Power, workload at TT | | 299.5 mW | 298.6 mW | sign-off power, be66caf and b5a58ac |
+| Constraint audit | sdc, exceptions, constrained, clocks pass | all four passed | all four passed | sign-off, be66caf and b5a58ac |
 
 ## What is signed off and what is open
 
-Signed off: the base revision, `lce-base`. `make signoff VARIANT=base` on a
-clean checkout of commit be66caf ended in SIGNOFF PASS with 28 checks
-passed (frozen, antenna, rebuilt, levels, faults and record not
-applicable), recorded its 15 figures in `runs/signoff.csv`, and every
-project check passed, each bad case failing as it must. The sign-off
-command ran for 4.3 hours, 2.3 of them in the constraint audit.
+Signed off: both revisions, under the same limits.
+
+- `lce-base`: `make signoff VARIANT=base` on a clean checkout of commit
+  be66caf ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
+  rebuilt, levels, faults and record not applicable). The sign-off command
+  ran for 4.3 hours, 2.3 of them in the constraint audit.
+- `lce-short`: `make signoff VARIANT=short` on a clean checkout of commit
+  b5a58ac ended in SIGNOFF PASS with the same 28 checks passed and the same
+  six not applicable. The sign-off command ran for 3.6 hours.
+
+Each run recorded its 15 figures in `runs/signoff.csv`, and every project
+check passed after it, each bad case failing as it must; after the short
+revision's run the pin comparison passed, 3,268 pins agreeing.
 `signoff/pending` is empty.
 
-Not signed off: the short revision, `lce-short`, and so not the block in
-both outlines, and release 1.0.
+Not made: release 1.0 (below).
 
 Open:
 
-- The short revision has not had a whole sign-off. On its layout of commit
-  951ab08, partial runs of the sign-off command passed slack (setup +12.9 ps
-  at SS, hold +1.4 ps at FF, both modes), ir (2.07% VDD, 2.44% VSS), grid,
-  lvs, macros, drc, routing, electrical, corners and parasitics; the
-  constraint audit, placement, power, crossings and goals have not run on
-  that layout, nor the netlist and bench checks, which the revisions share.
-  Its pins match the base.
-- Release 1.0 is not made: `make signoff RELEASE=1` of each revision must
-  follow a recorded SIGNOFF PASS of it. The short revision has no recorded
-  figures yet.
+- Release 1.0 is not made: `make signoff RELEASE=1` of each revision,
+  which runs `signoff run --release` against the recorded figures, has not
+  run.
 - Hold at FF is met by 1.2 ps on the base and 1.4 ps on the short
   revision, on register-to-register paths, where the layout reads about
   6 ps: the ECO stage's 6 ps hold margin covers the 4.6 to 4.8 ps by which
-  sign-off reads worse, with little to spare.
+  sign-off reads worse, with little to spare. A top that times the block
+  flat may read these paths a few ps worse; no such run has been made
+  (integration notes, Port budgets).
 - The netlist has 129,734 cells, above the 110,000 that one ASAP7 level of
   the sign-off command fits on this machine. A whole sign-off runs at this
   size in over four hours.
@@ -100,10 +101,12 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is not recorded. The base has its recorded SIGNOFF PASS; the
-short revision needs its own, from `make signoff VARIANT=short` on a clean
-checkout, and then `make signoff RELEASE=1` of each, which runs `signoff
-run --release` against those figures.
+Release 1.0 is not recorded. Both revisions have their recorded SIGNOFF
+PASS (`lce-base` from commit be66caf, `lce-short` from commit b5a58ac), and
+`signoff/pending` is empty. What remains is `make signoff RELEASE=1
+VARIANT=base` and `make signoff RELEASE=1 VARIANT=short`, each on a clean
+checkout, one at a time, which run `signoff run --release` against those
+figures; each takes about four hours.
 
 ## Layout of the repository
 
