@@ -74,13 +74,15 @@ check passed after it, each bad case failing as it must; after the short
 revision's run the pin comparison passed, 3,268 pins agreeing.
 `signoff/pending` is empty.
 
-Not made: release 1.0 (below).
+Release 1.0 is half made (below): the base revision's release run on commit
+67861c9 gave SIGNOFF PASS with the record check passed; the short
+revision's release run has not been made.
 
 Open:
 
-- Release 1.0 is not made: `make signoff RELEASE=1` of each revision,
-  which runs `signoff run --release` against the recorded figures, has not
-  run.
+- The release run of the short revision, `make signoff RELEASE=1
+  VARIANT=short` on a clean checkout, has not run; release 1.0 is not
+  complete without it.
 - Hold at FF is met by 1.2 ps on the base and 1.4 ps on the short
   revision, on register-to-register paths, where the layout reads about
   6 ps: the ECO stage's 6 ps hold margin covers the 4.6 to 4.8 ps by which
@@ -101,12 +103,22 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is not recorded. Both revisions have their recorded SIGNOFF
-PASS (`lce-base` from commit be66caf, `lce-short` from commit b5a58ac), and
-`signoff/pending` is empty. What remains is `make signoff RELEASE=1
-VARIANT=base` and `make signoff RELEASE=1 VARIANT=short`, each on a clean
-checkout, one at a time, which run `signoff run --release` against those
-figures; each takes about four hours.
+Release 1.0 is not complete: one of its two release runs is made. Each is
+`make signoff RELEASE=1` on a clean checkout with an empty build folder,
+which runs `signoff run --release`: the release bars apply, nothing may be
+open, and the record check compares the run's figures with the signed-off
+ones in `runs/signoff.csv` (run record "Release 1.0").
+
+| Revision | Commit | Verdict | Pending items |
+|---|---|---|---|
+| `base` | 67861c9 | SIGNOFF PASS, 29 passed (record included); frozen, antenna, rebuilt, levels, faults not applicable | none |
+| `short` | | release run not made | none (`signoff/pending` is empty) |
+
+The base's release run rebuilt the same routed layout as the signed-off run
+on be66caf, and each of the 15 figures equals the recorded one (the core
+area, 104,845.36 um2, was recorded rounded to 104,845); every project check
+passed after it. The short revision's release run, about four hours, is what
+remains.
 
 ## Layout of the repository
 
