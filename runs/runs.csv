@@ -38,3 +38,4 @@ short-drc,951ab08,signoff-drc-routing-partial,,,,,0,,
 short-elec,951ab08,signoff-electrical-partial,,,,,,,
 signoff-short-1,b5a58ac,signoff,12.9,,1.4,0,0,,
 release-base,67861c9,signoff-release,23.6,,1.2,0,0,,
+release-short,17e4966,signoff-release,12.9,,1.4,0,0,,

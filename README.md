@@ -74,15 +74,12 @@ check passed after it, each bad case failing as it must; after the short
 revision's run the pin comparison passed, 3,268 pins agreeing.
 `signoff/pending` is empty.
 
-Release 1.0 is half made (below): the base revision's release run on commit
-67861c9 gave SIGNOFF PASS with the record check passed; the short
-revision's release run has not been made.
+Release 1.0 is made (below): the release run of each revision, on a clean
+checkout of commit 67861c9 (base) and 17e4966 (short), gave SIGNOFF PASS
+with the record check passed, every figure equal to the recorded one.
 
 Open:
 
-- The release run of the short revision, `make signoff RELEASE=1
-  VARIANT=short` on a clean checkout, has not run; release 1.0 is not
-  complete without it.
 - Hold at FF is met by 1.2 ps on the base and 1.4 ps on the short
   revision, on register-to-register paths, where the layout reads about
   6 ps: the ECO stage's 6 ps hold margin covers the 4.6 to 4.8 ps by which
@@ -103,7 +100,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is not complete: one of its two release runs is made. Each is
+Release 1.0 is made: both release runs gave SIGNOFF PASS. Each is
 `make signoff RELEASE=1` on a clean checkout with an empty build folder,
 which runs `signoff run --release`: the release bars apply, nothing may be
 open, and the record check compares the run's figures with the signed-off
@@ -112,13 +109,16 @@ ones in `runs/signoff.csv` (run record "Release 1.0").
 | Revision | Commit | Verdict | Pending items |
 |---|---|---|---|
 | `base` | 67861c9 | SIGNOFF PASS, 29 passed (record included); frozen, antenna, rebuilt, levels, faults not applicable | none |
-| `short` | | release run not made | none (`signoff/pending` is empty) |
+| `short` | 17e4966 | SIGNOFF PASS, 29 passed (record included); frozen, antenna, rebuilt, levels, faults not applicable | none |
 
 The base's release run rebuilt the same routed layout as the signed-off run
 on be66caf, and each of the 15 figures equals the recorded one (the core
-area, 104,845.36 um2, was recorded rounded to 104,845); every project check
-passed after it. The short revision's release run, about four hours, is what
-remains.
+area, 104,845.36 um2, was recorded rounded to 104,845). The short
+revision's release run rebuilt both layouts as the signed-off run on
+b5a58ac had, and each of its 15 figures equals the recorded one. Every
+project check passed after each run, the pin comparison included (3,268
+pins agree). Commit 17e4966 differs from 67861c9 only in the run record,
+this README and `runs/runs.csv`.
 
 ## Layout of the repository
 
