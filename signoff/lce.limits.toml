@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling, twice the planned 84,000 cells
-cells = 168000
+# planned size
+cells = 84000
 
 [limits]
 ir_drop_pct = 3
