@@ -200,13 +200,16 @@ Offset   Name             Access  Reset       Contents
 0x004    CONTROL          WO/RW   0           Bit 0 RECOVERY_DONE: write 1 to leave the recovery state,
                                               reads 0. Bit 8 INJECT_APPLY_CRC: write 1 to arm, reads 1
                                               while armed, clears when the next record's second CRC
-                                              check uses it.
+                                              check uses it. Writing 0 has no effect.
 0x008    STATUS           RO      0x00000001  Bit 0 RECOVERY: every lookup answers blocked. Bit 1
                                               OVERFLOW: overflow count not zero. Bits 14:8 OPEN: slots
                                               in use (0 to 64).
 0x00C    ERROR            RW1C    0           Bit 0 INGEST_CRC, bit 1 INGEST_FORMAT, bit 2 LOG_WRITE,
                                               bit 3 MARKER_WRITE, bit 4 HOME_WRITE, bit 5 APPLY_CRC.
-                                              Write 1 to clear a bit.
+                                              Write 1 to clear a bit. A record that fails its CRC sets
+                                              INGEST_CRC, any other failed ingest check sets
+                                              INGEST_FORMAT, and a record cut short by ``ing_tlast``
+                                              fails both.
 0x010    LOG_BASE_LO      RW      0           Bits 31:12 of the log base. Bits 11:0 read 0.
 0x014    LOG_BASE_HI      RW      0           Bits 15:0 are bits 47:32 of the log base
 0x018    MARKER_BASE_LO   RW      0           Bits 31:12 of the marker base. Bits 11:0 read 0.
@@ -220,6 +223,8 @@ Offset   Name             Access  Reset       Contents
 Any other offset answers DECERR, reads 0 and ignores writes. A write to a
 read-only register answers OKAY and changes nothing. An error event and a
 clearing write of the same ERROR bit at the same edge leave the bit set.
+
+Write the base registers (0x010 to 0x01C) only while STATUS.OPEN reads 0.
 
 Requests that meet
 ------------------
