@@ -200,7 +200,7 @@ Partition (4)      lce_partition    Staging buffer, ring, three-slot schedule,  
                                     record descriptors, flush and apply buffers
 Flush              lce_flush        Log master, record and marker arbitration,
                                     log write responses
-Commit barrier     lce_barrier      Transaction slots, counts, marker requests,     1 x 64x64 two-port
+Commit barrier     lce_barrier      Transaction slots, counts, marker requests,      1 x 64x64 two-port
                                     completion port
 Applier            lce_apply        In-order commit check per partition, CRC
                                     re-check, home master, tag release
@@ -503,13 +503,13 @@ pitch, so its north edge gives up 9.36 um (4.01%). Its core keeps the base's
 centre line and loses 8.64 um at each side. The floorplan check holds placed
 utilization within 1 point of each revision's target.
 
-==========================================  ===============  ==================  =====
-Use                                         Kit macro        Size (um)           Count
-==========================================  ===============  ==================  =====
-Ring, partitions 0 to 3, lanes 0 to 7       fakeram_256x64   16.72 x 42.00       32
-Scoreboard, banks 0 and 1, ways 0 to 3      fakeram7_256x32  8.36 x 42.00        8
-Transaction table                           fakeregfile_64x64 8.36 x 28.00       1
-==========================================  ===============  ==================  =====
+==========================================  =================  ==================  =====
+Use                                         Kit macro          Size (um)           Count
+==========================================  =================  ==================  =====
+Ring, partitions 0 to 3, lanes 0 to 7       fakeram_256x64     16.72 x 42.00       32
+Scoreboard, banks 0 and 1, ways 0 to 3      fakeram7_256x32    8.36 x 42.00        8
+Transaction table                           fakeregfile_64x64  8.36 x 28.00        1
+==========================================  =================  ==================  =====
 
 The data flows west to east in eight 64-bit lanes. The ring and scoreboard
 macros sit in two rows flush with the north and south core edges, and the logic
