@@ -60,6 +60,9 @@ transaction's first beat, and while the record's partition, descriptor table or
 scoreboard in-flight buffer is full. It can be low in any cycle, and it does
 not depend on ``ing_tvalid`` or ``ing_tdata`` in the same cycle.
 
+Beats leave ingest in the order accepted. A beat waits while a record ahead of
+it waits for room in its partition, whatever its own partition.
+
 Completion (west, core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -94,14 +94,16 @@ Transaction slots
 
 The engine gives each transaction one of 64 slots at its first beat, and holds
 ingest (``ing_tready`` low) while no slot is free. Which free slot it takes is
-not fixed, and shows only in the log AWID. A slot goes through these
-states:
+not fixed, and shows only in the log AWID. Because beats leave ingest in the
+order accepted (interface description, section "Ingest, AXI4-Stream slave"),
+an aborted transaction without records completes only after the record
+accepted before it has entered its ring. A slot goes through these states:
 
 ==========  =================================================================
 State       Left when
 ==========  =================================================================
-open        ingest has appended the transaction's last record, or discarded
-            its tail after a failed check (closed)
+open        the transaction's last beat has left ingest, appended or
+            discarded (closed)
 closed      every log write of its records has its response (resolved)
 marker      the commit marker's write has its response
 resolved    every record is installed or skipped and the completion is accepted
