@@ -298,13 +298,14 @@ write has its response. Then:
 * a record that failed its CRC at ingest is skipped without being read. It was
   never inserted, so it releases nothing;
 * any other record is read into the apply buffer, and its CRC is checked again
-  as it is read. If the slot committed and the CRC matches, the record is
+  as it is read. If the CRC matches and the slot committed, the record is
   written to its home and its tag is released after the last burst's
-  response. If the slot aborted, the record is dropped and its tag released,
-  except for status 3, where the tag stays held;
-* a record whose second CRC check fails is not written, but counts as skipped
-  for its slot. Its tag stays held, ERROR bit APPLY_CRC is set and the
-  scoreboard enters the recovery state.
+  response. If the CRC matches and the slot aborted, the record is dropped
+  and its tag released, except for status 3, where the tag stays held;
+* a record whose second CRC check fails, whether its slot committed or
+  aborted, is not written, but counts as skipped for its slot. Its tag stays
+  held, ERROR bit APPLY_CRC is set and the scoreboard enters the recovery
+  state.
 
 The second check can be provoked from the ports by CONTROL bit INJECT_APPLY_CRC,
 which inverts bit 0 of the next record's computed CRC.
