@@ -445,8 +445,9 @@ core_rst_n     8 core_clk cycles         Empties rings, buffers, slots, the scor
                                          after it rises. The AXI4-Lite slave accepts nothing while
                                          the core domain is in reset.
 cfg_rst_n      4 cfg_clk cycles          Clears the AXI4-Lite slave's handshake state. An access in
-                                         progress is dropped without a response. The engine and the
-                                         register file are not affected.
+                                         progress gets no response, but a write whose data the slave
+                                         has accepted takes effect. The engine and the register file
+                                         are not affected.
 dma_rst_n      4 dma_clk cycles          Clears both pass-through stages, so ``pt_out`` is zero from
                                          the third dma_clk edge after the pin falls until data
                                          entered after the reset reaches it.
