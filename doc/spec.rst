@@ -438,12 +438,16 @@ Reset          Minimum low time          Effect
 =============  ========================  ============================================================
 core_rst_n     8 core_clk cycles         Empties rings, buffers, slots, the scoreboard and its queues,
                                          and returns the registers to their reset values. The
-                                         scoreboard enters the recovery state. ``ing_tready``,
-                                         ``cpl_valid``, ``lkp_ready``, ``lkp_rsp_valid`` and both
-                                         masters' ``awvalid`` and ``wvalid`` are low from the third
-                                         core_clk edge after the pin falls until the third edge
-                                         after it rises. The AXI4-Lite slave accepts nothing while
-                                         the core domain is in reset.
+                                         scoreboard enters the recovery state. The core logic takes
+                                         the reset at the third core_clk edge after the pin falls.
+                                         ``ing_tready``, ``cpl_valid``, ``lkp_ready``,
+                                         ``lkp_rsp_valid`` and both masters' ``awvalid`` and
+                                         ``wvalid`` are low from that edge until the third edge
+                                         after the pin rises, so no lookup is accepted from that
+                                         edge until the reset ends. Lookups accepted in the two
+                                         core_clk cycles before that edge get no answer. The
+                                         AXI4-Lite slave accepts nothing while the core domain is
+                                         in reset.
 cfg_rst_n      4 cfg_clk cycles          Clears the AXI4-Lite slave's handshake state. An access in
                                          progress gets no response, but a write whose data the slave
                                          has accepted takes effect. The engine and the register file
