@@ -392,9 +392,12 @@ Throughput
 
 The log master carries every record beat and one marker beat for each
 transaction, so a workload of 16-beat transactions (four records of four beats,
-one record in each partition) can reach at most 16/17 of a beat a cycle, or
-941.2 beats per 1,000 cycles. The specification's goal is 940, so the log
-master must send a W beat in every cycle of steady state. With a write-response
+in partitions 0, 1, 2 and 3 in that order in every transaction) can reach at
+most 16/17 of a beat a cycle, or 941.2 beats per 1,000 cycles. The
+specification's goal is 940, so the log master must send a W beat in every
+cycle of steady state. The goal holds for that order. In a random order two
+records of one partition can meet at a transaction boundary, the four-beat
+staging buffer then holds ingest, and the rate is lower. With a write-response
 latency of 200 cycles, a slot whose records find the log master free lives
 about 700 cycles, which at one transaction in 17 cycles would hold about 41 of
 the 64 slots. The workload offers a beat in every cycle, however, which is
