@@ -13,7 +13,10 @@ checkout of commit be66caf, whose layout is that of commit 951ab08), which
 ended in SIGNOFF PASS; those of the short revision from the run record
 "Sign-off of the short revision" (``make signoff`` on a clean checkout of
 commit b5a58ac, whose layout is also that of commit 951ab08), which ended
-in SIGNOFF PASS too.
+in SIGNOFF PASS too. Setup, hold, power and IR drop figures are estimates,
+because the SRAM macros are timed from their typical view (0.7 V, 25 C) with
+a 10% derate in place of 5% at every corner, and power and drop rest on the
+SRAM models and the macro powers that the kit's models state.
 
 Revisions
 ---------
@@ -138,22 +141,25 @@ Ports                  Clock      Input arrives by      Output is valid within
 ``csr_*``              cfg_clk    850 ps                850 ps
 =====================  =========  ====================  ======================
 
-The base layout met these budgets at SS, TT and FF in both modes in its
-signed-off run (run record "Third sign-off of the base revision"): the
-worst input path has +23.6 ps of setup at SS (``ing_tdata[157]``), and the
-outputs +84.8 ps of setup at SS and +52.0 ps of hold at FF. The short
-layout met them in its signed-off run (run record "Sign-off of the short
-revision"): worst input path +12.9 ps at SS, on ``cpl_ready``; outputs
-+105.4 ps of setup and +51.3 ps of hold, figures that the partial run
-``short-slack-ir`` on the same layout read first. In
-shift every port has 2 ns either way at 10 ns; the scan inputs carry the
-layout's port hold margin since commit 951ab08, after the layout of commit
-398d124 missed hold there by up to 5.1 ps.
+The signed-off run of each revision met these budgets at SS, TT and FF in
+both modes, with these worst margins:
 
-Hold inside the block is met at FF with little to spare: +1.2 ps on the
-base and +1.4 ps on the short revision, on register-to-register paths, in
-both modes (the signed-off run of each). A top that times the block
-flat, from its routed netlist and SPEF, reads these paths with its own
+=================================  ===============================  ==========================
+Worst port margin, estimate        ``base``                         ``short``
+=================================  ===============================  ==========================
+Input setup at SS                  +23.6 ps (``ing_tdata[157]``)    +12.9 ps (``cpl_ready``)
+Output setup at SS                 +84.8 ps                         +105.4 ps
+Output hold at FF                  +52.0 ps                         +51.3 ps
+=================================  ===============================  ==========================
+
+In shift every port has 2 ns either way at 10 ns. The scan inputs carry the
+layout's port hold margin since commit 951ab08, after the layout of commit
+398d124 missed hold there by an estimated 5.1 ps at most.
+
+Hold inside the block is met at FF with little to spare, by an estimated
++1.2 ps on the base and +1.4 ps on the short revision, on
+register-to-register paths, in both modes (the signed-off run of each). A
+top that times the block flat, from its routed netlist and SPEF, reads these paths with its own
 tools and settings and may find them a few ps worse than the block's
 sign-off does; no such flat run has been made here. The per-corner Liberty
 models carry the block's boundary timing only. A hold miss inside the
@@ -241,12 +247,15 @@ straps as its feed points: a VDD and VSS pair every 20 um, VDD 5 um and VSS
 (989 feed points in ``base``, 902 in ``short``). The top must place its M8
 straps at that pitch over the block, and the drop inside the block adds to the
 top's own. The transaction table, which has few supply pins, gets its own
-M5 straps every 0.9 um. On the signed-off base layout, sign-off read a
-static drop of 2.64% on VDD and 2.76% on VSS, against 3%, with the
-workload's power at TT, 299.5 mW (run record "Third sign-off of the base
-revision"). On the signed-off short layout, sign-off read 2.07% on VDD and
-2.44% on VSS, with the workload's power at TT, 298.6 mW (run record
-"Sign-off of the short revision").
+M5 straps every 0.9 um. Sign-off read these figures on the signed-off
+layouts, the drop against its 3% limit with the workload's power at TT:
+
+==============================  ==============  ==============
+Estimate                        ``base``        ``short``
+==============================  ==============  ==============
+Static drop, VDD / VSS          2.64% / 2.76%   2.07% / 2.44%
+Power, workload at TT           299.5 mW        298.6 mW
+==============================  ==============  ==============
 
 Views and rebuild
 -----------------
