@@ -8,7 +8,7 @@ module lce_ingest #(
     input  wire                      scan_en,
 
     input  wire                      ing_tvalid,
-    output reg                       ing_tready,
+    output wire                      ing_tready,
     input  wire [511:0]              ing_tdata,
     input  wire                      ing_tlast,
 
@@ -33,11 +33,11 @@ module lce_ingest #(
     output wire [5:0]                close_slot,
     output reg                       close_failed,
 
-    output reg                       ins_valid,
+    output wire                      ins_valid,
     input  wire                      ins_ready,
-    output reg                       ins_bank,
-    output reg  [7:0]                ins_set,
-    output reg  [31:0]               ins_tag,
+    output wire                      ins_bank,
+    output wire [7:0]                ins_set,
+    output wire [31:0]               ins_tag,
     input  wire [2:0]                ins_free,
 
     output reg                       evt_beat,
@@ -500,45 +500,56 @@ module lce_ingest #(
     end
 
     // Insert every record with a good CRC, so each descriptor with crc_ok
-    // has exactly one tag to release
-    always @(posedge clk) begin
-        if (check_insert) begin
-            ins_bank <= record_bank;
-            ins_set <= record_set;
-            ins_tag <= record_key_tag;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst)
-            ins_valid <= 1'b0;
-        else if (check_insert)
-            ins_valid <= 1'b1;
-        else if (ins_ready)
-            ins_valid <= 1'b0;
-    end
+    // has exactly one tag to release. The insert is offered in the record's
+    // check cycle and taken at the next edge; the header fields hold until
+    // the next header lands, at that edge or later.
+    assign ins_valid = check_insert;
+    assign ins_bank = record_bank;
+    assign ins_set = record_set;
+    assign ins_tag = record_key_tag;
 
     // Trust the barrier's offer again two cycles after a take, by when the
     // offer must reflect it
     wire first_next = accept ? ing_tlast : next_first;
     wire slot_ok = !first_next | (slot_avail & !(accept & next_first) & !slot_take & !slot_take_delayed);
 
-    // Hold an in-flight entry for every beat that may still end a record with
-    // a good CRC, so its insert is taken within four edges. ins_free counts an
-    // insert from the edge that accepts it.
-    wire [2:0] credit_need = {2'd0, check_valid & check_record & !check_cut} + {2'd0, ins_valid}
-                           + {2'd0, m_fresh & m_length_end} + {2'd0, accept} + 3'd1;
-    wire credit_ok = ins_free >= credit_need;
+    // Hold an in-flight entry for every record that may still be inserted
+    // before the beat offered now. A beat accepted at edge n is inserted at
+    // edge n + 2, so the inserts of the next three edges are those of the
+    // beat landed two edges ago, now in its check cycle, of the beat landed
+    // at the last edge, and of the beat offered now. A beat counts when it
+    // ends a record by its length: a record cut short by ing_tlast fails its
+    // CRC. ins_free counts the entries free after the last edge, an insert
+    // from the edge that accepts it, so every insert finds ins_ready high.
+    reg  end_checked;
+    wire end_landed = m_fresh & m_length_end;
+    wire free_one = ins_free != 3'd0;
+    wire free_two = ins_free[2] | ins_free[1];
+    wire free_three = ins_free[2] | (ins_free[1] & ins_free[0]);
+    wire credit_ok = (end_checked & end_landed) ? free_three : ((end_checked | end_landed) ? free_two : free_one);
+
+    always @(posedge clk) begin
+        if (rst)
+            end_checked <= 1'b0;
+        else
+            end_checked <= end_landed;
+    end
 
     // Keep the skid register empty for the beat after next
     wire skid_next = (s_valid & !a_load) | m_to_s;
 
+    // The port's ready is the registered skid and slot check with the credit
+    // of this cycle, which does not depend on ing_tvalid
+    reg tready_held;
+
+    assign ing_tready = tready_held & credit_ok;
+
     always @(posedge clk) begin
         if (rst) begin
-            ing_tready <= 1'b0;
+            tready_held <= 1'b0;
             evt_beat <= 1'b0;
         end else begin
-            ing_tready <= !skid_next & slot_ok & credit_ok;
+            tready_held <= !skid_next & slot_ok;
             evt_beat <= accept;
         end
     end
