@@ -117,6 +117,20 @@ module lce #(
     wire cfg_rst = ~cfg_rst_n_sync;
     wire dma_rst = ~dma_rst_n_sync;
 
+    // Ready registers of the core ports
+    wire ingest_ready;
+    wire lookup_ready;
+    wire log_response_ready;
+    wire home_response_ready;
+
+    // Hold each ready output low from the first edge of a core reset.
+    // The units clear their ready registers at that edge, so the registers
+    // alone would still show high there and the transfer would be lost.
+    assign ing_tready = ingest_ready & core_rst_n_sync;
+    assign lkp_ready = lookup_ready & core_rst_n_sync;
+    assign log_bready = log_response_ready & core_rst_n_sync;
+    assign home_bready = home_response_ready & core_rst_n_sync;
+
     // Scan chains are stitched in the layout
     assign scan_out = {SCAN_CHAINS{1'b0}};
 
@@ -226,7 +240,7 @@ module lce #(
         .rst          (core_rst),
         .scan_en      (scan_en),
         .ing_tvalid   (ing_tvalid),
-        .ing_tready   (ing_tready),
+        .ing_tready   (ingest_ready),
         .ing_tdata    (ing_tdata),
         .ing_tlast    (ing_tlast),
         .app_valid    (app_valid),
@@ -328,7 +342,7 @@ module lce #(
         .log_wdata    (log_wdata),
         .log_wlast    (log_wlast),
         .log_bvalid   (log_bvalid),
-        .log_bready   (log_bready),
+        .log_bready   (log_response_ready),
         .log_bid      (log_bid),
         .log_bresp    (log_bresp),
         .lb_valid     (lb_valid),
@@ -413,7 +427,7 @@ module lce #(
         .home_wdata    (home_wdata),
         .home_wlast    (home_wlast),
         .home_bvalid   (home_bvalid),
-        .home_bready   (home_bready),
+        .home_bready   (home_response_ready),
         .home_bid      (home_bid),
         .home_bresp    (home_bresp),
         .inject_arm    (inject_arm),
@@ -437,7 +451,7 @@ module lce #(
         .rel_set        (rel_set),
         .rel_tag        (rel_tag),
         .lkp_valid      (lkp_valid),
-        .lkp_ready      (lkp_ready),
+        .lkp_ready      (lookup_ready),
         .lkp_key        (lkp_key),
         .lkp_rsp_valid  (lkp_rsp_valid),
         .lkp_rsp_blocked(lkp_rsp_blocked),
