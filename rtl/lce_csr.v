@@ -7,17 +7,17 @@ module lce_csr (
     input  wire        rst,
 
     input  wire        csr_awvalid,
-    output reg         csr_awready,
+    output wire        csr_awready,
     input  wire [11:0] csr_awaddr,
     input  wire        csr_wvalid,
-    output reg         csr_wready,
+    output wire        csr_wready,
     input  wire [31:0] csr_wdata,
     input  wire [3:0]  csr_wstrb,
     output reg         csr_bvalid,
     input  wire        csr_bready,
     output wire [1:0]  csr_bresp,
     input  wire        csr_arvalid,
-    output reg         csr_arready,
+    output wire        csr_arready,
     input  wire [11:0] csr_araddr,
     output reg         csr_rvalid,
     input  wire        csr_rready,
@@ -66,6 +66,8 @@ module lce_csr (
     localparam [2:0] S_R_RESP   = 3'd5;
 
     reg [2:0]  state;
+    reg        write_ready;
+    reg        read_ready;
     reg        write_request;
     reg [11:0] access_addr;
     reg        access_decerr;
@@ -96,29 +98,30 @@ module lce_csr (
     always @(posedge cfg_clk) begin
         if (cfg_rst) begin
             state <= S_IDLE;
-            csr_awready <= 1'b0;
-            csr_wready <= 1'b0;
+            write_ready <= 1'b0;
+            read_ready <= 1'b0;
             csr_bvalid <= 1'b0;
-            csr_arready <= 1'b0;
             csr_rvalid <= 1'b0;
             write_request <= 1'b0;
         end else begin
             case (state)
+                // The handshake completes two core_clk edges after this check.
+                // A core reset that starts in between cannot lower the ready,
+                // which is timed as a cfg_clk output, so the core side drops
+                // such a write and a read returns the value from before it.
                 S_IDLE: begin
                     if (!rst && csr_awvalid && csr_wvalid) begin
-                        csr_awready <= 1'b1;
-                        csr_wready <= 1'b1;
+                        write_ready <= 1'b1;
                         state <= S_W_ACCEPT;
                     end else if (!rst && csr_arvalid) begin
-                        csr_arready <= 1'b1;
+                        read_ready <= 1'b1;
                         state <= S_R_ACCEPT;
                     end
                 end
                 // A master in reset can withdraw its valid before the
                 // handshake, so act only on a transfer that happened.
                 S_W_ACCEPT: begin
-                    csr_awready <= 1'b0;
-                    csr_wready <= 1'b0;
+                    write_ready <= 1'b0;
                     if (csr_awvalid && csr_wvalid) begin
                         write_request <= 1'b1;
                         state <= S_W_APPLY;
@@ -138,7 +141,7 @@ module lce_csr (
                     end
                 end
                 S_R_ACCEPT: begin
-                    csr_arready <= 1'b0;
+                    read_ready <= 1'b0;
                     if (csr_arvalid) begin
                         csr_rvalid <= 1'b1;
                         state <= S_R_RESP;
@@ -175,6 +178,13 @@ module lce_csr (
         if (state == S_R_ACCEPT)
             csr_rdata <= read_data;
     end
+
+    // Refuse every handshake while the cfg logic takes reset.
+    // The ready registers clear only at the first such edge, where they
+    // would still show high.
+    assign csr_awready = write_ready & !cfg_rst;
+    assign csr_wready = write_ready & !cfg_rst;
+    assign csr_arready = read_ready & !cfg_rst;
 
     assign csr_bresp = {2{access_decerr}};
     assign csr_rresp = {2{access_decerr}};
