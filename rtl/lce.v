@@ -113,7 +113,19 @@ module lce #(
         .q  (dma_rst_n_sync)
     );
 
-    wire core_rst = ~core_rst_n_sync;
+    // Delay the core reset by three more core_clk stages.
+    // The register slave decides a handshake one cfg_clk cycle ahead, so it
+    // must see the core reset two core_clk edges before the core logic takes
+    // it, and one edge earlier still for a write to land before that edge.
+    reg [2:0] core_rst_n_delay;
+
+    always @(posedge core_clk) begin
+        core_rst_n_delay <= {core_rst_n_delay[1:0], core_rst_n_sync};
+    end
+
+    wire core_rst = ~core_rst_n_delay[2];
+    wire core_rst_ahead = ~(core_rst_n_sync & core_rst_n_delay[0]);
+    wire core_ports_open = core_rst_n_sync & core_rst_n_delay[2];
     wire cfg_rst = ~cfg_rst_n_sync;
     wire dma_rst = ~dma_rst_n_sync;
 
@@ -123,13 +135,13 @@ module lce #(
     wire log_response_ready;
     wire home_response_ready;
 
-    // Hold each ready output low from the first edge of a core reset.
-    // The units clear their ready registers at that edge, so the registers
-    // alone would still show high there and the transfer would be lost.
-    assign ing_tready = ingest_ready & core_rst_n_sync;
-    assign lkp_ready = lookup_ready & core_rst_n_sync;
-    assign log_bready = log_response_ready & core_rst_n_sync;
-    assign home_bready = home_response_ready & core_rst_n_sync;
+    // Hold each ready output low from the synchronizer's output until the
+    // core logic leaves its reset, so no transfer is taken that the reset
+    // would lose.
+    assign ing_tready = ingest_ready & core_ports_open;
+    assign lkp_ready = lookup_ready & core_ports_open;
+    assign log_bready = log_response_ready & core_ports_open;
+    assign home_bready = home_response_ready & core_ports_open;
 
     // Scan chains are stitched in the layout
     assign scan_out = {SCAN_CHAINS{1'b0}};
@@ -466,6 +478,7 @@ module lce #(
         .cfg_rst         (cfg_rst),
         .clk             (core_clk),
         .rst             (core_rst),
+        .rst_ahead       (core_rst_ahead),
         .csr_awvalid     (csr_awvalid),
         .csr_awready     (csr_awready),
         .csr_awaddr      (csr_awaddr),

@@ -5,6 +5,7 @@ module lce_csr (
     input  wire        cfg_rst,
     input  wire        clk,
     input  wire        rst,
+    input  wire        rst_ahead,
 
     input  wire        csr_awvalid,
     output wire        csr_awready,
@@ -105,15 +106,15 @@ module lce_csr (
             write_request <= 1'b0;
         end else begin
             case (state)
-                // The handshake completes two core_clk edges after this check.
-                // A core reset that starts in between cannot lower the ready,
-                // which is timed as a cfg_clk output, so the core side drops
-                // such a write and a read returns the value from before it.
+                // Check the core reset a cfg_clk cycle ahead of the handshake.
+                // As seen here, rst_ahead covers every handshake edge at which
+                // the core logic is in reset and the edge before the first, so
+                // no handshake meets the reset and an accepted write lands.
                 S_IDLE: begin
-                    if (!rst && csr_awvalid && csr_wvalid) begin
+                    if (!rst_ahead && csr_awvalid && csr_wvalid) begin
                         write_ready <= 1'b1;
                         state <= S_W_ACCEPT;
-                    end else if (!rst && csr_arvalid) begin
+                    end else if (!rst_ahead && csr_arvalid) begin
                         read_ready <= 1'b1;
                         state <= S_R_ACCEPT;
                     end
