@@ -113,9 +113,35 @@ module lce #(
         .q  (dma_rst_n_sync)
     );
 
-    wire core_rst = ~core_rst_n_sync;
+    // Delay the core reset by three more core_clk stages.
+    // The register slave decides a handshake one cfg_clk cycle ahead, so it
+    // must see the core reset two core_clk edges before the core logic takes
+    // it, and one edge earlier still for a write to land before that edge.
+    reg [2:0] core_rst_n_delay;
+
+    always @(posedge core_clk) begin
+        core_rst_n_delay <= {core_rst_n_delay[1:0], core_rst_n_sync};
+    end
+
+    wire core_rst = ~core_rst_n_delay[2];
+    wire core_rst_ahead = ~(core_rst_n_sync & core_rst_n_delay[0]);
+    wire core_ports_open = core_rst_n_sync & core_rst_n_delay[2];
     wire cfg_rst = ~cfg_rst_n_sync;
     wire dma_rst = ~dma_rst_n_sync;
+
+    // Ready registers of the core ports
+    wire ingest_ready;
+    wire lookup_ready;
+    wire log_response_ready;
+    wire home_response_ready;
+
+    // Hold each ready output low from the synchronizer's output until the
+    // core logic leaves its reset, so no transfer is taken that the reset
+    // would lose.
+    assign ing_tready = ingest_ready & core_ports_open;
+    assign lkp_ready = lookup_ready & core_ports_open;
+    assign log_bready = log_response_ready & core_ports_open;
+    assign home_bready = home_response_ready & core_ports_open;
 
     // Scan chains are stitched in the layout
     assign scan_out = {SCAN_CHAINS{1'b0}};
@@ -226,7 +252,7 @@ module lce #(
         .rst          (core_rst),
         .scan_en      (scan_en),
         .ing_tvalid   (ing_tvalid),
-        .ing_tready   (ing_tready),
+        .ing_tready   (ingest_ready),
         .ing_tdata    (ing_tdata),
         .ing_tlast    (ing_tlast),
         .app_valid    (app_valid),
@@ -328,7 +354,7 @@ module lce #(
         .log_wdata    (log_wdata),
         .log_wlast    (log_wlast),
         .log_bvalid   (log_bvalid),
-        .log_bready   (log_bready),
+        .log_bready   (log_response_ready),
         .log_bid      (log_bid),
         .log_bresp    (log_bresp),
         .lb_valid     (lb_valid),
@@ -413,7 +439,7 @@ module lce #(
         .home_wdata    (home_wdata),
         .home_wlast    (home_wlast),
         .home_bvalid   (home_bvalid),
-        .home_bready   (home_bready),
+        .home_bready   (home_response_ready),
         .home_bid      (home_bid),
         .home_bresp    (home_bresp),
         .inject_arm    (inject_arm),
@@ -437,7 +463,7 @@ module lce #(
         .rel_set        (rel_set),
         .rel_tag        (rel_tag),
         .lkp_valid      (lkp_valid),
-        .lkp_ready      (lkp_ready),
+        .lkp_ready      (lookup_ready),
         .lkp_key        (lkp_key),
         .lkp_rsp_valid  (lkp_rsp_valid),
         .lkp_rsp_blocked(lkp_rsp_blocked),
@@ -452,6 +478,7 @@ module lce #(
         .cfg_rst         (cfg_rst),
         .clk             (core_clk),
         .rst             (core_rst),
+        .rst_ahead       (core_rst_ahead),
         .csr_awvalid     (csr_awvalid),
         .csr_awready     (csr_awready),
         .csr_awaddr      (csr_awaddr),

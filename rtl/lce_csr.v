@@ -5,19 +5,20 @@ module lce_csr (
     input  wire        cfg_rst,
     input  wire        clk,
     input  wire        rst,
+    input  wire        rst_ahead,
 
     input  wire        csr_awvalid,
-    output reg         csr_awready,
+    output wire        csr_awready,
     input  wire [11:0] csr_awaddr,
     input  wire        csr_wvalid,
-    output reg         csr_wready,
+    output wire        csr_wready,
     input  wire [31:0] csr_wdata,
     input  wire [3:0]  csr_wstrb,
     output reg         csr_bvalid,
     input  wire        csr_bready,
     output wire [1:0]  csr_bresp,
     input  wire        csr_arvalid,
-    output reg         csr_arready,
+    output wire        csr_arready,
     input  wire [11:0] csr_araddr,
     output reg         csr_rvalid,
     input  wire        csr_rready,
@@ -66,6 +67,8 @@ module lce_csr (
     localparam [2:0] S_R_RESP   = 3'd5;
 
     reg [2:0]  state;
+    reg        write_ready;
+    reg        read_ready;
     reg        write_request;
     reg [11:0] access_addr;
     reg        access_decerr;
@@ -96,29 +99,30 @@ module lce_csr (
     always @(posedge cfg_clk) begin
         if (cfg_rst) begin
             state <= S_IDLE;
-            csr_awready <= 1'b0;
-            csr_wready <= 1'b0;
+            write_ready <= 1'b0;
+            read_ready <= 1'b0;
             csr_bvalid <= 1'b0;
-            csr_arready <= 1'b0;
             csr_rvalid <= 1'b0;
             write_request <= 1'b0;
         end else begin
             case (state)
+                // Check the core reset a cfg_clk cycle ahead of the handshake.
+                // As seen here, rst_ahead covers every handshake edge at which
+                // the core logic is in reset and the edge before the first, so
+                // no handshake meets the reset and an accepted write lands.
                 S_IDLE: begin
-                    if (!rst && csr_awvalid && csr_wvalid) begin
-                        csr_awready <= 1'b1;
-                        csr_wready <= 1'b1;
+                    if (!rst_ahead && csr_awvalid && csr_wvalid) begin
+                        write_ready <= 1'b1;
                         state <= S_W_ACCEPT;
-                    end else if (!rst && csr_arvalid) begin
-                        csr_arready <= 1'b1;
+                    end else if (!rst_ahead && csr_arvalid) begin
+                        read_ready <= 1'b1;
                         state <= S_R_ACCEPT;
                     end
                 end
                 // A master in reset can withdraw its valid before the
                 // handshake, so act only on a transfer that happened.
                 S_W_ACCEPT: begin
-                    csr_awready <= 1'b0;
-                    csr_wready <= 1'b0;
+                    write_ready <= 1'b0;
                     if (csr_awvalid && csr_wvalid) begin
                         write_request <= 1'b1;
                         state <= S_W_APPLY;
@@ -138,7 +142,7 @@ module lce_csr (
                     end
                 end
                 S_R_ACCEPT: begin
-                    csr_arready <= 1'b0;
+                    read_ready <= 1'b0;
                     if (csr_arvalid) begin
                         csr_rvalid <= 1'b1;
                         state <= S_R_RESP;
@@ -175,6 +179,13 @@ module lce_csr (
         if (state == S_R_ACCEPT)
             csr_rdata <= read_data;
     end
+
+    // Refuse every handshake while the cfg logic takes reset.
+    // The ready registers clear only at the first such edge, where they
+    // would still show high.
+    assign csr_awready = write_ready & !cfg_rst;
+    assign csr_wready = write_ready & !cfg_rst;
+    assign csr_arready = read_ready & !cfg_rst;
 
     assign csr_bresp = {2{access_decerr}};
     assign csr_rresp = {2{access_decerr}};
