@@ -1847,6 +1847,8 @@ module lce_tb;
     int core_since_fall = 0;
     int core_since_rise = 1000;
     bit core_had_reset = 1'b0;
+    int core_falls = 0;
+    bit core_ready_reported = 1'b0;
     logic core_window_q = 1'b0;
     logic csr_core_window_q = 1'b0;
 
@@ -2001,6 +2003,8 @@ module lce_tb;
             if (core_prev_high) begin
                 core_since_fall = 1;
                 core_had_reset = 1'b1;
+                core_falls++;
+                core_ready_reported = 1'b0;
                 lkp_first_pending = 1'b1;
                 core_reset_models(now);
             end else
@@ -2041,6 +2045,25 @@ module lce_tb;
                     || log_awvalid !== 1'b0 || log_wvalid !== 1'b0 || home_awvalid !== 1'b0 || home_wvalid !== 1'b0)
                 fail($sformatf("output high or unknown during core reset: ing_tready %b cpl_valid %b lkp_ready %b lkp_rsp_valid %b log aw/w %b%b home aw/w %b%b",
                     ing_tready, cpl_valid, lkp_ready, lkp_rsp_valid, log_awvalid, log_wvalid, home_awvalid, home_wvalid));
+        end
+
+        // Ready outputs low at every edge at which the core logic takes its reset, f + 3 to r + 2.
+        // The power-up reset is left out because no register has a value before it acts.
+        if (core_falls > 1 && !core_ready_reported
+                && ((!core_rst_n && core_since_fall >= 3) || (core_rst_n && core_since_rise <= 2))
+                && (ing_tready !== 1'b0 || lkp_ready !== 1'b0 || log_bready !== 1'b0 || home_bready !== 1'b0)) begin
+            string what;
+            string position;
+            core_ready_reported = 1'b1;
+            what = "ready output high";
+            if (lkp_valid_q && lkp_ready === 1'b1)
+                what = "lookup accepted";
+            if (core_rst_n)
+                position = $sformatf("r + %0d", core_since_rise);
+            else
+                position = $sformatf("f + %0d", core_since_fall);
+            fail($sformatf("%s at edge %s of a core reset, where the core logic is in reset: ing_tready %b lkp_ready %b log_bready %b home_bready %b",
+                what, position, ing_tready, lkp_ready, log_bready, home_bready));
         end
         if (out_of_reset && checks_on) begin
             if ($isunknown({ing_tready, cpl_valid, lkp_ready, lkp_rsp_valid, log_awvalid, log_wvalid, log_bready,
@@ -2326,7 +2349,8 @@ module lce_tb;
 
         // Windows for the next edge
         core_window_q <= (!core_rst_n && core_since_fall >= 3) || (core_rst_n && core_had_reset && core_since_rise <= 2);
-        csr_core_window_q <= (!core_rst_n && core_since_fall >= 4) || (core_rst_n && core_had_reset && core_since_rise <= 1);
+        // The core logic is in reset at the next edge, f + 3 to r + 2
+        csr_core_window_q <= (!core_rst_n && core_since_fall >= 2) || (core_rst_n && core_had_reset && core_since_rise <= 1);
 
         ing_tvalid_q <= ing_tvalid_n;
         ing_tdata_q <= ing_tdata_n;
@@ -2573,6 +2597,7 @@ module lce_tb;
         bit core_window;
         bit aw_taken;
         bit ar_taken;
+        bit w_taken;
         logic awvalid_n;
         logic wvalid_n;
         logic arvalid_n;
@@ -2618,8 +2643,18 @@ module lce_tb;
                 fail("csr_awready and csr_wready differ");
             aw_taken = csr_awvalid_q && csr_awready === 1'b1;
             ar_taken = csr_arvalid_q && csr_arready === 1'b1;
-            if ((aw_taken || ar_taken) && (in_reset || core_window))
-                fail($sformatf("register port took an access while %s was in reset", in_reset ? "cfg_clk logic" : "the core"));
+            w_taken = csr_wvalid_q && csr_wready === 1'b1;
+            if ((aw_taken || ar_taken || w_taken) && (in_reset || core_window)) begin
+                string what;
+                string domain;
+                what = "write data";
+                if (aw_taken)
+                    what = "a write address";
+                if (ar_taken)
+                    what = "a read address";
+                domain = in_reset ? "cfg_clk logic" : "the core logic";
+                fail($sformatf("register port took %s at edge %0d while %s was in reset", what, now, domain));
+            end
             if (aw_taken && !csr_wvalid_q)
                 fail("register write address taken without its data");
             if (csr_wvalid_q && csr_wready === 1'b1 && !csr_awvalid_q)
@@ -3018,10 +3053,12 @@ module lce_tb;
         return 0.1;
     endfunction
 
+    int core_reset_cycles = 8;
+
     task automatic core_reset_pulse(real offset);
         #(offset);
         core_rst_n = 1'b0;
-        #(8.0 * period_ns);
+        #(real'(core_reset_cycles) * period_ns);
         core_rst_n = 1'b1;
     endtask
 

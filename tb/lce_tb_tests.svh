@@ -210,6 +210,51 @@
 
         auto_shape = SHAPE_NONE;
         settle("resets");
+        reset_at_register_access();
+        settle("resets at register accesses");
+    endtask
+
+    // Core resets of the idle engine, each falling a cycle later in a read of ID followed
+    // by a write of ERROR, with a lookup requested in every cycle
+    task automatic reset_at_register_access();
+        int read_id;
+        int write_id;
+        int waited;
+
+        note("core resets of ten cycles at a read of ID and a write of ERROR, lookups in every cycle");
+        lkp_rate = 100;
+        core_reset_cycles = 10;
+        for (int delay = 0; delay < 8; delay++) begin
+            csr_expect(REG_ID, 32'h4C43_4501);
+            read_id = csr_next_id - 1;
+            write_id = csr_push(1, REG_ERROR, 32'h0, 4'hF);
+            while (csr_cur != read_id)
+                cycles(1);
+            cycles(delay);
+            start_reset(1, safe_offset());
+            while (core_rst_n)
+                cycles(1);
+            while (!core_rst_n)
+                cycles(1);
+
+            // Ports ready again once the reset has passed the synchronizer
+            waited = 0;
+            while (ing_tready !== 1'b1 && waited < 16) begin
+                cycles(1);
+                waited++;
+            end
+            if (ing_tready !== 1'b1)
+                fail("ing_tready still low 16 cycles after a core reset of the idle engine");
+            csr_wait(read_id);
+            csr_wait(write_id);
+            if (csr_dropped[read_id % CSR_IDS] || csr_dropped[write_id % CSR_IDS])
+                fail($sformatf("core reset %0d cycles into a read of ID dropped a register access", delay));
+            cycles(20);
+        end
+        core_reset_cycles = 8;
+        lkp_rate = 0;
+        recovery_done();
+        csr_sync();
     endtask
 
     //------------------------------------------------------------------
@@ -730,6 +775,7 @@
             responses_reordered, home_split));
         if (responses_reordered == 0 || home_split == 0)
             fail("the run did not reorder responses and split home records");
+
     endtask
 
     //------------------------------------------------------------------
