@@ -394,6 +394,7 @@ module lce_tb;
     int key_set_list [64];
     int key_partition_fixed = -1;
     int home_cross_pct = 10;
+    bit w_first [2];
 
     //------------------------------------------------------------------
     // Transaction generator
@@ -2229,6 +2230,12 @@ module lce_tb;
             end
             awready_n[m] = chance(RNG_SLAVE, aw_ready_pct[m]) && !stray_now[m];
             wready_n[m] = chance(RNG_SLAVE, w_ready_pct[m]) && !stray_now[m];
+
+            // AWREADY only after a W beat has waited an edge, WREADY only behind a taken AW
+            if (w_first[m]) begin
+                awready_n[m] = s_wvalid[m] === 1'b1 && !handshake && aw_q[m].size() == 0 && !stray_now[m];
+                wready_n[m] = aw_q[m].size() > 0 && !stray_now[m];
+            end
         end
 
         //--------------------------------------------------------------
@@ -3159,6 +3166,7 @@ module lce_tb;
             aw_wait_prev[m] = 1'b0;
             w_wait_prev[m] = 1'b0;
             stray_now[m] = 1'b0;
+            w_first[m] = 1'b0;
             bursts_done[m] = 0;
             beats_taken[m] = 0;
             aw_ready_pct[m] = 100;

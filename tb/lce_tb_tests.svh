@@ -736,6 +736,8 @@
     //------------------------------------------------------------------
 
     task automatic test_axi();
+        bit drained;
+
         watchdog_cycles = 60000;
         power_up(1'b1);
 
@@ -776,6 +778,84 @@
         if (responses_reordered == 0 || home_split == 0)
             fail("the run did not reorder responses and split home records");
 
+        write_data_first(drained);
+        if (drained)
+            settle("W before AW");
+    endtask
+
+    // Edges at which home_awvalid and home_wvalid are first seen high, until W or 32 cycles after AW
+    task automatic home_w_watch(int limit, output longint aw_at, output longint w_at);
+        int waited;
+        aw_at = -1;
+        w_at = -1;
+        waited = 0;
+        while (w_at < 0 && waited < limit && !(aw_at >= 0 && cycle > aw_at + 32)) begin
+            cycles(1);
+            waited++;
+            if (home_awvalid === 1'b1 && aw_at < 0)
+                aw_at = cycle - 1;
+            if (home_wvalid === 1'b1 && w_at < 0)
+                w_at = cycle - 1;
+        end
+    endtask
+
+    // A home slave that raises AWREADY only in the cycle after it has seen WVALID, and
+    // WREADY once that AW is taken. AXI4 lets a slave wait for WVALID before AWREADY, so
+    // the master must not wait for AWREADY before it raises WVALID.
+    task automatic write_data_first(output bit ok);
+        int g;
+        int t;
+        int r;
+        int waited;
+        longint aw_at;
+        longint w_at;
+
+        ok = 1'b0;
+        note("home slave that takes AW only after it has seen W, one record of one beat");
+        set_slaves(100, 0, 10, 0);
+        for (int m = 0; m < 2; m++)
+            exokay_pct[m] = 0;
+        cpl_ready_pct = 100;
+        ing_gap_pct = 0;
+        lkp_rate = 0;
+        home_cross_pct = 0;
+        w_first[1] = 1'b1;
+        g = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b0, 64'h0);
+        wait_model(g, t);
+
+        // W must rise without waiting for AWREADY
+        home_w_watch(2000, aw_at, w_at);
+        if (w_at < 0) begin
+            if (aw_at < 0)
+                fail("no home write offered within 2000 cycles of the record's first beat");
+            else
+                fail($sformatf("home_wvalid still low 32 cycles after home_awvalid rose at edge %0d, with the slave holding AWREADY low until it sees WVALID",
+                    aw_at));
+            return;
+        end
+        note($sformatf("home_wvalid rose at edge %0d, home_awvalid at edge %0d", w_at, aw_at));
+
+        // Record installed, completion taken
+        wait_cpl(t, 2000);
+        r = rec_index(txns[txn_index(t)].rec_base);
+        waited = 0;
+        while (!recs[r].installed && waited < 500) begin
+            cycles(1);
+            waited++;
+        end
+        if (!recs[r].installed) begin
+            fail("record never installed at its home behind a slave that takes W before AW");
+            return;
+        end
+
+        // Both masters against such slaves, with records split at 4 KB
+        note("log and home slaves that take AW only after W, 12 transactions");
+        w_first[0] = 1'b1;
+        home_cross_pct = 50;
+        auto_shape = SHAPE_RANDOM;
+        auto_budget = 12;
+        wait_budget(20000);
+        ok = 1'b1;
     endtask
 
     //------------------------------------------------------------------
