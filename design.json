@@ -73,7 +73,8 @@
       "+test=wrap",
       "+test=axi",
       "+test=errors",
-      "+test=csr_passthru"
+      "+test=csr_passthru",
+      "+test=full_ring"
     ]
   },
   "spec": "doc/spec.rst",

@@ -394,6 +394,7 @@ module lce_tb;
     int key_set_list [64];
     int key_partition_fixed = -1;
     int home_cross_pct = 10;
+    bit hold_log_records = 1'b0;
     bit w_first [2];
 
     //------------------------------------------------------------------
@@ -1617,6 +1618,9 @@ module lce_tb;
         b.id = aw.id;
         b.resp = pick_response(m, kind, ref_id, part);
         b.ready_at = now + latency;
+        // Held record responses wait for the test to set their time
+        if (m == 0 && kind == BURST_RECORD && hold_log_records)
+            b.ready_at = NEVER;
         b.kind = kind;
         b.ref_id = ref_id;
         b.part = part;

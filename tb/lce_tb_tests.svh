@@ -1092,6 +1092,80 @@
         settle("registers");
     endtask
 
+    //------------------------------------------------------------------
+    // Ring 0 full behind held log responses
+    //------------------------------------------------------------------
+
+    task automatic test_full_ring();
+        int gens [34];
+        int t;
+        int done;
+        int beats;
+        int idle;
+        int last_count;
+        int bound;
+        longint release_edge;
+
+        watchdog_cycles = 12000;
+        power_up(1'b1);
+        set_slaves(100, 0, 0, 0);
+        cpl_ready_pct = 100;
+        ing_gap_pct = 0;
+        lkp_rate = 0;
+        key_partition_fixed = 0;
+        hold_log_records = 1'b1;
+
+        // 31 records of eight beats and one of one beat fill ring 0 to 249 beats
+        note("34 one-record transactions into partition 0, log responses of records held");
+        for (int i = 0; i < 31; i++)
+            gens[i] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 8, 8, -1, 1'b0, 64'h0);
+        gens[31] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b0, 64'h0);
+        gens[32] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 8, 8, -1, 1'b0, 64'h0);
+        gens[33] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 2, 2, -1, 1'b0, 64'h0);
+        beats = 31 * 8 + 1 + 8 + 2;
+
+        // Wait until ingest has taken every beat or has stopped taking them
+        idle = 0;
+        last_count = acc_count;
+        while ((txn_requests.size() > 0 || tx_q.size() > 0) && idle < 200) begin
+            cycles(1);
+            idle = (acc_count == last_count) ? idle + 1 : 0;
+            last_count = acc_count;
+        end
+        note($sformatf("ingest took %0d of %0d beats, %0d log record writes complete, %0d log W beats",
+            acc_count, beats, bursts_done[0], beats_taken[0]));
+
+        // Release the held responses 400 cycles later, then answer at once
+        cycles(400);
+        hold_log_records = 1'b0;
+        for (int k = 0; k < b_q[0].size(); k++)
+            if (b_q[0][k].ready_at == NEVER)
+                b_q[0][k].ready_at = cycle;
+        release_edge = cycle;
+
+        // Ring 0 gives apply one read in three cycles, so the 259 beats need 777 cycles of
+        // reads; one more turn for each of the 34 records makes 879, and the bound is twice that.
+        bound = 2 * (3 * beats + 3 * 34);
+        done = 0;
+        while (done < 34 && cycle < release_edge + bound) begin
+            cycles(1);
+            done = 0;
+            foreach (gens[k]) begin
+                t = model_txn(gens[k]);
+                if (t >= 0 && txns[txn_index(t)].cpl_done)
+                    done++;
+            end
+        end
+        if (done < 34) begin
+            fail($sformatf("%0d of 34 transactions completed within %0d cycles of the release of held responses (%0d of %0d beats taken, %0d log W beats, %0d log bursts complete)",
+                done, bound, acc_count, beats, beats_taken[0], bursts_done[0]));
+            return;
+        end
+        note($sformatf("every transaction completed %0d cycles after the release", cycle - release_edge));
+        key_partition_fixed = -1;
+        settle("full ring");
+    endtask
+
     task automatic run_test();
         case (test_name)
             "workload": test_workload();
@@ -1104,6 +1178,7 @@
             "axi": test_axi();
             "errors": test_errors();
             "csr_passthru": test_csr_passthru();
+            "full_ring": test_full_ring();
             default: fail($sformatf("no run named %s", test_name));
         endcase
     endtask
