@@ -74,7 +74,8 @@
       "+test=axi",
       "+test=errors",
       "+test=csr_passthru",
-      "+test=full_ring"
+      "+test=full_ring",
+      "+test=ingest_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,6 +63,7 @@ module lce_tb;
     localparam int SHAPE_LONG = 4;
     localparam int SHAPE_SINGLE = 5;
     localparam int SHAPE_TINY = 6;
+    localparam int SHAPE_SPREAD = 7;
 
     localparam int BURST_NONE = 0;
     localparam int BURST_RECORD = 1;
@@ -455,6 +456,7 @@ module lce_tb;
             SHAPE_SMALL: spec_records = urange(RNG_GEN, 1, 3);
             SHAPE_LONG: spec_records = urange(RNG_GEN, 1, 3);
             SHAPE_TINY: spec_records = 1;
+            SHAPE_SPREAD: spec_records = 8;
             default: spec_records = 1;
         endcase
         for (int r = 0; r < spec_records; r++) begin
@@ -464,9 +466,14 @@ module lce_tb;
                 SHAPE_SMALL: spec_beats[r] = urange(RNG_GEN, 1, 4);
                 SHAPE_LONG: spec_beats[r] = 8;
                 SHAPE_TINY: spec_beats[r] = 1;
+                SHAPE_SPREAD: spec_beats[r] = 1;
                 default: spec_beats[r] = urange(RNG_GEN, 1, 4);
             endcase
-            spec_key[r] = pick_key(shape == SHAPE_WORKLOAD ? r : -1);
+            // Spread records take banks in turn, since their inserts and releases fill 16 of every 18 bank cycles
+            if (shape == SHAPE_SPREAD)
+                spec_key[r] = steer_key({rnd(RNG_GEN), rnd(RNG_GEN)}, 2'(r % 4), (r / 4 % 2) * 256 + urange(RNG_GEN, 0, 255));
+            else
+                spec_key[r] = pick_key(shape == SHAPE_WORKLOAD ? r : -1);
             spec_home[r] = pick_home(spec_beats[r]);
         end
     endfunction

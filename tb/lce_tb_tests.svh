@@ -1166,6 +1166,55 @@
         settle("full ring");
     endtask
 
+    //------------------------------------------------------------------
+    // Ingest rate of one-beat records over four partitions
+    //------------------------------------------------------------------
+
+    task automatic test_ingest_rate();
+        int first;
+        int last;
+        longint start_edge;
+        real figure;
+        int warmup;
+        int window;
+
+        if (!$value$plusargs("warmup=%d", warmup))
+            warmup = 1000;
+        if (!$value$plusargs("window=%d", window))
+            window = 4000;
+        watchdog_cycles = warmup + window + 10000;
+        power_up(1'b1);
+        set_slaves(100, 0, 0, 0);
+        cpl_ready_pct = 100;
+        ing_gap_pct = 0;
+        lkp_rate = 0;
+        auto_shape = SHAPE_SPREAD;
+        note("transactions of eight one-beat records, record i in partition i mod 4, responses at once");
+        cycles(warmup);
+
+        // Measure from the first beat of one transaction to the first beat of a later one
+        first = txn_count;
+        while (txn_count <= first)
+            cycles(1);
+        start_edge = cycle;
+        while (cycle < start_edge + window)
+            cycles(1);
+        last = txn_count;
+        while (txn_count <= last)
+            cycles(1);
+        auto_shape = SHAPE_NONE;
+        first = txn_index(first);
+        last = txn_index(last);
+        figure = real'(recs[rec_index(txns[last].rec_base)].first - recs[rec_index(txns[first].rec_base)].first) * 1000.0
+            / real'(txns[last].first_edge - txns[first].first_edge);
+        note($sformatf("%0d ingest beats in %0d cycles: %0.1f beats per 1000 cycles, %0.1f expected with one marker beat for every eight records",
+            recs[rec_index(txns[last].rec_base)].first - recs[rec_index(txns[first].rec_base)].first,
+            txns[last].first_edge - txns[first].first_edge, figure, 8000.0 / 9.0));
+        if (figure < 880.0)
+            fail($sformatf("one-beat records enter at %0.1f beats per 1000 cycles, below 880 (99%% of 888.9)", figure));
+        settle("ingest rate");
+    endtask
+
     task automatic run_test();
         case (test_name)
             "workload": test_workload();
@@ -1179,6 +1228,7 @@
             "errors": test_errors();
             "csr_passthru": test_csr_passthru();
             "full_ring": test_full_ring();
+            "ingest_rate": test_ingest_rate();
             default: fail($sformatf("no run named %s", test_name));
         endcase
     endtask
