@@ -1,0 +1,507 @@
+// Ring and ingest rates at one, two and three partitions
+
+`timescale 1ns / 1ps
+
+// AXI4 write slave, always ready, one response for each burst a fixed time after its last beat
+module lce_rates_slave (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  int         latency,
+    input  logic       awvalid,
+    input  logic [6:0] awid,
+    input  logic       wvalid,
+    input  logic       wlast,
+    output logic       awready,
+    output logic       wready,
+    output logic       bvalid,
+    output logic [6:0] bid,
+    input  logic       bready
+);
+    logic [6:0] aw_ids [$];
+    longint aw_edges [$];
+    longint wlast_edges [$];
+    logic [6:0] b_ids [$];
+    longint b_due [$];
+    longint cycle = 0;
+
+    assign awready = rst_n;
+    assign wready = rst_n;
+
+    initial begin
+        bvalid = 1'b0;
+        bid = '0;
+    end
+
+    always @(posedge clk) begin
+        logic holding;
+        longint due;
+
+        if (!rst_n) begin
+            aw_ids.delete();
+            aw_edges.delete();
+            wlast_edges.delete();
+            b_ids.delete();
+            b_due.delete();
+            bvalid <= 1'b0;
+        end else begin
+            // Pair each AW with its burst's last beat, in order, since W may lead its AW
+            if (awvalid === 1'b1) begin
+                aw_ids.push_back(awid);
+                aw_edges.push_back(cycle);
+            end
+            if (wvalid === 1'b1 && wlast === 1'b1)
+                wlast_edges.push_back(cycle);
+            while (aw_ids.size() > 0 && wlast_edges.size() > 0) begin
+                due = aw_edges.pop_front();
+                if (wlast_edges[0] > due)
+                    due = wlast_edges[0];
+                void'(wlast_edges.pop_front());
+                b_ids.push_back(aw_ids.pop_front());
+                b_due.push_back(due + latency);
+            end
+
+            // One response at a time
+            holding = bvalid && bready !== 1'b1;
+            if (!holding && b_ids.size() > 0 && b_due[0] <= cycle) begin
+                bvalid <= 1'b1;
+                bid <= b_ids.pop_front();
+                void'(b_due.pop_front());
+            end else
+                bvalid <= holding;
+        end
+        cycle++;
+    end
+endmodule
+
+// One engine with PARTITIONS rings, its transport, completion consumer and write slaves
+module lce_rates_lane #(
+    parameter int PARTITIONS = 1
+) (
+    input  logic core_clk,
+    input  logic cfg_clk,
+    input  logic dma_clk,
+    output logic finished,
+    output int   misses
+);
+    localparam int SCAN_CHAINS = 108;
+
+    logic core_rst_n = 1'b0;
+    logic cfg_rst_n = 1'b0;
+    logic dma_rst_n = 1'b0;
+
+    logic ing_tvalid = 1'b0;
+    logic [511:0] ing_tdata = '0;
+    logic ing_tlast = 1'b0;
+    wire ing_tready;
+    wire cpl_valid;
+    wire [15:0] cpl_tag;
+    wire [1:0] cpl_status;
+    wire lkp_ready;
+    wire lkp_rsp_valid;
+    wire lkp_rsp_blocked;
+    wire [SCAN_CHAINS-1:0] scan_out;
+    wire [575:0] pt_out;
+    wire csr_awready;
+    wire csr_wready;
+    wire csr_bvalid;
+    wire [1:0] csr_bresp;
+    wire csr_arready;
+    wire csr_rvalid;
+    wire [31:0] csr_rdata;
+    wire [1:0] csr_rresp;
+
+    wire log_awvalid, log_awready, log_wvalid, log_wready, log_wlast, log_bvalid, log_bready;
+    wire [6:0] log_awid, log_bid;
+    wire [47:0] log_awaddr;
+    wire [7:0] log_awlen;
+    wire [511:0] log_wdata;
+    wire home_awvalid, home_awready, home_wvalid, home_wready, home_wlast, home_bvalid, home_bready;
+    wire [6:0] home_awid, home_bid;
+    wire [47:0] home_awaddr;
+    wire [7:0] home_awlen;
+    wire [511:0] home_wdata;
+
+    int latency = 0;
+
+    lce #(.NUM_PARTITIONS(PARTITIONS)) dut (
+        .core_clk       (core_clk),
+        .cfg_clk        (cfg_clk),
+        .dma_clk        (dma_clk),
+        .core_rst_n     (core_rst_n),
+        .cfg_rst_n      (cfg_rst_n),
+        .dma_rst_n      (dma_rst_n),
+        .scan_en        (1'b0),
+        .scan_in        ({SCAN_CHAINS{1'b0}}),
+        .scan_out       (scan_out),
+        .ing_tvalid     (ing_tvalid & core_rst_n),
+        .ing_tready     (ing_tready),
+        .ing_tdata      (ing_tdata),
+        .ing_tlast      (ing_tlast),
+        .cpl_valid      (cpl_valid),
+        .cpl_ready      (core_rst_n),
+        .cpl_tag        (cpl_tag),
+        .cpl_status     (cpl_status),
+        .lkp_valid      (1'b0),
+        .lkp_ready      (lkp_ready),
+        .lkp_key        (64'h0),
+        .lkp_rsp_valid  (lkp_rsp_valid),
+        .lkp_rsp_blocked(lkp_rsp_blocked),
+        .log_awvalid    (log_awvalid),
+        .log_awready    (log_awready),
+        .log_awid       (log_awid),
+        .log_awaddr     (log_awaddr),
+        .log_awlen      (log_awlen),
+        .log_wvalid     (log_wvalid),
+        .log_wready     (log_wready),
+        .log_wdata      (log_wdata),
+        .log_wlast      (log_wlast),
+        .log_bvalid     (log_bvalid),
+        .log_bready     (log_bready),
+        .log_bid        (log_bid),
+        .log_bresp      (2'b00),
+        .home_awvalid   (home_awvalid),
+        .home_awready   (home_awready),
+        .home_awid      (home_awid),
+        .home_awaddr    (home_awaddr),
+        .home_awlen     (home_awlen),
+        .home_wvalid    (home_wvalid),
+        .home_wready    (home_wready),
+        .home_wdata     (home_wdata),
+        .home_wlast     (home_wlast),
+        .home_bvalid    (home_bvalid),
+        .home_bready    (home_bready),
+        .home_bid       (home_bid),
+        .home_bresp     (2'b00),
+        .pt_in          (576'h0),
+        .pt_out         (pt_out),
+        .csr_awvalid    (1'b0),
+        .csr_awready    (csr_awready),
+        .csr_awaddr     (12'h0),
+        .csr_wvalid     (1'b0),
+        .csr_wready     (csr_wready),
+        .csr_wdata      (32'h0),
+        .csr_wstrb      (4'h0),
+        .csr_bvalid     (csr_bvalid),
+        .csr_bready     (1'b1),
+        .csr_bresp      (csr_bresp),
+        .csr_arvalid    (1'b0),
+        .csr_arready    (csr_arready),
+        .csr_araddr     (12'h0),
+        .csr_rvalid     (csr_rvalid),
+        .csr_rready     (1'b1),
+        .csr_rdata      (csr_rdata),
+        .csr_rresp      (csr_rresp)
+    );
+
+    lce_rates_slave log_slave (
+        .clk(core_clk), .rst_n(core_rst_n), .latency(latency),
+        .awvalid(log_awvalid), .awid(log_awid), .wvalid(log_wvalid), .wlast(log_wlast),
+        .awready(log_awready), .wready(log_wready), .bvalid(log_bvalid), .bid(log_bid), .bready(log_bready)
+    );
+
+    lce_rates_slave home_slave (
+        .clk(core_clk), .rst_n(core_rst_n), .latency(latency),
+        .awvalid(home_awvalid), .awid(home_awid), .wvalid(home_wvalid), .wlast(home_wlast),
+        .awready(home_awready), .wready(home_wready), .bvalid(home_bvalid), .bid(home_bid), .bready(home_bready)
+    );
+
+    // CRC-32C, reflected, polynomial 0x82F63B78
+    logic [31:0] crc_table [256];
+
+    initial
+        for (int i = 0; i < 256; i++) begin
+            logic [31:0] value;
+            value = 32'(i);
+            for (int k = 0; k < 8; k++)
+                value = value[0] ? ((value >> 1) ^ 32'h82F6_3B78) : (value >> 1);
+            crc_table[i] = value;
+        end
+
+    function automatic logic [31:0] crc_beat(logic [31:0] crc, logic [511:0] beat);
+        for (int i = 0; i < 64; i++)
+            crc = (crc >> 8) ^ crc_table[crc[7:0] ^ beat[8*i +: 8]];
+        return crc;
+    endfunction
+
+    longint unsigned rng = 64'h2545_F491_4F6C_DD1D ^ 64'(PARTITIONS);
+
+    function automatic logic [31:0] rnd();
+        rng = rng ^ (rng << 13);
+        rng = rng ^ (rng >> 7);
+        rng = rng ^ (rng << 17);
+        return rng[63:32] ^ rng[31:0];
+    endfunction
+
+    // Key whose hash names ring part; hash values below PARTITIONS name their own ring
+    function automatic logic [63:0] steer_key(int part);
+        logic [63:0] key;
+        logic [31:0] f;
+        key = {rnd(), rnd()};
+        f = key[31:0] ^ key[63:32];
+        key[1:0] = key[1:0] ^ f[1:0] ^ f[9:8] ^ f[17:16] ^ f[25:24] ^ 2'(part);
+        return key;
+    endfunction
+
+    // Transport
+    logic [511:0] beat_data [$];
+    bit beat_last [$];
+    bit beat_head [$];
+    bit generating = 1'b0;
+    int shape_records = 1;
+    int shape_beats = 1;
+    int next_ring = 0;
+    int tag_counter = 0;
+    bit outstanding [int];
+    longint cycle = 0;
+    longint beats_taken = 0;
+    int txn_started = 0;
+    longint start_edge [int];
+    longint start_beats [int];
+    longint home_beats = 0;
+    int home_records = 0;
+    longint end_edge [int];
+    longint end_beats [int];
+
+    function automatic void make_transaction();
+        logic [15:0] tag;
+        logic [511:0] beats [8];
+        logic [31:0] crc;
+        logic [63:0] home;
+
+        tag_counter = (tag_counter + 1) % 32768;
+        tag = 16'(tag_counter);
+        outstanding[int'(tag)] = 1'b1;
+        for (int r = 0; r < shape_records; r++) begin
+            for (int b = 0; b < shape_beats; b++)
+                beats[b] = {16{rnd()}};
+            beats[0][15:0] = tag;
+            beats[0][16] = (r == 0);
+            beats[0][17] = (r == shape_records - 1);
+            beats[0][20:18] = 3'(shape_beats - 1);
+            beats[0][31:21] = '0;
+            beats[0][63:32] = '0;
+            beats[0][127:64] = steer_key(next_ring);
+            home = {rnd(), rnd()};
+            home[8:0] = 9'h0;
+            beats[0][191:128] = home;
+            next_ring = (next_ring + 1) % PARTITIONS;
+            crc = 32'hFFFF_FFFF;
+            for (int b = 0; b < shape_beats; b++)
+                crc = crc_beat(crc, beats[b]);
+            beats[0][63:32] = ~crc;
+            for (int b = 0; b < shape_beats; b++) begin
+                beat_data.push_back(beats[b]);
+                beat_last.push_back(r == shape_records - 1 && b == shape_beats - 1);
+                beat_head.push_back(r == 0 && b == 0);
+            end
+        end
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            beat_data.delete();
+            beat_last.delete();
+            beat_head.delete();
+            outstanding.delete();
+            ing_tvalid <= 1'b0;
+        end else begin
+            if (ing_tvalid && ing_tready === 1'b1) begin
+                if (beat_head[0]) begin
+                    start_edge[txn_started] = cycle;
+                    start_beats[txn_started] = beats_taken;
+                    txn_started++;
+                end
+                beats_taken++;
+                beat_data.delete(0);
+                beat_last.delete(0);
+                beat_head.delete(0);
+            end
+            if (generating && beat_data.size() < 24)
+                make_transaction();
+            ing_tvalid <= beat_data.size() > 0;
+            if (beat_data.size() > 0) begin
+                ing_tdata <= beat_data[0];
+                ing_tlast <= beat_last[0];
+            end
+        end
+
+        // Home beats up to the end of each record
+        if (core_rst_n && home_wvalid === 1'b1 && home_wready === 1'b1) begin
+            home_beats++;
+            if (home_wlast === 1'b1) begin
+                end_edge[home_records] = cycle;
+                end_beats[home_records] = home_beats;
+                home_records++;
+            end
+        end
+
+        // Completions: each one outstanding, each committed
+        if (core_rst_n && cpl_valid === 1'b1) begin
+            if (!outstanding.exists(int'(cpl_tag))) begin
+                $display("BENCH FAIL: P=%0d completion of tag %h, which is not outstanding", PARTITIONS, cpl_tag);
+                misses++;
+            end else if (cpl_status !== 2'd0) begin
+                $display("BENCH FAIL: P=%0d completion of tag %h with status %0d", PARTITIONS, cpl_tag, cpl_status);
+                misses++;
+            end
+            outstanding.delete(int'(cpl_tag));
+        end
+        cycle++;
+    end
+
+    task automatic cycles(int n);
+        repeat (n) @(negedge core_clk);
+    endtask
+
+    // Core reset of twelve cycles, its edges a tenth of a nanosecond after a falling clock edge
+    task automatic core_reset();
+        @(negedge core_clk);
+        #0.1;
+        core_rst_n = 1'b0;
+        cycles(12);
+        #0.1;
+        core_rst_n = 1'b1;
+        cycles(8);
+    endtask
+
+    // One shape at one latency: warm up, measure, then drain. The rate is judged at the home
+    // port, past every stage, because ingest runs ahead while the rings fill.
+    task automatic run_case(int records, int beats, int response_latency, int warmup);
+        int first;
+        int last;
+        int first_home;
+        int last_home;
+        int waited;
+        longint window_start;
+        real ingested;
+        real measured;
+        real expected;
+        real per_transaction;
+        string name;
+
+        name = $sformatf("P=%0d %0d x %0d-beat records, responses after %0d", PARTITIONS, records, beats, response_latency);
+        core_reset();
+        latency = response_latency;
+        shape_records = records;
+        shape_beats = beats;
+        generating = 1'b1;
+        cycles(warmup);
+
+        // Whole transactions at ingest and whole records at the home port
+        first = txn_started;
+        first_home = home_records;
+        waited = 0;
+        while ((txn_started <= first || home_records <= first_home) && waited < 5000) begin
+            cycles(1);
+            waited++;
+        end
+        window_start = cycle;
+        while (cycle < window_start + 3000)
+            cycles(1);
+        last = txn_started;
+        last_home = home_records;
+        waited = 0;
+        while ((txn_started <= last || home_records <= last_home) && waited < 5000) begin
+            cycles(1);
+            waited++;
+        end
+        generating = 1'b0;
+        if (txn_started <= last || home_records <= last_home) begin
+            $display("BENCH FAIL: %s: no transaction taken or no record installed for 5000 cycles", name);
+            misses++;
+            return;
+        end
+        ingested = real'(start_beats[last] - start_beats[first]) * 1000.0 / real'(start_edge[last] - start_edge[first]);
+        measured = real'(end_beats[last_home] - end_beats[first_home]) * 1000.0 / real'(end_edge[last_home] - end_edge[first_home]);
+
+        // The ring gives appends one cycle in three, and the log carries one marker beat per transaction
+        per_transaction = real'(records * beats);
+        expected = 1000.0 * real'(PARTITIONS) / 3.0;
+        if (expected > 1000.0 * per_transaction / (per_transaction + 1.0))
+            expected = 1000.0 * per_transaction / (per_transaction + 1.0);
+        $display("%s: %6.1f beats per 1000 cycles installed (%6.1f taken), expected %6.1f, at least %6.1f",
+            name, measured, ingested, expected, 0.99 * expected);
+        if (measured < 0.99 * expected) begin
+            $display("BENCH FAIL: %s: %0.1f beats per 1000 cycles, below 99%% of %0.1f", name, measured, expected);
+            misses++;
+        end
+
+        // Every transaction offered completes
+        waited = 0;
+        while ((beat_data.size() > 0 || outstanding.size() > 0) && waited < 6000) begin
+            cycles(1);
+            waited++;
+        end
+        if (outstanding.size() > 0) begin
+            $display("BENCH FAIL: %s: %0d transactions without a completion 6000 cycles after the last was offered", name, outstanding.size());
+            misses++;
+        end
+    endtask
+
+    initial begin
+        finished = 1'b0;
+        misses = 0;
+        #4.05;
+        dma_rst_n = 1'b1;
+        cfg_rst_n = 1'b1;
+        cycles(4);
+
+        // Responses at once, every shape
+        run_case(1, 1, 0, 400);
+        run_case(1, 2, 0, 400);
+        run_case(1, 4, 0, 400);
+        run_case(1, 8, 0, 400);
+        run_case(4, 4, 0, 400);
+
+        // Responses after 200 cycles, where 64 slots and 64 ring records cover about 650 cycles of traffic
+        if (PARTITIONS == 1)
+            run_case(1, 8, 200, 1500);
+        run_case(4, 4, 200, 1500);
+        finished = 1'b1;
+    end
+endmodule
+
+module lce_rates_tb;
+    logic core_clk = 1'b0;
+    logic cfg_clk = 1'b0;
+    logic dma_clk = 1'b0;
+    logic [2:0] finished;
+    int misses [3];
+
+    lce_rates_lane #(.PARTITIONS(1)) one (.core_clk(core_clk), .cfg_clk(cfg_clk), .dma_clk(dma_clk),
+        .finished(finished[0]), .misses(misses[0]));
+    lce_rates_lane #(.PARTITIONS(2)) two (.core_clk(core_clk), .cfg_clk(cfg_clk), .dma_clk(dma_clk),
+        .finished(finished[1]), .misses(misses[1]));
+    lce_rates_lane #(.PARTITIONS(3)) three (.core_clk(core_clk), .cfg_clk(cfg_clk), .dma_clk(dma_clk),
+        .finished(finished[2]), .misses(misses[2]));
+
+    // core_clk 851 ps, cfg_clk divided by two with rising edges aligned, dma_clk 1 ns
+    initial
+        forever begin
+            #0.425;
+            core_clk = 1'b1;
+            cfg_clk = ~cfg_clk;
+            #0.426;
+            core_clk = 1'b0;
+        end
+
+    initial
+        forever begin
+            #0.5;
+            dma_clk = ~dma_clk;
+        end
+
+    initial begin
+        fork
+            wait (finished === 3'b111);
+            #(0.851 * 80000);
+        join_any
+        if (finished !== 3'b111)
+            $display("BENCH FAIL: watchdog after 80000 core_clk cycles");
+        else if (misses[0] + misses[1] + misses[2] > 0)
+            $display("BENCH FAIL: %0d rates or completions missed", misses[0] + misses[1] + misses[2]);
+        else
+            $display("BENCH PASS");
+        $finish;
+    end
+endmodule
