@@ -1,7 +1,7 @@
 # Testbench runs in Verilator and in Poppy
 
 BENCH_TOP = lce_tb
-BENCH_RUNS ?= workload resets reset_offsets crc lookups aborts wrap axi errors csr_passthru
+BENCH_RUNS ?= workload resets reset_offsets crc lookups aborts wrap axi errors csr_passthru full_ring ingest_rate
 BENCH_RANDOM_START_RUNS ?= resets reset_offsets
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.851
@@ -77,6 +77,30 @@ bench-random-start: $(BENCH_PROGRAM)
 	    done; \
 	done; \
 	echo "$$failed failed"; [ $$failed -eq 0 ]
+
+# Rate bench: one engine each at one, two and three partitions, built apart because
+# the sign-off bench may not set parameters. Every rate must reach 99% of its goal.
+RATES_DIR ?= build/rates
+RATES_TOP = lce_rates_tb
+RATES_PROGRAM = $(RATES_DIR)/obj/rates
+RATES_SOURCES = $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) tests/rates/lce_rates_tb.sv
+
+.PHONY: bench-rates
+
+$(RATES_PROGRAM): $(RATES_SOURCES) design.json
+	@mkdir -p $(RATES_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	    --top-module $(RATES_TOP) -j $(BENCH_JOBS) --Mdir $(RATES_DIR)/obj -o rates \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(RATES_SOURCES) > $(RATES_DIR)/build.log 2>&1 \
+	    || { tail -20 $(RATES_DIR)/build.log; exit 1; }
+
+bench-rates: $(RATES_PROGRAM)
+	@$(RATES_PROGRAM) > $(RATES_DIR)/rates.log 2>&1; \
+	grep '^P=\|^BENCH ' $(RATES_DIR)/rates.log; \
+	seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(RATES_DIR)/rates.log); \
+	echo "$${seconds:--} s, log in $(RATES_DIR)/rates.log"; \
+	[ "$$(grep -v '^- ' $(RATES_DIR)/rates.log | grep -v '^ *$$' | tail -1)" = "BENCH PASS" ]
 
 # Scan shift simulation of the routed netlist, written anew on every run
 SCAN_DEF ?= $(BUILD)/flow/$(VARIANT)/final.def
