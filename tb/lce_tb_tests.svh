@@ -1173,8 +1173,10 @@
     task automatic test_ingest_rate();
         int first;
         int last;
+        int home_start;
         longint start_edge;
         real figure;
+        real installed;
         int warmup;
         int window;
 
@@ -1197,8 +1199,10 @@
         while (txn_count <= first)
             cycles(1);
         start_edge = cycle;
+        home_start = beats_taken[1];
         while (cycle < start_edge + window)
             cycles(1);
+        installed = real'(beats_taken[1] - home_start) * 1000.0 / real'(cycle - start_edge);
         last = txn_count;
         while (txn_count <= last)
             cycles(1);
@@ -1212,6 +1216,11 @@
             txns[last].first_edge - txns[first].first_edge, figure, 8000.0 / 9.0));
         if (figure < 880.0)
             fail($sformatf("one-beat records enter at %0.1f beats per 1000 cycles, below 880 (99%% of 888.9)", figure));
+
+        // Ingest can run ahead while the rings fill, so the home port must keep up over the same window
+        note($sformatf("%0.1f home beats per 1000 cycles", installed));
+        if (installed < 880.0)
+            fail($sformatf("one-beat records are installed at %0.1f beats per 1000 cycles, below 880 (99%% of 888.9)", installed));
         settle("ingest rate");
     endtask
 
