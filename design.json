@@ -73,7 +73,9 @@
       "+test=wrap",
       "+test=axi",
       "+test=errors",
-      "+test=csr_passthru"
+      "+test=csr_passthru",
+      "+test=full_ring",
+      "+test=ingest_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -210,6 +210,51 @@
 
         auto_shape = SHAPE_NONE;
         settle("resets");
+        reset_at_register_access();
+        settle("resets at register accesses");
+    endtask
+
+    // Core resets of the idle engine, each falling a cycle later in a read of ID followed
+    // by a write of ERROR, with a lookup requested in every cycle
+    task automatic reset_at_register_access();
+        int read_id;
+        int write_id;
+        int waited;
+
+        note("core resets of ten cycles at a read of ID and a write of ERROR, lookups in every cycle");
+        lkp_rate = 100;
+        core_reset_cycles = 10;
+        for (int delay = 0; delay < 8; delay++) begin
+            csr_expect(REG_ID, 32'h4C43_4501);
+            read_id = csr_next_id - 1;
+            write_id = csr_push(1, REG_ERROR, 32'h0, 4'hF);
+            while (csr_cur != read_id)
+                cycles(1);
+            cycles(delay);
+            start_reset(1, safe_offset());
+            while (core_rst_n)
+                cycles(1);
+            while (!core_rst_n)
+                cycles(1);
+
+            // Ports ready again once the reset has passed the synchronizer
+            waited = 0;
+            while (ing_tready !== 1'b1 && waited < 16) begin
+                cycles(1);
+                waited++;
+            end
+            if (ing_tready !== 1'b1)
+                fail("ing_tready still low 16 cycles after a core reset of the idle engine");
+            csr_wait(read_id);
+            csr_wait(write_id);
+            if (csr_dropped[read_id % CSR_IDS] || csr_dropped[write_id % CSR_IDS])
+                fail($sformatf("core reset %0d cycles into a read of ID dropped a register access", delay));
+            cycles(20);
+        end
+        core_reset_cycles = 8;
+        lkp_rate = 0;
+        recovery_done();
+        csr_sync();
     endtask
 
     //------------------------------------------------------------------
@@ -691,6 +736,8 @@
     //------------------------------------------------------------------
 
     task automatic test_axi();
+        bit drained;
+
         watchdog_cycles = 60000;
         power_up(1'b1);
 
@@ -730,6 +777,85 @@
             responses_reordered, home_split));
         if (responses_reordered == 0 || home_split == 0)
             fail("the run did not reorder responses and split home records");
+
+        write_data_first(drained);
+        if (drained)
+            settle("W before AW");
+    endtask
+
+    // Edges at which home_awvalid and home_wvalid are first seen high, until W or 32 cycles after AW
+    task automatic home_w_watch(int limit, output longint aw_at, output longint w_at);
+        int waited;
+        aw_at = -1;
+        w_at = -1;
+        waited = 0;
+        while (w_at < 0 && waited < limit && !(aw_at >= 0 && cycle > aw_at + 32)) begin
+            cycles(1);
+            waited++;
+            if (home_awvalid === 1'b1 && aw_at < 0)
+                aw_at = cycle - 1;
+            if (home_wvalid === 1'b1 && w_at < 0)
+                w_at = cycle - 1;
+        end
+    endtask
+
+    // A home slave that raises AWREADY only in the cycle after it has seen WVALID, and
+    // WREADY once that AW is taken. AXI4 lets a slave wait for WVALID before AWREADY, so
+    // the master must not wait for AWREADY before it raises WVALID.
+    task automatic write_data_first(output bit ok);
+        int g;
+        int t;
+        int r;
+        int waited;
+        longint aw_at;
+        longint w_at;
+
+        ok = 1'b0;
+        note("home slave that takes AW only after it has seen W, one record of one beat");
+        set_slaves(100, 0, 10, 0);
+        for (int m = 0; m < 2; m++)
+            exokay_pct[m] = 0;
+        cpl_ready_pct = 100;
+        ing_gap_pct = 0;
+        lkp_rate = 0;
+        home_cross_pct = 0;
+        w_first[1] = 1'b1;
+        g = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b0, 64'h0);
+        wait_model(g, t);
+
+        // W must rise without waiting for AWREADY
+        home_w_watch(2000, aw_at, w_at);
+        if (w_at < 0) begin
+            if (aw_at < 0)
+                fail("no home write offered within 2000 cycles of the record's first beat");
+            else
+                fail($sformatf("home_wvalid still low 32 cycles after home_awvalid rose at edge %0d, with the slave holding AWREADY low until it sees WVALID",
+                    aw_at));
+            return;
+        end
+        note($sformatf("home_wvalid rose at edge %0d, home_awvalid at edge %0d", w_at, aw_at));
+
+        // Record installed, completion taken
+        wait_cpl(t, 2000);
+        r = rec_index(txns[txn_index(t)].rec_base);
+        waited = 0;
+        while (!recs[r].installed && waited < 500) begin
+            cycles(1);
+            waited++;
+        end
+        if (!recs[r].installed) begin
+            fail("record never installed at its home behind a slave that takes W before AW");
+            return;
+        end
+
+        // Both masters against such slaves, with records split at 4 KB
+        note("log and home slaves that take AW only after W, 12 transactions");
+        w_first[0] = 1'b1;
+        home_cross_pct = 50;
+        auto_shape = SHAPE_RANDOM;
+        auto_budget = 12;
+        wait_budget(20000);
+        ok = 1'b1;
     endtask
 
     //------------------------------------------------------------------
@@ -966,6 +1092,138 @@
         settle("registers");
     endtask
 
+    //------------------------------------------------------------------
+    // Ring 0 full behind held log responses
+    //------------------------------------------------------------------
+
+    task automatic test_full_ring();
+        int gens [34];
+        int t;
+        int done;
+        int beats;
+        int idle;
+        int last_count;
+        int bound;
+        longint release_edge;
+
+        watchdog_cycles = 12000;
+        power_up(1'b1);
+        set_slaves(100, 0, 0, 0);
+        cpl_ready_pct = 100;
+        ing_gap_pct = 0;
+        lkp_rate = 0;
+        key_partition_fixed = 0;
+        hold_log_records = 1'b1;
+
+        // 31 records of eight beats and one of one beat fill ring 0 to 249 beats
+        note("34 one-record transactions into partition 0, log responses of records held");
+        for (int i = 0; i < 31; i++)
+            gens[i] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 8, 8, -1, 1'b0, 64'h0);
+        gens[31] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b0, 64'h0);
+        gens[32] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 8, 8, -1, 1'b0, 64'h0);
+        gens[33] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 2, 2, -1, 1'b0, 64'h0);
+        beats = 31 * 8 + 1 + 8 + 2;
+
+        // Wait until ingest has taken every beat or has stopped taking them
+        idle = 0;
+        last_count = acc_count;
+        while ((txn_requests.size() > 0 || tx_q.size() > 0) && idle < 200) begin
+            cycles(1);
+            idle = (acc_count == last_count) ? idle + 1 : 0;
+            last_count = acc_count;
+        end
+        note($sformatf("ingest took %0d of %0d beats, %0d log record writes complete, %0d log W beats",
+            acc_count, beats, bursts_done[0], beats_taken[0]));
+
+        // Release the held responses 400 cycles later, then answer at once
+        cycles(400);
+        hold_log_records = 1'b0;
+        for (int k = 0; k < b_q[0].size(); k++)
+            if (b_q[0][k].ready_at == NEVER)
+                b_q[0][k].ready_at = cycle;
+        release_edge = cycle;
+
+        // Ring 0 gives apply one read in three cycles, so the 259 beats need 777 cycles of
+        // reads; one more turn for each of the 34 records makes 879, and the bound is twice that.
+        bound = 2 * (3 * beats + 3 * 34);
+        done = 0;
+        while (done < 34 && cycle < release_edge + bound) begin
+            cycles(1);
+            done = 0;
+            foreach (gens[k]) begin
+                t = model_txn(gens[k]);
+                if (t >= 0 && txns[txn_index(t)].cpl_done)
+                    done++;
+            end
+        end
+        if (done < 34) begin
+            fail($sformatf("%0d of 34 transactions completed within %0d cycles of the release of held responses (%0d of %0d beats taken, %0d log W beats, %0d log bursts complete)",
+                done, bound, acc_count, beats, beats_taken[0], bursts_done[0]));
+            return;
+        end
+        note($sformatf("every transaction completed %0d cycles after the release", cycle - release_edge));
+        key_partition_fixed = -1;
+        settle("full ring");
+    endtask
+
+    //------------------------------------------------------------------
+    // Ingest rate of one-beat records over four partitions
+    //------------------------------------------------------------------
+
+    task automatic test_ingest_rate();
+        int first;
+        int last;
+        int home_start;
+        longint start_edge;
+        real figure;
+        real installed;
+        int warmup;
+        int window;
+
+        if (!$value$plusargs("warmup=%d", warmup))
+            warmup = 1000;
+        if (!$value$plusargs("window=%d", window))
+            window = 4000;
+        watchdog_cycles = warmup + window + 10000;
+        power_up(1'b1);
+        set_slaves(100, 0, 0, 0);
+        cpl_ready_pct = 100;
+        ing_gap_pct = 0;
+        lkp_rate = 0;
+        auto_shape = SHAPE_SPREAD;
+        note("transactions of eight one-beat records, record i in partition i mod 4, responses at once");
+        cycles(warmup);
+
+        // Measure from the first beat of one transaction to the first beat of a later one
+        first = txn_count;
+        while (txn_count <= first)
+            cycles(1);
+        start_edge = cycle;
+        home_start = beats_taken[1];
+        while (cycle < start_edge + window)
+            cycles(1);
+        installed = real'(beats_taken[1] - home_start) * 1000.0 / real'(cycle - start_edge);
+        last = txn_count;
+        while (txn_count <= last)
+            cycles(1);
+        auto_shape = SHAPE_NONE;
+        first = txn_index(first);
+        last = txn_index(last);
+        figure = real'(recs[rec_index(txns[last].rec_base)].first - recs[rec_index(txns[first].rec_base)].first) * 1000.0
+            / real'(txns[last].first_edge - txns[first].first_edge);
+        note($sformatf("%0d ingest beats in %0d cycles: %0.1f beats per 1000 cycles, %0.1f expected with one marker beat for every eight records",
+            recs[rec_index(txns[last].rec_base)].first - recs[rec_index(txns[first].rec_base)].first,
+            txns[last].first_edge - txns[first].first_edge, figure, 8000.0 / 9.0));
+        if (figure < 880.0)
+            fail($sformatf("one-beat records enter at %0.1f beats per 1000 cycles, below 880 (99%% of 888.9)", figure));
+
+        // Ingest can run ahead while the rings fill, so the home port must keep up over the same window
+        note($sformatf("%0.1f home beats per 1000 cycles", installed));
+        if (installed < 880.0)
+            fail($sformatf("one-beat records are installed at %0.1f beats per 1000 cycles, below 880 (99%% of 888.9)", installed));
+        settle("ingest rate");
+    endtask
+
     task automatic run_test();
         case (test_name)
             "workload": test_workload();
@@ -978,6 +1236,8 @@
             "axi": test_axi();
             "errors": test_errors();
             "csr_passthru": test_csr_passthru();
+            "full_ring": test_full_ring();
+            "ingest_rate": test_ingest_rate();
             default: fail($sformatf("no run named %s", test_name));
         endcase
     endtask
