@@ -1737,18 +1737,22 @@ module lce_tb;
 
     function automatic void core_reset_models(longint e1);
         int i;
+        longint cut;
         last_core_fall = e1;
+
+        // Lookups accepted at f + 1 and f + 2 are still answered from the state before the reset
+        cut = e1 + 2;
         foreach (live_holds[k]) begin
             i = rec_index(live_holds[k]);
-            if (recs[i].hold_release > e1)
-                recs[i].hold_release = e1;
-            if (recs[i].hold_clear > e1)
-                recs[i].hold_clear = e1;
+            if (recs[i].hold_release > cut)
+                recs[i].hold_release = cut;
+            if (recs[i].hold_clear > cut)
+                recs[i].hold_clear = cut;
         end
-        if (overflow_known_to > e1)
-            overflow_known_to = e1;
+        if (overflow_known_to > cut)
+            overflow_known_to = cut;
         // A recovery-done write still in flight may land after the reset
-        recovery_change(e1, recovery_done_pending ? EITHER : BLOCKED);
+        recovery_change(cut, recovery_done_pending ? EITHER : BLOCKED);
         recovery_done_pending = 1'b0;
         for (int t = txn_floor; t < txn_count; t++) begin
             i = txn_index(t);
@@ -1790,7 +1794,7 @@ module lce_tb;
         for (int k = 0; k < 4; k++) begin
             for (int j = 0; j < cand_value[k].size(); j++)
                 if (cand_to[k][j] == NEVER && !(base_write_open[k] && cand_from[k][j] >= e1 - 64))
-                    cand_to[k][j] = e1 + 2;
+                    cand_to[k][j] = e1 + 5;
             cand_value[k].push_back(32'h0);
             cand_from[k].push_back(e1);
             cand_to[k].push_back(NEVER);
@@ -1811,21 +1815,17 @@ module lce_tb;
     bit latency_reported = 1'b0;
     bit lookups_stopped = 1'b0;
 
+    // A core reset keeps every lookup accepted up to f + 2 and accepts none after it, so none is dropped
     always @(posedge core_clk) begin : lookup_latency
-        // Drop lookups in flight at a core reset, since the reset loses their answers
-        if (core_rst_n !== 1'b1)
-            latency_requests.delete();
-        else begin
-            // Match answers to requests in order
-            if (lkp_rsp_valid === 1'b1 && latency_requests.size() > 0) begin
-                if (latency_edge - latency_requests[0] > latency_longest)
-                    latency_longest = latency_edge - latency_requests[0];
-                void'(latency_requests.pop_front());
-            end
-            if (lkp_valid_q === 1'b1 && lkp_ready === 1'b1) begin
-                latency_requests.push_back(latency_edge);
-                latency_accepted++;
-            end
+        // Match answers to requests in order
+        if (lkp_rsp_valid === 1'b1 && latency_requests.size() > 0) begin
+            if (latency_edge - latency_requests[0] > latency_longest)
+                latency_longest = latency_edge - latency_requests[0];
+            void'(latency_requests.pop_front());
+        end
+        if (lkp_valid_q === 1'b1 && lkp_ready === 1'b1) begin
+            latency_requests.push_back(latency_edge);
+            latency_accepted++;
         end
         latency_edge++;
     end
@@ -1860,7 +1860,9 @@ module lce_tb;
     int core_since_rise = 1000;
     bit core_had_reset = 1'b0;
     int core_falls = 0;
+    longint last_core_rise = -1000000;
     bit core_ready_reported = 1'b0;
+    bit core_valid_reported = 1'b0;
     logic core_window_q = 1'b0;
     logic csr_core_window_q = 1'b0;
 
@@ -1876,7 +1878,26 @@ module lce_tb;
     int lookups_accepted = 0;
     int lookups_blocked = 0;
     int lookups_clear = 0;
+    int lookups_late = 0;
+    // Answers up to f + 6, which the reset allows even with no lookup accepted at the port
+    int lookups_unasked = 0;
     bit lkp_first_pending = 1'b0;
+
+    // Edge within the last core reset, as counted from the pin's edges
+    function automatic string core_position();
+        if (!core_rst_n)
+            return $sformatf("f + %0d", core_since_fall);
+        if (core_had_reset && core_since_rise <= 64)
+            return $sformatf("r + %0d", core_since_rise);
+        return $sformatf("%0d", cycle);
+    endfunction
+
+    // Edge at, counted from the last fall or rise of the core pin
+    function automatic string core_edge_name(longint at);
+        if (last_core_rise > last_core_fall)
+            return $sformatf("r + %0d", at - last_core_rise + 1);
+        return $sformatf("f + %0d", at - last_core_fall + 1);
+    endfunction
 
     // Completion offered for the first time
     function automatic void cpl_first_check(logic [15:0] tag, logic [1:0] status, longint now);
@@ -2017,6 +2038,7 @@ module lce_tb;
                 core_had_reset = 1'b1;
                 core_falls++;
                 core_ready_reported = 1'b0;
+                core_valid_reported = 1'b0;
                 lkp_first_pending = 1'b1;
                 core_reset_models(now);
             end else
@@ -2026,12 +2048,13 @@ module lce_tb;
         end else begin
             if (!core_prev_high) begin
                 core_since_rise = 1;
+                last_core_rise = now;
             end else if (core_since_rise < 1000000)
                 core_since_rise++;
             core_prev_high = 1'b1;
         end
         lenient = !core_rst_n || (core_had_reset && core_since_rise <= 3);
-        out_of_reset = core_rst_n && core_since_rise >= 4;
+        out_of_reset = core_rst_n && core_since_rise >= 6;
 
         // Sample the masters
         s_awvalid[0] = log_awvalid;
@@ -2051,31 +2074,26 @@ module lce_tb;
         s_wlast[1] = home_wlast;
         s_bready[1] = home_bready;
 
-        // Outputs stay low from the third edge after the pin falls to the third after it rises
-        if (core_window_q) begin
-            if (ing_tready !== 1'b0 || cpl_valid !== 1'b0 || lkp_ready !== 1'b0 || lkp_rsp_valid !== 1'b0
-                    || log_awvalid !== 1'b0 || log_wvalid !== 1'b0 || home_awvalid !== 1'b0 || home_wvalid !== 1'b0)
-                fail($sformatf("output high or unknown during core reset: ing_tready %b cpl_valid %b lkp_ready %b lkp_rsp_valid %b log aw/w %b%b home aw/w %b%b",
-                    ing_tready, cpl_valid, lkp_ready, lkp_rsp_valid, log_awvalid, log_wvalid, home_awvalid, home_wvalid));
+        // Registered valids low from f + 7 to r + 6
+        if (core_window_q && !core_valid_reported
+                && (cpl_valid !== 1'b0 || lkp_rsp_valid !== 1'b0 || log_awvalid !== 1'b0 || log_wvalid !== 1'b0
+                    || home_awvalid !== 1'b0 || home_wvalid !== 1'b0)) begin
+            core_valid_reported = 1'b1;
+            fail($sformatf("valid output high or unknown at edge %s of a core reset: cpl_valid %b lkp_rsp_valid %b log aw/w %b%b home aw/w %b%b",
+                core_position(), cpl_valid, lkp_rsp_valid, log_awvalid, log_wvalid, home_awvalid, home_wvalid));
         end
 
-        // Ready outputs low at every edge at which the core logic takes its reset, f + 3 to r + 2.
-        // The power-up reset is left out because no register has a value before it acts.
-        if (core_falls > 1 && !core_ready_reported
-                && ((!core_rst_n && core_since_fall >= 3) || (core_rst_n && core_since_rise <= 2))
+        // Ready outputs low from f + 3 to r + 5, power-up included
+        if (!core_ready_reported
+                && ((!core_rst_n && core_since_fall >= 3) || (core_rst_n && core_had_reset && core_since_rise <= 5))
                 && (ing_tready !== 1'b0 || lkp_ready !== 1'b0 || log_bready !== 1'b0 || home_bready !== 1'b0)) begin
             string what;
-            string position;
             core_ready_reported = 1'b1;
             what = "ready output high";
             if (lkp_valid_q && lkp_ready === 1'b1)
                 what = "lookup accepted";
-            if (core_rst_n)
-                position = $sformatf("r + %0d", core_since_rise);
-            else
-                position = $sformatf("f + %0d", core_since_fall);
-            fail($sformatf("%s at edge %s of a core reset, where the core logic is in reset: ing_tready %b lkp_ready %b log_bready %b home_bready %b",
-                what, position, ing_tready, lkp_ready, log_bready, home_bready));
+            fail($sformatf("%s at edge %s of a core reset, where the ports must be closed: ing_tready %b lkp_ready %b log_bready %b home_bready %b",
+                what, core_position(), ing_tready, lkp_ready, log_bready, home_bready));
         end
         if (out_of_reset && checks_on) begin
             if ($isunknown({ing_tready, cpl_valid, lkp_ready, lkp_rsp_valid, log_awvalid, log_wvalid, log_bready,
@@ -2279,13 +2297,15 @@ module lce_tb;
             lk_key.push_back(lkp_key_q);
             accepted = 1'b1;
             lookups_accepted++;
+            if (!core_rst_n)
+                lookups_late++;
             if (lkp_first_pending && core_rst_n) begin
                 lkp_first_pending = 1'b0;
-                if (core_since_rise > 5)
+                if (core_since_rise > 8)
                     fail($sformatf("first lookup after core reset taken %0d edges after the pin rose", core_since_rise));
             end
         end
-        if (out_of_reset && core_since_rise >= 5 && checks_on) begin
+        if (out_of_reset && core_since_rise >= 8 && checks_on) begin
             if (lkp_ready !== 1'b1) begin
                 if (lkp_low_prev)
                     fail("lkp_ready low for two cycles in a row");
@@ -2295,7 +2315,7 @@ module lce_tb;
                 lkp_low_prev = 1'b0;
         end else
             lkp_low_prev = (lkp_ready !== 1'b1);
-        if (lkp_first_pending && core_rst_n && core_since_rise > 5 && !lkp_valid_q)
+        if (lkp_first_pending && core_rst_n && core_since_rise > 8 && !lkp_valid_q)
             lkp_first_pending = 1'b0;
 
         while (lk_edge.size() > 0 && lk_edge[0] < now - 3) begin
@@ -2319,11 +2339,12 @@ module lce_tb;
                         lookup_reasons(lk_edge[0], lk_key[0])));
                 void'(lk_edge.pop_front());
                 void'(lk_key.pop_front());
-            end else if (!lenient)
-                fail("lookup answer with no lookup accepted three edges before");
+            end else if (!core_rst_n && core_since_fall <= 6)
+                lookups_unasked++;
+            else
+                fail($sformatf("lookup answer at edge %s with no lookup accepted three edges before", core_position()));
         end else if (lk_edge.size() > 0 && lk_edge[0] == now - 3) begin
-            if (!lenient)
-                fail($sformatf("lookup accepted at edge %0d not answered at edge %0d", lk_edge[0], now));
+            fail($sformatf("lookup accepted at edge %0d not answered at edge %0d (%s)", lk_edge[0], now, core_position()));
             void'(lk_edge.pop_front());
             void'(lk_key.pop_front());
         end
@@ -2365,10 +2386,9 @@ module lce_tb;
                 auto_budget--;
         end
 
-        // Windows for the next edge
-        core_window_q <= (!core_rst_n && core_since_fall >= 3) || (core_rst_n && core_had_reset && core_since_rise <= 2);
-        // The core logic is in reset at the next edge, f + 3 to r + 2
-        csr_core_window_q <= (!core_rst_n && core_since_fall >= 2) || (core_rst_n && core_had_reset && core_since_rise <= 1);
+        // Windows for the next edge: valids f + 7 to r + 6, register handshakes f + 5 to r + 5
+        core_window_q <= (!core_rst_n && core_since_fall >= 6) || (core_rst_n && core_had_reset && core_since_rise <= 5);
+        csr_core_window_q <= (!core_rst_n && core_since_fall >= 4) || (core_rst_n && core_had_reset && core_since_rise <= 4);
 
         ing_tvalid_q <= ing_tvalid_n;
         ing_tdata_q <= ing_tdata_n;
@@ -2409,6 +2429,7 @@ module lce_tb;
     bit csr_done [CSR_IDS];
     bit csr_dropped [CSR_IDS];
     bit csr_taken [CSR_IDS];
+    longint csr_taken_at [CSR_IDS];
     logic [31:0] csr_rdata_of [CSR_IDS];
 
     int csr_cur = -1;
@@ -2437,6 +2458,7 @@ module lce_tb;
     bit cfg_prev_high = 1'b1;
     int cfg_since_fall = 0;
     int cfg_since_rise = 1000;
+    bit cfg_reset_reported = 1'b0;
     int unsigned snap_committed = 0;
     int unsigned snap_aborted = 0;
     int unsigned snap_beats = 0;
@@ -2486,9 +2508,10 @@ module lce_tb;
         k = base_reg_index(addr);
         if (k >= 0)
             base_write_begin(k, data, strb, a);
+        // A recovery-done write taken while the core pin is low lands before the reset, which undoes it
         if (addr == REG_CONTROL && strb[0] && data[0] && recovery_at(a) != CLEAR) begin
             recovery_change(a - 3, EITHER);
-            recovery_done_pending = 1'b1;
+            recovery_done_pending = core_rst_n;
         end
         if (addr == REG_CONTROL && strb[1] && data[8])
             inject_state = 2;
@@ -2622,9 +2645,10 @@ module lce_tb;
 
         now = cycle;
         if (!cfg_rst_n) begin
-            if (cfg_prev_high)
+            if (cfg_prev_high) begin
                 cfg_since_fall = 1;
-            else
+                cfg_reset_reported = 1'b0;
+            end else
                 cfg_since_fall++;
             cfg_since_rise = 0;
             cfg_prev_high = 1'b0;
@@ -2635,8 +2659,18 @@ module lce_tb;
                 cfg_since_rise++;
             cfg_prev_high = 1'b1;
         end
-        in_reset = !cfg_rst_n || cfg_since_rise <= 2;
+        in_reset = !cfg_rst_n || cfg_since_rise <= 3;
         core_window = csr_core_window_q;
+
+        // Slave readies low from F + 3 to R + 3 and responses from F + 4 to R + 3, in cfg_clk edges
+        if (!cfg_reset_reported && ((!cfg_rst_n && cfg_since_fall >= 3) || (cfg_rst_n && cfg_since_rise <= 3))
+                && (csr_awready !== 1'b0 || csr_wready !== 1'b0 || csr_arready !== 1'b0
+                    || (((!cfg_rst_n && cfg_since_fall >= 4) || cfg_rst_n) && (csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0)))) begin
+            cfg_reset_reported = 1'b1;
+            fail($sformatf("register port active at cfg_clk edge %s %0d of a cfg reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                cfg_rst_n ? "R +" : "F +", cfg_rst_n ? cfg_since_rise : cfg_since_fall,
+                csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid));
+        end
 
         awvalid_n = csr_awvalid_q;
         wvalid_n = csr_wvalid_q;
@@ -2671,7 +2705,7 @@ module lce_tb;
                 if (ar_taken)
                     what = "a read address";
                 domain = in_reset ? "cfg_clk logic" : "the core logic";
-                fail($sformatf("register port took %s at edge %0d while %s was in reset", what, now, domain));
+                fail($sformatf("register port took %s at edge %0d (%s) while %s was in reset", what, now, core_edge_name(now), domain));
             end
             if (aw_taken && !csr_wvalid_q)
                 fail("register write address taken without its data");
@@ -2686,6 +2720,7 @@ module lce_tb;
 
             if (aw_taken && csr_cur >= 0) begin
                 csr_taken[csr_cur % CSR_IDS] = 1'b1;
+                csr_taken_at[csr_cur % CSR_IDS] = now;
                 csr_aw_done = 1'b1;
                 csr_aw_edge = now;
                 awvalid_n = 1'b0;
@@ -3249,6 +3284,8 @@ module lce_tb;
             cycle, acc_count, completions, lookups_accepted, lookups_blocked, lkp_drops, bursts_done[0], bursts_done[1], pt_checked));
         if (address_errors > 3)
             note($sformatf("%0d wrong log addresses in all", address_errors));
+        if (lookups_unasked > 0)
+            note($sformatf("%0d lookup answers at f + 1 to f + 6 of core resets with no lookup accepted three edges before", lookups_unasked));
         latency_report();
         if (errors == 0) begin
             $display("BENCH PASS");
