@@ -220,10 +220,12 @@
         int read_id;
         int write_id;
         int waited;
+        int late;
 
         note("core resets of ten cycles at a read of ID and a write of ERROR, lookups in every cycle");
         lkp_rate = 100;
         core_reset_cycles = 10;
+        late = lookups_late;
         for (int delay = 0; delay < 8; delay++) begin
             csr_expect(REG_ID, 32'h4C43_4501);
             read_id = csr_next_id - 1;
@@ -237,7 +239,7 @@
             while (!core_rst_n)
                 cycles(1);
 
-            // Ports ready again once the reset has passed the synchronizer
+            // Ports ready again once the core logic has left its reset
             waited = 0;
             while (ing_tready !== 1'b1 && waited < 16) begin
                 cycles(1);
@@ -251,6 +253,11 @@
                 fail($sformatf("core reset %0d cycles into a read of ID dropped a register access", delay));
             cycles(20);
         end
+
+        // Lookups taken at f + 1 and f + 2 must have been answered
+        note($sformatf("%0d lookups accepted after the pin fell, each answered", lookups_late - late));
+        if (lookups_late == late)
+            fail("no lookup accepted in the two edges after a core reset pin fell");
         core_reset_cycles = 8;
         lkp_rate = 0;
         recovery_done();
@@ -268,6 +275,8 @@
         logic [31:0] value;
         logic [31:0] second;
         logic [31:0] mask;
+        logic [31:0] expected;
+        bit landed;
         int id;
         int first_id;
         int read_id;
@@ -318,12 +327,16 @@
                     fail("register access after the reset was dropped");
                 else if (csr_rdata_of[read_id % CSR_IDS] !== second)
                     fail($sformatf("first write after the reset reads back %h, wrote %h", csr_rdata_of[read_id % CSR_IDS], second));
-                // The written value is possible only where the write was transferred
+                // A transferred write takes effect, and a core reset clears one taken before it
+                landed = !read_access && csr_taken[id % CSR_IDS]
+                    && (kind == 1 || csr_taken_at[id % CSR_IDS] >= last_core_rise + 5);
+                expected = landed ? new_value : (kind == 1 ? old_value : 32'h0);
                 csr_read(addr, value);
-                if (value !== (kind == 1 ? old_value : 32'h0) && !(value === new_value && !read_access && csr_taken[id % CSR_IDS])) begin
-                    fail($sformatf("after a %s reset %0d cycles into an access, register %h reads %h (was %h, written %h, write %s)",
-                        kinds[kind], offset_cycles, addr, value, old_value, new_value,
-                        csr_taken[id % CSR_IDS] ? "transferred" : "never transferred"));
+                if (value !== expected) begin
+                    fail($sformatf("after a %s reset %0d cycles into an access, register %h reads %h, expected %h (was %h, written %h, write %s)",
+                        kinds[kind], offset_cycles, addr, value, expected, old_value, new_value,
+                        !csr_taken[id % CSR_IDS] ? "never transferred"
+                        : $sformatf("transferred at edge %0d, %s", csr_taken_at[id % CSR_IDS], core_edge_name(csr_taken_at[id % CSR_IDS]))));
                     base_adopt(base_reg_index(addr), value, cycle - 200);
                 end
                 cycles(urange(RNG_TEST, 3, 20));
