@@ -137,7 +137,13 @@ module lce #(
 
     // Hold each ready output low from the synchronizer's output until the
     // core logic leaves its reset, so no transfer is taken that the reset
-    // would lose.
+    // would lose. The units see the valids through the same gate, so they
+    // take nothing that the port refused.
+    wire ingest_valid = ing_tvalid & core_ports_open;
+    wire lookup_valid = lkp_valid & core_ports_open;
+    wire log_response_valid = log_bvalid & core_ports_open;
+    wire home_response_valid = home_bvalid & core_ports_open;
+
     assign ing_tready = ingest_ready & core_ports_open;
     assign lkp_ready = lookup_ready & core_ports_open;
     assign log_bready = log_response_ready & core_ports_open;
@@ -251,7 +257,7 @@ module lce #(
         .clk          (core_clk),
         .rst          (core_rst),
         .scan_en      (scan_en),
-        .ing_tvalid   (ing_tvalid),
+        .ing_tvalid   (ingest_valid),
         .ing_tready   (ingest_ready),
         .ing_tdata    (ing_tdata),
         .ing_tlast    (ing_tlast),
@@ -353,7 +359,7 @@ module lce #(
         .log_wready   (log_wready),
         .log_wdata    (log_wdata),
         .log_wlast    (log_wlast),
-        .log_bvalid   (log_bvalid),
+        .log_bvalid   (log_response_valid),
         .log_bready   (log_response_ready),
         .log_bid      (log_bid),
         .log_bresp    (log_bresp),
@@ -438,7 +444,7 @@ module lce #(
         .home_wready   (home_wready),
         .home_wdata    (home_wdata),
         .home_wlast    (home_wlast),
-        .home_bvalid   (home_bvalid),
+        .home_bvalid   (home_response_valid),
         .home_bready   (home_response_ready),
         .home_bid      (home_bid),
         .home_bresp    (home_bresp),
@@ -462,7 +468,7 @@ module lce #(
         .rel_bank       (rel_bank),
         .rel_set        (rel_set),
         .rel_tag        (rel_tag),
-        .lkp_valid      (lkp_valid),
+        .lkp_valid      (lookup_valid),
         .lkp_ready      (lookup_ready),
         .lkp_key        (lkp_key),
         .lkp_rsp_valid  (lkp_rsp_valid),
