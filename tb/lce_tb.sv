@@ -1879,8 +1879,6 @@ module lce_tb;
     int lookups_blocked = 0;
     int lookups_clear = 0;
     int lookups_late = 0;
-    // Answers up to f + 6, which the reset allows even with no lookup accepted at the port
-    int lookups_unasked = 0;
     bit lkp_first_pending = 1'b0;
 
     // Edge within the last core reset, as counted from the pin's edges
@@ -2100,9 +2098,11 @@ module lce_tb;
                     home_awvalid, home_wvalid, home_bready}))
                 fail($sformatf("control output unknown after reset: ing_tready %b cpl_valid %b lkp_ready %b lkp_rsp_valid %b log aw/w/b %b%b%b home aw/w/b %b%b%b",
                     ing_tready, cpl_valid, lkp_ready, lkp_rsp_valid, log_awvalid, log_wvalid, log_bready, home_awvalid, home_wvalid, home_bready));
-            if (log_bready !== 1'b1 || home_bready !== 1'b1)
-                fail($sformatf("bready low outside core reset (log %b home %b)", log_bready, home_bready));
         end
+
+        // Write response readies high from r + 7
+        if (out_of_reset && core_since_rise >= 7 && checks_on && (log_bready !== 1'b1 || home_bready !== 1'b1))
+            fail($sformatf("bready low at edge %s, after the core reset (log %b home %b)", core_position(), log_bready, home_bready));
 
         //--------------------------------------------------------------
         // Transport: ingest
@@ -2339,10 +2339,10 @@ module lce_tb;
                         lookup_reasons(lk_edge[0], lk_key[0])));
                 void'(lk_edge.pop_front());
                 void'(lk_key.pop_front());
-            end else if (!core_rst_n && core_since_fall <= 6)
-                lookups_unasked++;
-            else
+            end else if (core_falls > 1 || core_rst_n || core_since_fall > 6) begin
+                // Exempt only f + 1 to f + 6 of power-up, before the registers hold a value
                 fail($sformatf("lookup answer at edge %s with no lookup accepted three edges before", core_position()));
+            end
         end else if (lk_edge.size() > 0 && lk_edge[0] == now - 3) begin
             fail($sformatf("lookup accepted at edge %0d not answered at edge %0d (%s)", lk_edge[0], now, core_position()));
             void'(lk_edge.pop_front());
@@ -3284,8 +3284,6 @@ module lce_tb;
             cycle, acc_count, completions, lookups_accepted, lookups_blocked, lkp_drops, bursts_done[0], bursts_done[1], pt_checked));
         if (address_errors > 3)
             note($sformatf("%0d wrong log addresses in all", address_errors));
-        if (lookups_unasked > 0)
-            note($sformatf("%0d lookup answers at f + 1 to f + 6 of core resets with no lookup accepted three edges before", lookups_unasked));
         latency_report();
         if (errors == 0) begin
             $display("BENCH PASS");
