@@ -276,21 +276,43 @@ module lce_partition #(
         end
     end
 
-    // Offer the head record to flush
+    // Offer the head record to flush: a record of up to four beats once all
+    // of it is in the flush buffer, a longer one once its first four beats
+    // are there and its last beat is in the ring. Every beat of an offered
+    // record is then in the ring or the flush buffer, so its burst never
+    // waits for ring space, which only the applier frees.
     reg        fl_started;
     reg  [2:0] fl_sent;
     reg        fl_known;
     reg  [8:0] fl_desc;
+    reg  [8:0] fl_base;
+    reg        fl_whole;
     wire       fl_last_pop = fl_pop & (fl_sent == fl_desc[8:6]);
     wire [2:0] fl_need = (fl_desc[8:6] > 3'd2) ? 3'd4 : fl_desc[8:6] + 3'd1;
 
+    // Beats of the head record in the ring, counted from its first beat,
+    // which is the next beat to leave the flush buffer. fl_desc is that
+    // record's whenever fl_known is high; append_ptr only grows meanwhile.
+    wire [8:0] fl_written = append_ptr - fl_base;
+
     assign fl_slot = fl_desc[5:0];
     assign fl_beats = fl_desc[8:6];
-    assign fl_valid = fl_known & !fl_started & (fb_count >= fl_need);
+    assign fl_valid = fl_known & !fl_started & (fb_count >= fl_need) & (fl_whole | !fl_desc[8]);
     assign fl_data_valid = fl_started & (fb_count != 3'd0);
 
     always @(posedge clk) begin
         fl_desc <= desc_flat[flush_index[5:0]*10 +: 9];
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fl_base <= 9'd0;
+            fl_whole <= 1'b0;
+        end else begin
+            if (fl_pop)
+                fl_base <= fl_base + 9'd1;
+            fl_whole <= fl_known & ((fl_written[8:3] != 6'd0) | (fl_written[2:0] > fl_desc[8:6]));
+        end
     end
 
     // Offer the head record to the applier
