@@ -649,12 +649,10 @@ module lce_apply #(
     reg        w_queue_write;
     reg  [1:0] w_queue_count;
 
-    reg        aw_port_last;
     reg        aw_skid_valid;
     reg [41:0] aw_skid_addr;
     reg  [2:0] aw_skid_len;
     reg  [1:0] aw_skid_id;
-    reg        aw_skid_last;
 
     wire aw_room = !aw_skid_valid;
     wire w_queue_room = w_queue_count != 2'd2;
@@ -720,7 +718,6 @@ module lce_apply #(
     wire [41:0] issue_addr = second_pending ? {second_page, 6'd0} : pick_home_sel;
     wire [2:0]  issue_len = second_pending ? second_len : pick_first_len_sel;
     wire [1:0]  issue_id = second_pending ? job_part : pick_part;
-    wire        issue_last = second_pending || !pick_split_sel;
 
     wire aw_port_free = !home_awvalid || home_awready;
 
@@ -743,7 +740,6 @@ module lce_apply #(
             aw_skid_addr <= issue_addr;
             aw_skid_len <= issue_len;
             aw_skid_id <= issue_id;
-            aw_skid_last <= issue_last;
         end
     end
 
@@ -752,28 +748,21 @@ module lce_apply #(
             home_awaddr <= {aw_skid_addr, 6'd0};
             home_awlen <= {5'd0, aw_skid_len};
             home_awid <= {5'd0, aw_skid_id};
-            aw_port_last <= aw_skid_last;
         end else if (aw_port_free && aw_issue) begin
             home_awaddr <= {issue_addr, 6'd0};
             home_awlen <= {5'd0, issue_len};
             home_awid <= {5'd0, issue_id};
-            aw_port_last <= issue_last;
         end
     end
 
-    // Count records whose last AW has been accepted. A write job waits
-    // at the head of the W queue for such a record, so W never leads its AW.
-    reg        aw_record_sent;
-    reg  [1:0] aw_credit;
-
+    // Count accepted AWs for the response check. W does not wait for AW:
+    // a write job's beats go out as soon as they are buffered, and the
+    // slave may hold WREADY low until it has taken the AW (AXI4 A3.3.1).
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             aw_burst_sent <= 1'b0;
-            aw_record_sent <= 1'b0;
-        end else begin
+        else
             aw_burst_sent <= home_awvalid && home_awready;
-            aw_record_sent <= home_awvalid && home_awready && aw_port_last;
-        end
     end
 
     always @(posedge clk) begin
@@ -785,7 +774,6 @@ module lce_apply #(
     wire       w_queue_push = |pick_grant;
     wire [9:0] w_queue_in = {pick_is_discard, pick_split_sel, pick_first_len_sel, pick_beats_sel, pick_part};
     wire [9:0] w_queue_head = w_queue[w_queue_read];
-    wire       w_queue_head_ready = w_queue_head[9] || (aw_credit != 2'd0);
 
     reg        cur_valid;
     reg [P-1:0] cur_select;
@@ -806,19 +794,9 @@ module lce_apply #(
     wire w_load = w_step && !cur_discard;
     wire cur_last = cur_index == cur_beats;
     wire cur_advance = !cur_valid || (w_step && cur_last);
-    wire w_queue_pop = cur_advance && (w_queue_count != 2'd0) && w_queue_head_ready;
-    wire w_job_write = w_queue_pop && !w_queue_head[9];
+    wire w_queue_pop = cur_advance && (w_queue_count != 2'd0);
 
     assign ap_pop = cur_select & {P{w_step}};
-
-    always @(posedge clk) begin
-        if (rst)
-            aw_credit <= 2'd0;
-        else if (aw_record_sent && !w_job_write)
-            aw_credit <= aw_credit + 2'd1;
-        else if (!aw_record_sent && w_job_write)
-            aw_credit <= aw_credit - 2'd1;
-    end
 
     always @(posedge clk) begin
         if (w_queue_push)
