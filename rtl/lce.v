@@ -165,6 +165,7 @@ module lce #(
     wire [P-1:0]       ap_desc_crc_ok;
     wire [P-1:0]       ap_skip;
     wire [P-1:0]       ap_read;
+    wire [P-1:0]       ap_hold;
     wire [P-1:0]       ap_fill_valid;
     wire [P*512-1:0]   ap_fill_data;
     wire [P-1:0]       ap_fill_first;
@@ -287,6 +288,7 @@ module lce #(
                 .ap_desc_crc_ok(ap_desc_crc_ok[p]),
                 .ap_skip       (ap_skip[p]),
                 .ap_read       (ap_read[p]),
+                .ap_hold       (ap_hold[p]),
                 .ap_fill_valid (ap_fill_valid[p]),
                 .ap_fill_data  (ap_fill_data[p*512 +: 512]),
                 .ap_fill_first (ap_fill_first[p]),
@@ -386,6 +388,7 @@ module lce #(
         .ap_desc_crc_ok(ap_desc_crc_ok),
         .ap_skip       (ap_skip),
         .ap_read       (ap_read),
+        .ap_hold       (ap_hold),
         .ap_fill_valid (ap_fill_valid),
         .ap_fill_data  (ap_fill_data),
         .ap_fill_first (ap_fill_first),

@@ -13,6 +13,7 @@ module lce_apply #(
     input  wire [NUM_PARTITIONS-1:0]     ap_desc_crc_ok,
     output reg  [NUM_PARTITIONS-1:0]     ap_skip,
     output reg  [NUM_PARTITIONS-1:0]     ap_read,
+    output wire [NUM_PARTITIONS-1:0]     ap_hold,
     input  wire [NUM_PARTITIONS-1:0]     ap_fill_valid,
     input  wire [512*NUM_PARTITIONS-1:0] ap_fill_data,
     input  wire [NUM_PARTITIONS-1:0]     ap_fill_first,
@@ -304,7 +305,10 @@ module lce_apply #(
 
     // Record sequence of each partition: a read stage that fills the
     // record and a dispose stage that waits for its check and its turn
-    // at the home master, so the next read overlaps the check.
+    // at the home master, so the next read overlaps the check. Reads are
+    // asked for ahead, up to three records before their handoff, each with
+    // a ticket that holds its descriptor, so that the partition reads the
+    // next record in the apply slot after the last beat of the one before.
     genvar p;
     generate
         for (p = 0; p < P; p = p + 1) begin : gen_part
@@ -314,15 +318,19 @@ module lce_apply #(
             wire         fill_first = ap_fill_valid[p] && ap_fill_first[p];
             wire         fill_last = ap_fill_valid[p] && ap_fill_last[p];
 
-            reg         read_busy;
-            reg         read_full;
-            reg         read_checked;
-            reg         read_pass;
+            reg         occ_valid;
+            reg         occ_filled;
+            reg         occ_checked;
+            reg         occ_pass;
+            reg         pend_valid;
+            reg         pend_filled;
+            reg         pend_checked;
+            reg         pend_pass;
             reg         skip_guard;
-            reg  [5:0]  read_slot;
-            reg  [2:0]  read_beats;
-            reg         read_commit;
-            reg         read_hold;
+            reg  [10:0] ticket [0:2];
+            reg  [1:0]  ticket_write;
+            reg  [1:0]  ticket_read;
+            reg  [1:0]  ticket_count;
             reg         read_bank;
             reg  [7:0]  read_set;
             reg  [31:0] read_tag;
@@ -352,47 +360,96 @@ module lce_apply #(
             reg         response_error;
 
             // Decide on the head record once its slot has resolved.
-            // ap_skip and its guard cycle give the partition two cycles
-            // to show the next head.
-            wire desc_ready = ap_desc_valid[p] && slot_resolved[desc_slot] && !read_busy && !read_full && !ap_skip[p] && !skip_guard;
-            wire start_skip = desc_ready && !ap_desc_crc_ok[p] && (disp_state == D_EMPTY);
-            wire start_read = desc_ready && ap_desc_crc_ok[p];
-            // Hand a record to the dispose stage at its last beat when the
-            // stage is empty, so the next read can start one apply slot earlier
-            wire handoff = (read_full || fill_last) && (disp_state == D_EMPTY);
+            // ap_read and ap_skip and the skip's guard cycle give the
+            // partition the cycles it needs to show the next head. A read
+            // needs a free ticket; a skip waits until every read before it
+            // has been handed off.
+            wire desc_ready = ap_desc_valid[p] && slot_resolved[desc_slot] && !ap_read[p] && !ap_skip[p] && !skip_guard;
+            wire start_skip = desc_ready && !ap_desc_crc_ok[p] && (ticket_count == 2'd0) && (disp_state == D_EMPTY);
+            wire start_read = desc_ready && ap_desc_crc_ok[p] && (ticket_count != 2'd3);
+
+            // The occupant is the oldest record read and not handed off,
+            // with its header in the read registers, or on the fill bus
+            // while occ_valid is low. Its ticket heads the queue. Hand it
+            // to the dispose stage at its last beat when the stage is empty.
+            wire handoff = (occ_filled || fill_last) && (disp_state == D_EMPTY);
+            wire direct = !occ_valid && fill_first;
+            wire new_header = fill_first || pend_valid;
+            wire capture = new_header && (!occ_valid || handoff);
+            wire handoff_checked = occ_checked || (check_valid[p] && occ_filled);
+
+            // While a filled occupant waits for the dispose stage, the
+            // partition's reads are held. A header that arrives meanwhile
+            // stays on the fill bus (pending) until the occupant leaves,
+            // since no later beat can overwrite it.
+            assign ap_hold[p] = occ_filled;
 
             always @(posedge clk) begin
                 if (rst) begin
                     ap_skip[p] <= 1'b0;
                     ap_read[p] <= 1'b0;
                     skip_guard <= 1'b0;
-                    read_busy <= 1'b0;
-                    read_full <= 1'b0;
                 end else begin
                     ap_skip[p] <= start_skip;
                     ap_read[p] <= start_read;
                     skip_guard <= ap_skip[p];
-                    if (start_read)
-                        read_busy <= 1'b1;
-                    else if (fill_last)
-                        read_busy <= 1'b0;
-                    read_full <= (read_full || fill_last) && !handoff;
                 end
             end
 
-            // Hold a check result that arrives before the handoff
+            // Check results come in fill order, three cycles after a
+            // record's last beat: to the dispose stage in D_CHECK, else to
+            // a filled occupant, else to a filled pending record
             always @(posedge clk) begin
-                if (rst)
-                    read_checked <= 1'b0;
-                else if (start_read)
-                    read_checked <= 1'b0;
-                else if (read_full && check_valid[p])
-                    read_checked <= 1'b1;
+                if (rst) begin
+                    occ_valid <= 1'b0;
+                    occ_filled <= 1'b0;
+                    occ_checked <= 1'b0;
+                end else if (occ_valid && !handoff) begin
+                    occ_filled <= occ_filled || fill_last;
+                    occ_checked <= occ_checked || (check_valid[p] && occ_filled);
+                end else if (new_header && !(direct && handoff)) begin
+                    occ_valid <= 1'b1;
+                    occ_filled <= pend_valid ? pend_filled : fill_last;
+                    occ_checked <= pend_checked || (check_valid[p] && pend_filled);
+                end else begin
+                    occ_valid <= 1'b0;
+                    occ_filled <= 1'b0;
+                    occ_checked <= 1'b0;
+                end
             end
 
             always @(posedge clk) begin
-                if (check_valid[p])
-                    read_pass <= check_pass[p];
+                if (occ_valid && !handoff) begin
+                    if (check_valid[p] && occ_filled && !occ_checked)
+                        occ_pass <= check_pass[p];
+                end else if (pend_checked) begin
+                    occ_pass <= pend_pass;
+                end else begin
+                    occ_pass <= check_pass[p];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    pend_valid <= 1'b0;
+                    pend_filled <= 1'b0;
+                    pend_checked <= 1'b0;
+                end else if (fill_first && occ_valid && !handoff) begin
+                    pend_valid <= 1'b1;
+                    pend_filled <= fill_last;
+                    pend_checked <= 1'b0;
+                end else if (handoff) begin
+                    pend_valid <= 1'b0;
+                    pend_filled <= 1'b0;
+                    pend_checked <= 1'b0;
+                end else begin
+                    pend_checked <= pend_checked || (check_valid[p] && pend_filled);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (check_valid[p] && pend_filled && !pend_checked)
+                    pend_pass <= check_pass[p];
             end
 
             // Capture the descriptor and the header
@@ -410,20 +467,41 @@ module lce_apply #(
                 .tag      (fill_tag)
             );
 
+            // Tickets: a queue of three descriptors, written when the read
+            // is asked for and read at the record's handoff
             always @(posedge clk) begin
-                if (start_read) begin
-                    read_slot <= desc_slot;
-                    read_beats <= ap_desc_beats[3*p +: 3];
-                    read_commit <= slot_commit[desc_slot];
-                    read_hold <= slot_hold[desc_slot];
+                if (start_read)
+                    ticket[ticket_write] <= {slot_hold[desc_slot], slot_commit[desc_slot], ap_desc_beats[3*p +: 3], desc_slot};
+            end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    ticket_write <= 2'd0;
+                    ticket_read <= 2'd0;
+                    ticket_count <= 2'd0;
+                end else begin
+                    if (start_read)
+                        ticket_write <= (ticket_write == 2'd2) ? 2'd0 : ticket_write + 2'd1;
+                    if (handoff)
+                        ticket_read <= (ticket_read == 2'd2) ? 2'd0 : ticket_read + 2'd1;
+                    if (start_read && !handoff)
+                        ticket_count <= ticket_count + 2'd1;
+                    else if (!start_read && handoff)
+                        ticket_count <= ticket_count - 2'd1;
                 end
             end
+
+            wire [10:0] head_ticket = ticket[ticket_read];
+            wire [5:0]  read_slot = head_ticket[5:0];
+            wire [2:0]  read_beats = head_ticket[8:6];
+            wire        read_commit = head_ticket[9];
+            wire        read_hold = head_ticket[10];
 
             wire read_header_clk;
 
             lce_clock_gate u_read_gate (
                 .clk        (clk),
-                .enable     (fill_first),
+                .enable     (capture),
                 .test_enable(scan_en),
                 .gated_clk  (read_header_clk)
             );
@@ -435,11 +513,12 @@ module lce_apply #(
                 read_home <= fill_home;
             end
 
-            // A one-beat record hands off with its header still on the fill bus
-            wire        handoff_bank = fill_first ? fill_bank : read_bank;
-            wire [7:0]  handoff_set = fill_first ? fill_set : read_set;
-            wire [31:0] handoff_tag = fill_first ? fill_tag : read_tag;
-            wire [41:0] handoff_home = fill_first ? fill_home : read_home;
+            // A one-beat record with no occupant before it hands off with
+            // its header still on the fill bus
+            wire        handoff_bank = occ_valid ? read_bank : fill_bank;
+            wire [7:0]  handoff_set = occ_valid ? read_set : fill_set;
+            wire [31:0] handoff_tag = occ_valid ? read_tag : fill_tag;
+            wire [41:0] handoff_home = occ_valid ? read_home : fill_home;
 
             // Split at the 4 KB boundary, which only the last eight beats of a page can cross
             wire [3:0] read_end_low = {1'b0, handoff_home[2:0]} + {1'b0, read_beats};
@@ -456,7 +535,7 @@ module lce_apply #(
                     case (disp_state)
                         D_EMPTY: begin
                             if (handoff)
-                                disp_state <= (read_checked || check_valid[p]) ? D_READY : D_CHECK;
+                                disp_state <= handoff_checked ? D_READY : D_CHECK;
                             else if (start_skip)
                                 disp_state <= D_RETIRE;
                         end
@@ -500,7 +579,7 @@ module lce_apply #(
 
             always @(posedge clk) begin
                 if (handoff) begin
-                    disp_pass <= check_valid[p] ? check_pass[p] : read_pass;
+                    disp_pass <= occ_checked ? occ_pass : check_pass[p];
                     disp_slot <= read_slot;
                 end else if (start_skip) begin
                     disp_pass <= 1'b0;

@@ -31,6 +31,7 @@ module lce_partition #(
     output wire         ap_desc_crc_ok,
     input  wire         ap_skip,
     input  wire         ap_read,
+    input  wire         ap_hold,
     output reg          ap_fill_valid,
     output reg  [511:0] ap_fill_data,
     output reg          ap_fill_first,
@@ -156,15 +157,25 @@ module lce_partition #(
     reg  [8:0] apply_ptr;
     wire       ring_full = (append_ptr[8] != apply_ptr[8]) & (append_ptr[7:0] == apply_ptr[7:0]);
 
-    // Track the flush buffer
+    // Track the flush buffer. fb_level counts the beat read from the ring
+    // for it and not yet landed as well, so that a record is offered as its
+    // last beat is read and its burst frees the buffer before the next
+    // flush slot, with a cycle to spare for a marker taken first. A
+    // one-beat record, whose burst would then wait for that beat, is
+    // offered once fb_one shows its beat in the buffer or landing there.
     reg  [1:0] fb_head;
     reg  [1:0] fb_tail;
     reg  [2:0] fb_count;
+    reg  [2:0] fb_level;
+    reg        fb_one;
 
-    // Track the apply reader
+    // Track the apply reader: the record being read, with the beats it has
+    // left after this one, and one record whose read was asked for meanwhile
     reg        ap_reading;
-    reg  [3:0] ap_left;
+    reg  [2:0] ap_left;
     reg        ap_first;
+    reg        ap_queued;
+    reg  [2:0] ap_queued_beats;
     reg  [2:0] ab_head;
     reg  [2:0] ab_tail;
     reg  [3:0] ab_count;
@@ -172,8 +183,9 @@ module lce_partition #(
     // Choose the next access
     wire append_next = (phase == 2'd2) & (stage_count != 3'd0) & !ring_full;
     wire flush_next = (phase == 2'd0) & (flush_ptr != append_ptr) & ((fb_count != 3'd4) | fl_pop);
-    wire apply_next = (phase == 2'd1) & ap_reading & (ab_count + {3'd0, ap_fill_valid} < 4'd8);
-    wire apply_done = apply_next & (ap_left == 4'd1);
+    // The applier holds the reads while a filled record waits to be taken
+    wire apply_next = (phase == 2'd1) & ap_reading & !ap_hold & (ab_count + {3'd0, ap_fill_valid} < 4'd8);
+    wire apply_done = apply_next & (ap_left == 3'd0);
 
     reg access_flush;
     reg access_apply;
@@ -215,7 +227,7 @@ module lce_partition #(
 
     always @(posedge clk) begin
         access_first <= ap_first;
-        access_last <= ap_left == 4'd1;
+        access_last <= ap_left == 3'd0;
         return_first <= access_first;
         return_last <= access_last;
         ap_fill_first <= return_first;
@@ -264,6 +276,8 @@ module lce_partition #(
             fb_head <= 2'd0;
             fb_tail <= 2'd0;
             fb_count <= 3'd0;
+            fb_level <= 3'd0;
+            fb_one <= 1'b0;
         end else begin
             if (return_flush)
                 fb_tail <= fb_tail + 2'd1;
@@ -273,31 +287,43 @@ module lce_partition #(
                 fb_count <= fb_count + 3'd1;
             else if (!return_flush & fl_pop)
                 fb_count <= fb_count - 3'd1;
+            if (flush_next & !fl_pop)
+                fb_level <= fb_level + 3'd1;
+            else if (!flush_next & fl_pop)
+                fb_level <= fb_level - 3'd1;
+            fb_one <= (fb_level > 3'd1) | ((fb_level == 3'd1) & !fl_pop);
         end
     end
 
     // Offer the head record to flush: a record of up to four beats once all
     // of it is in the flush buffer, a longer one once its first four beats
-    // are there and its last beat is in the ring. Every beat of an offered
-    // record is then in the ring or the flush buffer, so its burst never
-    // waits for ring space, which only the applier frees.
+    // are there and its last beat is in the ring. A beat read from the ring
+    // counts as in the buffer: it lands there two cycles after its read,
+    // before the burst needs it.
+    // Every beat of an offered record is then in the ring or the flush
+    // buffer, so its burst never waits for ring space, which only the
+    // applier frees. The log master's start takes the descriptor, so the
+    // next one is known by the time the record's last beat leaves.
     reg        fl_started;
     reg  [2:0] fl_sent;
+    reg  [2:0] fl_sent_last;
     reg        fl_known;
     reg  [8:0] fl_desc;
     reg  [8:0] fl_base;
     reg        fl_whole;
-    wire       fl_last_pop = fl_pop & (fl_sent == fl_desc[8:6]);
+    wire       fl_last_pop = fl_pop & (fl_sent == fl_sent_last);
     wire [2:0] fl_need = (fl_desc[8:6] > 3'd2) ? 3'd4 : fl_desc[8:6] + 3'd1;
+    wire       fl_enough = (fl_desc[8:6] == 3'd0) ? fb_one : (fb_level >= fl_need);
 
     // Beats of the head record in the ring, counted from its first beat,
-    // which is the next beat to leave the flush buffer. fl_desc is that
-    // record's whenever fl_known is high; append_ptr only grows meanwhile.
+    // which is the next beat to leave the flush buffer while no record is
+    // started. fl_desc is that record's whenever fl_known is high;
+    // append_ptr only grows meanwhile.
     wire [8:0] fl_written = append_ptr - fl_base;
 
     assign fl_slot = fl_desc[5:0];
     assign fl_beats = fl_desc[8:6];
-    assign fl_valid = fl_known & !fl_started & (fb_count >= fl_need) & (fl_whole | !fl_desc[8]);
+    assign fl_valid = fl_known & !fl_started & fl_enough & (fl_whole | !fl_desc[8]);
     assign fl_data_valid = fl_started & (fb_count != 3'd0);
 
     always @(posedge clk) begin
@@ -311,26 +337,33 @@ module lce_partition #(
         end else begin
             if (fl_pop)
                 fl_base <= fl_base + 9'd1;
-            fl_whole <= fl_known & ((fl_written[8:3] != 6'd0) | (fl_written[2:0] > fl_desc[8:6]));
+            fl_whole <= fl_known & !fl_started & ((fl_written[8:3] != 6'd0) | (fl_written[2:0] > fl_desc[8:6]));
         end
     end
 
-    // Offer the head record to the applier
+    always @(posedge clk) begin
+        if (fl_start)
+            fl_sent_last <= fl_desc[8:6];
+    end
+
+    // Offer the head record to the applier. A read takes the descriptor at
+    // once, so the next one is offered while the record is still read.
     reg        ap_known;
     reg  [9:0] ap_desc;
-    wire       ap_advance = apply_done | ap_skip;
+    wire       ap_advance = ap_read | ap_skip;
 
     assign ap_desc_slot = ap_desc[5:0];
     assign ap_desc_beats = ap_desc[8:6];
     assign ap_desc_crc_ok = ap_desc[9];
-    assign ap_desc_valid = ap_known & !ap_reading;
+    assign ap_desc_valid = ap_known & !ap_queued;
 
     always @(posedge clk) begin
         ap_desc <= desc_flat[apply_index[5:0]*10 +: 10];
     end
 
     // Advance pointers. Ring space is freed beat by beat as the applier reads
-    // it, and the descriptor after the record's last read.
+    // it, and the descriptor when the applier starts the record's read or
+    // skips it.
     // Count room from the registered indices, so an entry freed at this edge
     // shows as room one cycle later
     wire [6:0] desc_tail_next = desc_tail + {6'd0, desc_valid};
@@ -352,8 +385,9 @@ module lce_partition #(
             fl_known <= 1'b0;
             ap_known <= 1'b0;
             ap_reading <= 1'b0;
-            ap_left <= 4'd0;
+            ap_left <= 3'd0;
             ap_first <= 1'b0;
+            ap_queued <= 1'b0;
         end else begin
             if (append_next)
                 append_ptr <= append_ptr + 9'd1;
@@ -376,23 +410,40 @@ module lce_partition #(
                 fl_sent <= 3'd0;
             else if (fl_pop)
                 fl_sent <= fl_sent + 3'd1;
-            if (fl_last_pop)
+            if (fl_start)
                 flush_index <= flush_index + 7'd1;
-            fl_known <= (flush_index != desc_tail) & !fl_last_pop;
+            fl_known <= (flush_index != desc_tail) & !fl_start;
 
-            // Offer a record to the applier only after flush has sent all of it
+            // Offer a record to the applier only once flush has started it.
+            // The applier reads or skips it only after its slot resolves,
+            // which needs the response of its log write, so after flush
+            // has read and sent every beat of it.
             ap_known <= (apply_index != flush_index) & !ap_advance;
 
-            if (ap_read) begin
+            // A read asked for while another record is read waits in the
+            // queue and starts in the apply slot after that record's last
+            if (ap_read & (!ap_reading | apply_done)) begin
                 ap_reading <= 1'b1;
-                ap_left <= {1'b0, ap_desc[8:6]} + 4'd1;
+                ap_left <= ap_desc[8:6];
+                ap_first <= 1'b1;
+            end else if (apply_done & ap_queued) begin
+                ap_left <= ap_queued_beats;
                 ap_first <= 1'b1;
             end else if (apply_next) begin
                 ap_reading <= !apply_done;
-                ap_left <= ap_left - 4'd1;
+                ap_left <= ap_left - 3'd1;
                 ap_first <= 1'b0;
             end
+            if (ap_read & ap_reading & !apply_done)
+                ap_queued <= 1'b1;
+            else if (apply_done)
+                ap_queued <= 1'b0;
         end
+    end
+
+    always @(posedge clk) begin
+        if (ap_read)
+            ap_queued_beats <= ap_desc[8:6];
     end
 
     // Buffer apply beats
