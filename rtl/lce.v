@@ -123,9 +123,18 @@ module lce #(
         core_rst_n_delay <= {core_rst_n_delay[1:0], core_rst_n_sync};
     end
 
+    // Copy the last stage for the port gates.
+    // The stage itself drives the whole core reset tree, too slow a net for
+    // the paths to the ports.
+    reg core_rst_n_ports;
+
+    always @(posedge core_clk) begin
+        core_rst_n_ports <= core_rst_n_delay[1];
+    end
+
     wire core_rst = ~core_rst_n_delay[2];
     wire core_rst_ahead = ~(core_rst_n_sync & core_rst_n_delay[0]);
-    wire core_ports_open = core_rst_n_sync & core_rst_n_delay[2];
+    wire core_ports_open = core_rst_n_sync & core_rst_n_ports;
     wire cfg_rst = ~cfg_rst_n_sync;
     wire dma_rst = ~dma_rst_n_sync;
 
