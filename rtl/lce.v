@@ -123,18 +123,18 @@ module lce #(
         core_rst_n_delay <= {core_rst_n_delay[1:0], core_rst_n_sync};
     end
 
-    // Copy the last stage for the port gates.
-    // The stage itself drives the whole core reset tree, too slow a net for
-    // the paths to the ports.
-    reg core_rst_n_ports;
-
-    always @(posedge core_clk) begin
-        core_rst_n_ports <= core_rst_n_delay[1];
-    end
-
     wire core_rst = ~core_rst_n_delay[2];
     wire core_rst_ahead = ~(core_rst_n_sync & core_rst_n_delay[0]);
-    wire core_ports_open = core_rst_n_sync & core_rst_n_ports;
+
+    // Open the core ports, one register per port so each sits near it.
+    // A port closes from the edge after the synchronizer's output falls and
+    // opens with the core logic, so it takes nothing that the reset loses.
+    reg [3:0] core_port_open;
+
+    always @(posedge core_clk) begin
+        core_port_open <= {4{core_rst_n_sync & core_rst_n_delay[1]}};
+    end
+
     wire cfg_rst = ~cfg_rst_n_sync;
     wire dma_rst = ~dma_rst_n_sync;
 
@@ -144,19 +144,18 @@ module lce #(
     wire log_response_ready;
     wire home_response_ready;
 
-    // Hold each ready output low from the synchronizer's output until the
-    // core logic leaves its reset, so no transfer is taken that the reset
-    // would lose. The units see the valids through the same gate, so they
-    // take nothing that the port refused.
-    wire ingest_valid = ing_tvalid & core_ports_open;
-    wire lookup_valid = lkp_valid & core_ports_open;
-    wire log_response_valid = log_bvalid & core_ports_open;
-    wire home_response_valid = home_bvalid & core_ports_open;
+    // Hold each ready output low while its port is closed.
+    // The units see the valids through the same gate, so they take nothing
+    // that the port refused.
+    wire ingest_valid = ing_tvalid & core_port_open[0];
+    wire lookup_valid = lkp_valid & core_port_open[1];
+    wire log_response_valid = log_bvalid & core_port_open[2];
+    wire home_response_valid = home_bvalid & core_port_open[3];
 
-    assign ing_tready = ingest_ready & core_ports_open;
-    assign lkp_ready = lookup_ready & core_ports_open;
-    assign log_bready = log_response_ready & core_ports_open;
-    assign home_bready = home_response_ready & core_ports_open;
+    assign ing_tready = ingest_ready & core_port_open[0];
+    assign lkp_ready = lookup_ready & core_port_open[1];
+    assign log_bready = log_response_ready & core_port_open[2];
+    assign home_bready = home_response_ready & core_port_open[3];
 
     // Scan chains are stitched in the layout
     assign scan_out = {SCAN_CHAINS{1'b0}};
