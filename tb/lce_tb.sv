@@ -1740,8 +1740,8 @@ module lce_tb;
         longint cut;
         last_core_fall = e1;
 
-        // Lookups accepted at f + 1 and f + 2 are still answered from the state before the reset
-        cut = e1 + 2;
+        // Lookups accepted at f + 1 to f + 3 are still answered from the state before the reset
+        cut = e1 + 3;
         foreach (live_holds[k]) begin
             i = rec_index(live_holds[k]);
             if (recs[i].hold_release > cut)
@@ -1815,7 +1815,7 @@ module lce_tb;
     bit latency_reported = 1'b0;
     bit lookups_stopped = 1'b0;
 
-    // A core reset keeps every lookup accepted up to f + 2 and accepts none after it, so none is dropped
+    // A core reset keeps every lookup accepted up to f + 3 and accepts none after it, so none is dropped
     always @(posedge core_clk) begin : lookup_latency
         // Match answers to requests in order
         if (lkp_rsp_valid === 1'b1 && latency_requests.size() > 0) begin
@@ -1879,6 +1879,7 @@ module lce_tb;
     int lookups_blocked = 0;
     int lookups_clear = 0;
     int lookups_late = 0;
+    int lookups_last_open = 0;
     bit lkp_first_pending = 1'b0;
 
     // Edge within the last core reset, as counted from the pin's edges
@@ -2081,9 +2082,9 @@ module lce_tb;
                 core_position(), cpl_valid, lkp_rsp_valid, log_awvalid, log_wvalid, home_awvalid, home_wvalid));
         end
 
-        // Ready outputs low from f + 3 to r + 5, power-up included
+        // Ready outputs low from f + 4 to r + 5, power-up included
         if (!core_ready_reported
-                && ((!core_rst_n && core_since_fall >= 3) || (core_rst_n && core_had_reset && core_since_rise <= 5))
+                && ((!core_rst_n && core_since_fall >= 4) || (core_rst_n && core_had_reset && core_since_rise <= 5))
                 && (ing_tready !== 1'b0 || lkp_ready !== 1'b0 || log_bready !== 1'b0 || home_bready !== 1'b0)) begin
             string what;
             core_ready_reported = 1'b1;
@@ -2299,6 +2300,8 @@ module lce_tb;
             lookups_accepted++;
             if (!core_rst_n)
                 lookups_late++;
+            if (!core_rst_n && core_since_fall == 3)
+                lookups_last_open++;
             if (lkp_first_pending && core_rst_n) begin
                 lkp_first_pending = 1'b0;
                 if (core_since_rise > 8)

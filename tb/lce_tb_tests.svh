@@ -221,11 +221,13 @@
         int write_id;
         int waited;
         int late;
+        int last_open;
 
         note("core resets of ten cycles at a read of ID and a write of ERROR, lookups in every cycle");
         lkp_rate = 100;
         core_reset_cycles = 10;
         late = lookups_late;
+        last_open = lookups_last_open;
         for (int delay = 0; delay < 8; delay++) begin
             csr_expect(REG_ID, 32'h4C43_4501);
             read_id = csr_next_id - 1;
@@ -254,10 +256,11 @@
             cycles(20);
         end
 
-        // Lookups taken at f + 1 and f + 2 must have been answered
-        note($sformatf("%0d lookups accepted after the pin fell, each answered", lookups_late - late));
-        if (lookups_late == late)
-            fail("no lookup accepted in the two edges after a core reset pin fell");
+        // Lookups taken at f + 1 to f + 3 must have been answered
+        note($sformatf("%0d lookups accepted after the pin fell, %0d of them at f + 3, each answered",
+            lookups_late - late, lookups_last_open - last_open));
+        if (lookups_last_open == last_open)
+            fail("no lookup accepted at f + 3 of a core reset");
         core_reset_cycles = 8;
         lkp_rate = 0;
         recovery_done();
