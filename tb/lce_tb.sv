@@ -898,6 +898,38 @@ module lce_tb;
         end
     endfunction
 
+    // Edge from which a released key answers clear: 64 cycles after the release's cause
+    // while at most eight releases of its bank were caused in the last 352 cycles, else
+    // 352. A skip's release has no cause edge here until the engine settles, so every
+    // such release still untimed counts as recent.
+    localparam int CLEAR_CYCLES = 64;
+    localparam int BACKLOG_CLEAR_CYCLES = 352;
+    localparam int BACKLOG_RELEASES = 8;
+    longint release_causes [2][$];
+
+    function automatic void release_caused(int i, longint at);
+        release_causes[recs[i].triple[40]].push_back(at);
+    endfunction
+
+    function automatic longint clear_edge(int i, longint at, bit untimed_recent);
+        int bank;
+        int recent;
+        int j;
+        bank = recs[i].triple[40];
+        while (release_causes[bank].size() > 0 && release_causes[bank][0] <= at - BACKLOG_CLEAR_CYCLES)
+            void'(release_causes[bank].pop_front());
+        recent = 0;
+        foreach (release_causes[bank][k])
+            if (release_causes[bank][k] <= at)
+                recent++;
+        foreach (live_holds[k]) begin
+            j = rec_index(live_holds[k]);
+            if (untimed_recent && j != i && recs[j].triple[40] == bank && recs[j].hold_release != NEVER && recs[j].hold_clear == NEVER)
+                recent++;
+        end
+        return at + (recent <= BACKLOG_RELEASES ? CLEAR_CYCLES : BACKLOG_CLEAR_CYCLES);
+    endfunction
+
     function automatic void hold_release_at(int r, longint at);
         int i;
         i = rec_index(r);
@@ -1713,7 +1745,8 @@ module lce_tb;
                                 probe_to[k] = now + 56;
                     end else begin
                         recs[i].hold_release = now;
-                        recs[i].hold_clear = now + 64;
+                        release_caused(i, now);
+                        recs[i].hold_clear = clear_edge(i, now, 1'b1);
                         foreach (probe_rec[k])
                             if (probe_rec[k] == b.ref_id && probe_kind[k] == 3)
                                 probe_to[k] = now + 56;
@@ -1751,6 +1784,8 @@ module lce_tb;
         end
         if (overflow_known_to > cut)
             overflow_known_to = cut;
+        release_causes[0].delete();
+        release_causes[1].delete();
         // A recovery-done write still in flight may land after the reset
         recovery_change(cut, recovery_done_pending ? EITHER : BLOCKED);
         recovery_done_pending = 1'b0;
@@ -3029,11 +3064,17 @@ module lce_tb;
         end while (value[14:8] != 0 && polls < 40);
         if (value[14:8] != 0)
             fail($sformatf("%s: STATUS.OPEN stays at %0d with every transaction completed", what, value[14:8]));
+        // Time the skips' releases, each caused by now
         q = cycle;
         foreach (live_holds[k]) begin
             i = rec_index(live_holds[k]);
             if (recs[i].hold_release != NEVER && recs[i].hold_clear == NEVER)
-                recs[i].hold_clear = q + 64;
+                release_caused(i, q);
+        end
+        foreach (live_holds[k]) begin
+            i = rec_index(live_holds[k]);
+            if (recs[i].hold_release != NEVER && recs[i].hold_clear == NEVER)
+                recs[i].hold_clear = clear_edge(i, q, 1'b0);
         end
         for (int p = 0; p < 4; p++) begin
             if (log_expect[p].size() > 0)
