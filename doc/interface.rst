@@ -107,8 +107,10 @@ outside core reset. A lookup answers blocked:
 * in the recovery state (from core reset, a failed marker or home write, or a
   failed second CRC check, until the recovery-done command).
 
-A lookup accepted 64 or more cycles after the last install response of every
-record of its key, with none of the above holding, answers clear. A lookup
+Once every record of its key is installed or skipped and none of the above
+holds, a lookup answers clear from the edge given in the specification
+(section Lookup timing at the ports), which is later while many releases of
+its bank wait. A lookup
 accepted in the four cycles after the record's last beat may answer either way.
 A key whose tag stays held after a failure answers blocked until the next core
 reset.
@@ -238,7 +240,7 @@ Requests                                                           Outcome
 =================================================================  =========================================================
 Lookup and insert of one key at the same edge or up to 3 later     Either answer
 Lookup 4 or more cycles after the insert's record ended            Blocked
-Lookup and release of one key at the same edge                     Either answer; lookups from 64 cycles later answer clear
+Lookup and release of one key at the same edge                     Either answer; later lookups answer clear as above
 Release and insert on one way in the same cycle                    Cannot happen: a way is chosen from valid bits, which a
                                                                    release clears only after its compare
 Release of a key whose insert is still in flight                   The release waits for the insert

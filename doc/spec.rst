@@ -342,19 +342,47 @@ answers blocked when any way or in-flight insert matches, when the overflow
 count is not zero, or in the recovery state. The count changes one cycle after
 the insert or release that changes it. An insert that overflowed at the edge
 before is counted as pending meanwhile, so it blocks at once, and a release's
-decrement only holds lookups blocked one cycle longer, within the 64 cycles
+decrement only holds lookups blocked one cycle longer, within the bound
 below.
 
 So that lookups in every cycle cannot starve inserts and releases, an insert or
 release that has waited 16 cycles takes its bank: ``lkp_ready`` is low for one
 cycle, and that cycle gives each bank one operation. ``lkp_ready`` is never low
 for two cycles in a row outside reset, so a lookup waits at most one cycle and
-is answered within four cycles of its request. Several operations can reach
-the limit together and then need a stall each, one every other cycle, so 16
-cycles is not a bound on each wait. With four inserts and four releases
-waiting for one bank, the last release reads its set about 33 cycles after it
-was queued, and a release can wait about 17 cycles more for room in the
-queue, so a key answers clear from 64 cycles after its last install response.
+is answered within four cycles of its request. A release counts its wait from
+the cycle in which it was queued.
+
+A release's cause is the last install response of its record, or the
+applier's decision to drop the record. The release reaches the queue three
+cycles later at the earliest. With a lookup of its bank in every cycle, a
+release reads its set only in the cycle after a stall. A head that has waited
+the limit also stalls lookups in the cycle of its own read, which gives the
+next release a read two cycles later, so releases read in runs of one every
+other cycle. The queue is refilled two cycles after each read, and a release
+queued during a run reaches the head after six cycles, too early to extend the
+run. A run is therefore five releases long, and the next one starts when its
+first release has waited 16 cycles, 22 cycles after the last run started. An
+insert waiting for the same bank takes every other free cycle, which gives four
+releases in 20 cycles, five cycles a release.
+
+Eight releases of one bank queued back to back all read their sets well within
+64 cycles of the last one's cause. The applier keeps up to 64 records waiting for home
+responses, so a release can find 63 of them, the applier's release register
+and a full queue ahead of it, 68 releases in all. At five cycles a release it
+reads its set about 345 cycles after its cause. A scratch bench that returned
+the home responses back to back with a lookup of the bank in every cycle
+measured the longest time from a cause to the first lookup that answers clear:
+
+==================================  ============  ===================
+Releases of one bank                No inserts    Inserts of the bank
+==================================  ============  ===================
+8                                   42            38
+16                                  73
+64                                  232           337
+64, every lookup on the other bank  51
+==================================  ============  ===================
+
+The bound on clear answers at the ports rests on these figures.
 
 The scoreboard is in the recovery state from every core reset, and after a
 failed marker write, a failed home write or a failed second CRC check, until
@@ -370,7 +398,9 @@ Case                                                       Answer
 =========================================================  ======================================
 Lookup accepted at edge n                                  ``lkp_rsp_valid`` high at edge n + 3
 Key's record: last beat accepted at edge m, CRC good       blocked from lookups accepted at m + 4
-Key's last install response accepted at edge r             clear from lookups accepted at r + 64,
+Release of the key caused at edge r, at most eight          clear from lookups accepted at r + 64,
+releases of its bank caused from r - 351 to r               if nothing else holds the key
+Release of the key caused at edge r, any backlog           clear from lookups accepted at r + 352,
                                                            if nothing else holds the key
 Lookup accepted between m and m + 3                        either answer
 Recovery state                                             blocked
@@ -442,13 +472,15 @@ Reset          Minimum low time          Effect
 core_rst_n     8 core_clk cycles         Empties rings, buffers, slots, the scoreboard and its queues,
                                          and returns the registers to their reset values. The
                                          scoreboard enters the recovery state. The core logic takes
-                                         the reset at the third core_clk edge after the pin falls.
-                                         ``ing_tready``, ``cpl_valid``, ``lkp_ready``,
-                                         ``lkp_rsp_valid`` and both masters' ``awvalid`` and
-                                         ``wvalid`` are low from that edge until the third edge
-                                         after the pin rises, so no lookup is accepted from that
-                                         edge until the reset ends. Lookups accepted in the two
-                                         core_clk cycles before that edge get no answer. The
+                                         the reset from the sixth core_clk edge after the pin falls
+                                         to the fifth edge after it rises. ``ing_tready``,
+                                         ``lkp_ready`` and both masters' ``bready`` are low from the
+                                         fourth edge after the pin falls to the fifth edge after it
+                                         rises. A lookup accepted before that is answered three
+                                         edges later, from the state before the reset.
+                                         ``cpl_valid``, ``lkp_rsp_valid`` and both masters'
+                                         ``awvalid`` and ``wvalid`` are low from the seventh edge
+                                         after the pin falls to the sixth edge after it rises. The
                                          AXI4-Lite slave accepts nothing while the core domain is
                                          in reset.
 cfg_rst_n      4 cfg_clk cycles          Clears the AXI4-Lite slave's handshake state. An access in
