@@ -96,16 +96,18 @@ module lce_scoreboard (
     reg [4:0]       inf_wait [0:DEPTH-1];
     reg [DEPTH-1:0] inf_younger [0:DEPTH-1];
 
-    // Release queue, head only. Each entry keeps a mask of the in-flight
-    // inserts of its bank, set and tag that were there when it was queued.
-    reg [1:0]       rq_head;
-    reg [1:0]       rq_tail;
-    reg [2:0]       rq_count;
+    // Release queue in fixed entries, with an age matrix so that each
+    // bank's releases read oldest first and a release of one bank never
+    // waits behind one of the other. Each entry keeps a mask of the
+    // in-flight inserts of its bank, set and tag that were there when it
+    // was queued.
+    reg [DEPTH-1:0] rq_valid;
     reg [DEPTH-1:0] rq_bank;
     reg [7:0]       rq_set [0:DEPTH-1];
     reg [31:0]      rq_tag [0:DEPTH-1];
     reg [4:0]       rq_wait [0:DEPTH-1];
     reg [DEPTH-1:0] rq_ahead [0:DEPTH-1];
+    reg [DEPTH-1:0] rq_younger [0:DEPTH-1];
 
     // Release in its compare cycle, and the clear it made last
     reg        cmp_valid;
@@ -166,13 +168,66 @@ module lce_scoreboard (
         end
     end
 
-    // Release head may read when its earlier inserts have landed
-    wire        head_bank = rq_bank[rq_head];
-    wire [7:0]  head_set = rq_set[rq_head];
-    wire [31:0] head_tag = rq_tag[rq_head];
-    wire        head_ok = (rq_count != 3'd0) && (rq_ahead[rq_head] == {DEPTH{1'b0}}) && !busy[head_bank];
-    wire        head_contended = head_ok && insert_waiting[head_bank];
-    wire        release_go = head_ok && (!insert_waiting[head_bank] || release_turn[head_bank]);
+    // Find the oldest release of each bank. It may read once its earlier
+    // inserts have landed, and takes the bank on its turn.
+    reg [DEPTH-1:0] rq_oldest [0:1];
+    reg [DEPTH-1:0] rq_of_bank [0:1];
+    reg [DEPTH-1:0] rq_has_older;
+    reg [DEPTH-1:0] rq_clear;
+    reg [1:0]       release_ok;
+    reg [1:0]       release_can;
+
+    always @(*) begin
+        for (i = 0; i < DEPTH; i = i + 1)
+            rq_clear[i] = rq_ahead[i] == {DEPTH{1'b0}};
+        for (j = 0; j < 2; j = j + 1) begin
+            rq_of_bank[j] = rq_valid & ~(rq_bank ^ {DEPTH{j[0]}});
+            rq_has_older = {DEPTH{1'b0}};
+            for (i = 0; i < DEPTH; i = i + 1) begin
+                if (rq_of_bank[j][i])
+                    rq_has_older = rq_has_older | rq_younger[i];
+            end
+            rq_oldest[j] = rq_of_bank[j] & ~rq_has_older;
+            release_ok[j] = ((rq_oldest[j] & rq_clear) != {DEPTH{1'b0}}) && !busy[j];
+            release_can[j] = release_ok[j] && (!insert_waiting[j] || release_turn[j]);
+        end
+    end
+
+    // Read one release a cycle, the older one when both banks can
+    reg bank_one_older;
+
+    always @(*) begin
+        bank_one_older = 1'b0;
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            if (rq_oldest[1][i] && (rq_younger[i] & rq_oldest[0]) != {DEPTH{1'b0}})
+                bank_one_older = 1'b1;
+        end
+    end
+
+    wire            release_go = release_can[0] || release_can[1];
+    wire            release_bank = release_can[1] && (!release_can[0] || bank_one_older);
+    wire [1:0]      release_take = {release_go && release_bank, release_go && !release_bank};
+    wire [DEPTH-1:0] release_pick = release_go ? (release_bank ? rq_oldest[1] : rq_oldest[0]) : {DEPTH{1'b0}};
+    reg  [7:0]      pick_release_set;
+    reg  [31:0]     pick_release_tag;
+
+    always @(*) begin
+        pick_release_set = 8'd0;
+        pick_release_tag = 32'd0;
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            if (release_pick[i]) begin
+                pick_release_set = pick_release_set | rq_set[i];
+                pick_release_tag = pick_release_tag | rq_tag[i];
+            end
+        end
+    end
+
+    // Pass the turn on at each contended edge of a bank, but keep a
+    // release's turn when the other bank's release read instead
+    wire [1:0] release_turn_next;
+
+    assign release_turn_next[0] = release_turn[0] ^ (release_ok[0] && insert_waiting[0] && (release_take[0] || !release_turn[0]));
+    assign release_turn_next[1] = release_turn[1] ^ (release_ok[1] && insert_waiting[1] && (release_take[1] || !release_turn[1]));
 
     // Insert of each bank: first free way, or the overflow count
     reg [1:0] insert_go;
@@ -181,7 +236,7 @@ module lce_scoreboard (
 
     always @(*) begin
         for (j = 0; j < 2; j = j + 1) begin
-            insert_go[j] = insert_waiting[j] && !busy[j] && !(release_go && head_bank == j[0]);
+            insert_go[j] = insert_waiting[j] && !busy[j] && !release_take[j];
             insert_full[j] = &pick_row[j];
             insert_way[j] = 4'd0;
             for (w = 3; w >= 0; w = w - 1) begin
@@ -213,10 +268,10 @@ module lce_scoreboard (
                 ram_enable[j] = 4'hF;
                 ram_write[j] = 4'h0;
                 ram_address[j] = look1_set;
-            end else if (release_go && head_bank == j[0]) begin
+            end else if (release_take[j]) begin
                 ram_enable[j] = 4'hF;
                 ram_write[j] = 4'h0;
-                ram_address[j] = head_set;
+                ram_address[j] = pick_release_set;
             end else begin
                 ram_enable[j] = insert_write[j] ? insert_way[j] : 4'h0;
                 ram_write[j] = insert_write[j] ? insert_way[j] : 4'h0;
@@ -378,32 +433,42 @@ module lce_scoreboard (
             new_ahead[i] = inf_keep[i] && inf_bank[i] == rel_bank && inf_set[i] == rel_set && inf_tag[i] == rel_tag;
     end
 
-    always @(posedge clk) begin
-        if (rst) begin
-            rq_head <= 2'd0;
-            rq_tail <= 2'd0;
-            rq_count <= 3'd0;
-        end else begin
-            if (release_go)
-                rq_head <= rq_head + 2'd1;
-            if (release_accept)
-                rq_tail <= rq_tail + 2'd1;
-            rq_count <= rq_count + {2'd0, release_accept} - {2'd0, release_go};
+    // Queue a release in the first free entry
+    reg [DEPTH-1:0] rq_allocate;
+
+    always @(*) begin
+        rq_allocate = {DEPTH{1'b0}};
+        for (i = DEPTH - 1; i >= 0; i = i - 1) begin
+            if (!rq_valid[i]) begin
+                rq_allocate = {DEPTH{1'b0}};
+                rq_allocate[i] = release_accept;
+            end
         end
+    end
+
+    wire [DEPTH-1:0] rq_valid_next = (rq_valid & ~release_pick) | rq_allocate;
+
+    always @(posedge clk) begin
+        if (rst)
+            rq_valid <= {DEPTH{1'b0}};
+        else
+            rq_valid <= rq_valid_next;
     end
 
     always @(posedge clk) begin
         for (i = 0; i < DEPTH; i = i + 1) begin
-            if (release_accept && rq_tail == i[1:0]) begin
+            if (rq_allocate[i]) begin
                 rq_bank[i] <= rel_bank;
                 rq_set[i] <= rel_set;
                 rq_tag[i] <= rel_tag;
                 rq_wait[i] <= 5'd0;
                 rq_ahead[i] <= new_ahead;
+                rq_younger[i] <= {DEPTH{1'b0}};
             end else begin
                 rq_ahead[i] <= rq_ahead[i] & ~landed;
                 if (rq_wait[i] != STARVE_LIMIT)
                     rq_wait[i] <= rq_wait[i] + 5'd1;
+                rq_younger[i] <= rq_younger[i] | rq_allocate;
             end
         end
     end
@@ -411,8 +476,8 @@ module lce_scoreboard (
     always @(posedge clk) begin
         if (rst)
             release_turn <= 2'b00;
-        else if (head_contended)
-            release_turn[head_bank] <= !release_turn[head_bank];
+        else
+            release_turn <= release_turn_next;
     end
 
     always @(posedge clk) begin
@@ -424,9 +489,9 @@ module lce_scoreboard (
 
     always @(posedge clk) begin
         if (release_go) begin
-            cmp_bank <= head_bank;
-            cmp_set <= head_set;
-            cmp_tag <= head_tag;
+            cmp_bank <= release_bank;
+            cmp_set <= pick_release_set;
+            cmp_tag <= pick_release_tag;
         end
     end
 
@@ -435,9 +500,9 @@ module lce_scoreboard (
     reg starved;
 
     always @(*) begin
-        starved = (rq_count != 3'd0) && (rq_wait[rq_head] == STARVE_LIMIT);
+        starved = 1'b0;
         for (i = 0; i < DEPTH; i = i + 1) begin
-            if (inf_valid[i] && inf_wait[i] == STARVE_LIMIT)
+            if ((inf_valid[i] && inf_wait[i] == STARVE_LIMIT) || (rq_valid[i] && rq_wait[i] == STARVE_LIMIT))
                 starved = 1'b1;
         end
     end
@@ -445,7 +510,6 @@ module lce_scoreboard (
     wire [2:0] inf_count_next = {2'd0, inf_valid[0]} + {2'd0, inf_valid[1]} + {2'd0, inf_valid[2]} + {2'd0, inf_valid[3]}
                               - {2'd0, landed[0]} - {2'd0, landed[1]} - {2'd0, landed[2]} - {2'd0, landed[3]}
                               + {2'd0, insert_accept};
-    wire [2:0] rq_count_next = rq_count + {2'd0, release_accept} - {2'd0, release_go};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -457,7 +521,7 @@ module lce_scoreboard (
             lkp_ready <= !(lkp_ready && starved);
             ins_ready <= inf_count_next != 3'd4;
             ins_free <= 3'd4 - inf_count_next;
-            rel_ready <= rq_count_next != 3'd4;
+            rel_ready <= rq_valid_next != {DEPTH{1'b1}};
         end
     end
 
