@@ -519,8 +519,9 @@ module lce_ingest #(
     // beat landed two edges ago, now in its check cycle, of the beat landed
     // at the last edge, and of the beat offered now. A beat counts when it
     // ends a record by its length: a record cut short by ing_tlast fails its
-    // CRC. ins_free counts the entries free after the last edge, an insert
-    // from the edge that accepts it, so every insert finds ins_ready high.
+    // CRC. ins_free counts the entries free after the last edge and those
+    // sure to land at this edge, an insert from the edge that accepts it, so
+    // every insert finds ins_ready high.
     reg  end_checked;
     wire end_landed = m_fresh & m_length_end;
     wire free_one = ins_free != 3'd0;

@@ -511,6 +511,20 @@ module lce_scoreboard (
                               - {2'd0, landed[0]} - {2'd0, landed[1]} - {2'd0, landed[2]} - {2'd0, landed[3]}
                               + {2'd0, insert_accept};
 
+    // Count the banks whose oldest insert is sure to land at the next edge:
+    // an insert waits there, no lookup takes the bank and no release has the
+    // turn. ins_free counts those entries as free already, because ingest
+    // promises room for inserts two edges ahead and each one lands by then.
+    reg  [1:0] land_sure;
+
+    always @(*) begin
+        for (j = 0; j < 2; j = j + 1) begin
+            land_sure[j] = ((|(inf_keep & ~(inf_bank ^ {DEPTH{j[0]}}))) || (insert_accept && ins_bank == j[0]))
+                        && !(lkp_accept && key_bank == j[0])
+                        && !(release_turn_next[j] && rq_valid_next != {DEPTH{1'b0}});
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             lkp_ready <= 1'b0;
@@ -520,7 +534,7 @@ module lce_scoreboard (
         end else begin
             lkp_ready <= !(lkp_ready && starved);
             ins_ready <= inf_count_next != 3'd4;
-            ins_free <= 3'd4 - inf_count_next;
+            ins_free <= 3'd4 - inf_count_next + {2'd0, land_sure[0]} + {2'd0, land_sure[1]};
             rel_ready <= rq_valid_next != {DEPTH{1'b1}};
         end
     end
