@@ -57,6 +57,13 @@ module lce_apply #(
     localparam P = NUM_PARTITIONS;
     localparam ENGINES = (NUM_PARTITIONS + 1) / 2;
 
+    // Records waiting for home responses, in each partition. Below four
+    // partitions a four-beat record can come every 12 cycles, so responses
+    // after 200 cycles keep about 17 waiting, while at four the log master
+    // gives each partition at most a quarter of its beats, about 12 records.
+    localparam PENDING_DEPTH = (NUM_PARTITIONS == 4) ? 16 : 32;
+    localparam PENDING_BITS = (NUM_PARTITIONS == 4) ? 4 : 5;
+
     localparam [1:0] D_EMPTY  = 2'd0;
     localparam [1:0] D_CHECK  = 2'd1;
     localparam [1:0] D_READY  = 2'd2;
@@ -350,12 +357,12 @@ module lce_apply #(
             reg  [2:0]  disp_first_len;
             reg  [2:0]  disp_second_len;
 
-            wire [48*16-1:0] pending_entry;
-            reg  [15:0] pending_error;
-            reg         pending_full;
-            reg  [4:0]  pending_write;
-            reg  [4:0]  pending_response;
-            reg  [4:0]  pending_head;
+            wire [48*PENDING_DEPTH-1:0] pending_entry;
+            reg  [PENDING_DEPTH-1:0]    pending_error;
+            reg                         pending_full;
+            reg  [PENDING_BITS:0]       pending_write;
+            reg  [PENDING_BITS:0]       pending_response;
+            reg  [PENDING_BITS:0]       pending_head;
             reg         response_half;
             reg         response_error;
 
@@ -599,31 +606,32 @@ module lce_apply #(
 
             // Records waiting for home responses, which return in order
             wire pending_push = pick_grant[p] && disp_write;
-            wire [46:0] head_entry = pending_entry[48*pending_head[3:0] +: 47];
-            wire        response_split = pending_entry[48*pending_response[3:0] + 47];
+            wire [46:0] head_entry = pending_entry[48*pending_head[PENDING_BITS-1:0] +: 47];
+            wire        response_split = pending_entry[48*pending_response[PENDING_BITS-1:0] + 47];
             wire head_retire = retire_grant[p] && head_complete;
             wire response_last = !response_split || response_half;
 
-            // Count bursts whose AW was accepted, so a response without one is ignored
-            reg [5:0] bursts_out;
+            // Count bursts whose AW was accepted, so a response without one
+            // is ignored. Every record has up to two, all of them pending.
+            reg [PENDING_BITS+1:0] bursts_out;
 
             always @(posedge clk) begin
                 if (rst)
-                    bursts_out <= 6'd0;
+                    bursts_out <= {(PENDING_BITS+2){1'b0}};
                 else
-                    bursts_out <= bursts_out + {5'd0, aw_burst_sent && aw_burst_part == p} - {5'd0, response_hit[p]};
+                    bursts_out <= bursts_out + {{(PENDING_BITS+1){1'b0}}, aw_burst_sent && aw_burst_part == p} - {{(PENDING_BITS+1){1'b0}}, response_hit[p]};
             end
 
-            assign response_hit[p] = b_valid && (b_id == p) && (bursts_out != 6'd0);
+            assign response_hit[p] = b_valid && (b_id == p) && (bursts_out != {(PENDING_BITS+2){1'b0}});
 
             genvar entry;
-            for (entry = 0; entry < 16; entry = entry + 1) begin : gen_pending
+            for (entry = 0; entry < PENDING_DEPTH; entry = entry + 1) begin : gen_pending
                 wire       entry_clk;
                 reg [47:0] entry_value;
 
                 lce_clock_gate u_entry_gate (
                     .clk        (clk),
-                    .enable     (pending_push && pending_write[3:0] == entry),
+                    .enable     (pending_push && pending_write[PENDING_BITS-1:0] == entry),
                     .test_enable(scan_en),
                     .gated_clk  (entry_clk)
                 );
@@ -636,33 +644,34 @@ module lce_apply #(
             end
 
             // Count the entries in use a cycle ahead, for the pick
-            wire [4:0] pending_write_next = pending_write + {4'd0, pending_push};
-            wire [4:0] pending_head_next = pending_head + {4'd0, head_retire};
+            wire [PENDING_BITS:0] pending_write_next = pending_write + {{PENDING_BITS{1'b0}}, pending_push};
+            wire [PENDING_BITS:0] pending_head_next = pending_head + {{PENDING_BITS{1'b0}}, head_retire};
+            wire [PENDING_BITS:0] pending_used_next = pending_write_next - pending_head_next;
 
             always @(posedge clk) begin
                 if (rst)
                     pending_full <= 1'b0;
                 else
-                    pending_full <= (pending_write_next - pending_head_next) == 5'd16;
+                    pending_full <= pending_used_next == PENDING_DEPTH[PENDING_BITS:0];
             end
 
             always @(posedge clk) begin
                 if (response_hit[p] && response_last)
-                    pending_error[pending_response[3:0]] <= response_error || b_error;
+                    pending_error[pending_response[PENDING_BITS-1:0]] <= response_error || b_error;
             end
 
             always @(posedge clk) begin
                 if (rst) begin
-                    pending_write <= 5'd0;
-                    pending_response <= 5'd0;
-                    pending_head <= 5'd0;
+                    pending_write <= {(PENDING_BITS+1){1'b0}};
+                    pending_response <= {(PENDING_BITS+1){1'b0}};
+                    pending_head <= {(PENDING_BITS+1){1'b0}};
                     response_half <= 1'b0;
                     response_error <= 1'b0;
                 end else begin
                     pending_write <= pending_write_next;
                     pending_head <= pending_head_next;
                     if (response_hit[p] && response_last) begin
-                        pending_response <= pending_response + 5'd1;
+                        pending_response <= pending_response + {{PENDING_BITS{1'b0}}, 1'b1};
                         response_half <= 1'b0;
                         response_error <= 1'b0;
                     end else if (response_hit[p]) begin
@@ -674,7 +683,7 @@ module lce_apply #(
 
             // Retire a completed home record first, else the dispose stage
             assign retire_request[p] = head_complete || (disp_state == D_RETIRE);
-            assign retire_release[p] = head_complete ? !pending_error[pending_head[3:0]] : (disp_pass && !disp_hold);
+            assign retire_release[p] = head_complete ? !pending_error[pending_head[PENDING_BITS-1:0]] : (disp_pass && !disp_hold);
             assign retire_slot[6*p +: 6] = head_complete ? head_entry[46:41] : disp_slot;
             assign retire_bank[p] = head_complete ? head_entry[40] : disp_bank;
             assign retire_set[8*p +: 8] = head_complete ? head_entry[39:32] : disp_set;
