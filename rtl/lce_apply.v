@@ -877,14 +877,80 @@ module lce_apply #(
     reg  [511:0] w_skid_data;
     reg          w_skid_last;
 
-    wire cur_data_valid = |(ap_data_valid & cur_select);
+    // Head beat of each partition for the W jobs
+    wire [P-1:0]     lane_valid;
+    wire [512*P-1:0] lane_data;
+
+    wire cur_data_valid = |(lane_valid & cur_select);
     wire w_step = cur_valid && cur_data_valid && (cur_discard || !w_skid_valid);
     wire w_load = w_step && !cur_discard;
     wire cur_last = cur_index == cur_beats;
     wire cur_advance = !cur_valid || (w_step && cur_last);
     wire w_queue_pop = cur_advance && (w_queue_count != 2'd0);
+    wire [P-1:0] lane_take = cur_select & {P{w_step}};
 
-    assign ap_pop = cur_select & {P{w_step}};
+    // Below four partitions, move up to three beats of each partition out
+    // of its apply buffer ahead of their W job. An eight-beat record fills
+    // that buffer, and its home write starts six cycles after its last beat
+    // lands, so without them the next record's reads would stop for three
+    // turns. At four partitions the log master leaves each partition those
+    // turns, and W takes the beats from the buffer itself.
+    genvar lane;
+    generate
+        if (P < 4) begin : gen_hold
+            for (lane = 0; lane < P; lane = lane + 1) begin : gen_lane
+                reg  [1:0]  hold_head;
+                reg  [1:0]  hold_tail;
+                reg  [1:0]  hold_count;
+                wire [1535:0] hold_flat;
+                wire hold_pull = ap_data_valid[lane] && (hold_count != 2'd3 || lane_take[lane]);
+
+                assign ap_pop[lane] = hold_pull;
+                assign lane_valid[lane] = hold_count != 2'd0;
+                assign lane_data[512*lane +: 512] = hold_flat[512*hold_head +: 512];
+
+                genvar entry;
+                for (entry = 0; entry < 3; entry = entry + 1) begin : gen_entry
+                    wire        entry_clk;
+                    reg [511:0] entry_value;
+
+                    lce_clock_gate u_entry_gate (
+                        .clk        (clk),
+                        .enable     (hold_pull && hold_tail == entry),
+                        .test_enable(scan_en),
+                        .gated_clk  (entry_clk)
+                    );
+
+                    always @(posedge entry_clk) begin
+                        entry_value <= ap_data[512*lane +: 512];
+                    end
+
+                    assign hold_flat[512*entry +: 512] = entry_value;
+                end
+
+                always @(posedge clk) begin
+                    if (rst) begin
+                        hold_head <= 2'd0;
+                        hold_tail <= 2'd0;
+                        hold_count <= 2'd0;
+                    end else begin
+                        if (hold_pull)
+                            hold_tail <= (hold_tail == 2'd2) ? 2'd0 : hold_tail + 2'd1;
+                        if (lane_take[lane])
+                            hold_head <= (hold_head == 2'd2) ? 2'd0 : hold_head + 2'd1;
+                        if (hold_pull && !lane_take[lane])
+                            hold_count <= hold_count + 2'd1;
+                        else if (!hold_pull && lane_take[lane])
+                            hold_count <= hold_count - 2'd1;
+                    end
+                end
+            end
+        end else begin : gen_direct
+            assign ap_pop = lane_take;
+            assign lane_valid = ap_data_valid;
+            assign lane_data = ap_data;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (w_queue_push)
@@ -943,7 +1009,7 @@ module lce_apply #(
         w_source = 512'd0;
         for (r = 0; r < P; r = r + 1) begin
             if (cur_select[r])
-                w_source = w_source | ap_data[512*r +: 512];
+                w_source = w_source | lane_data[512*r +: 512];
         end
     end
 
