@@ -24,7 +24,7 @@ FLOW_DIR = $(BUILD)/flow/$(VARIANT)
 STAGE = scripts/run_stage
 FLOW_COMMON = flow/config.tcl flow/stage.tcl $(FUNC_SDC)
 
-.PHONY: ci-base ci-short feed-points check-feed-points signoff synth synth-counts floorplan place cts grt route eco gds check-floorplan check-floorplan-case check-slack-case slvt-share-case slvt-share early model ci scan-plan versions clean-flow
+.PHONY: ci-base ci-short feed-points check-feed-points signoff synth synth-counts floorplan place cts grt route eco gds check-floorplan check-floorplan-case check-slack-case bench-rates-case slvt-share-case slvt-share early model ci scan-plan versions clean-flow
 
 # Synthesis
 synth:
@@ -151,6 +151,12 @@ check-slack-case:
 	@if $(PYTHON) scripts/check_slack tests/cases/slack_bad.log /dev/null placed_slack setup; then \
 	    echo "check-slack-case: the check passed a negative slack"; exit 1; \
 	else echo "check-slack-case: the check failed the negative slack, as it must"; fi
+
+# The rate check must fail on a log with an unlisted miss and a lost completion
+bench-rates-case:
+	@if $(PYTHON) scripts/check_rates tests/cases/rates_bad.log signoff/pending; then \
+	    echo "bench-rates-case: the check passed an unlisted miss"; exit 1; \
+	else echo "bench-rates-case: the check failed the unlisted miss, as it must"; fi
 
 # Continuous integration: sources, bench and mutants, both revisions through
 # placement with their checks and on through routing to GDS side by side, the
