@@ -1,4 +1,4 @@
-// Ring and ingest rates at one, two and three partitions
+// Ring and ingest rates at one to four partitions
 
 `timescale 1ns / 1ps
 
@@ -452,6 +452,7 @@ module lce_rates_lane #(
         run_case(1, 4, 0, 400);
         run_case(1, 8, 0, 400);
         run_case(4, 4, 0, 400);
+        run_case(4, 8, 0, 400);
 
         // Responses after 200 cycles, where 64 slots and 64 ring records cover about 650 cycles of traffic
         if (PARTITIONS == 1)
@@ -465,8 +466,8 @@ module lce_rates_tb;
     logic core_clk = 1'b0;
     logic cfg_clk = 1'b0;
     logic dma_clk = 1'b0;
-    logic [2:0] finished;
-    int misses [3];
+    logic [3:0] finished;
+    int misses [4];
 
     lce_rates_lane #(.PARTITIONS(1)) one (.core_clk(core_clk), .cfg_clk(cfg_clk), .dma_clk(dma_clk),
         .finished(finished[0]), .misses(misses[0]));
@@ -474,6 +475,8 @@ module lce_rates_tb;
         .finished(finished[1]), .misses(misses[1]));
     lce_rates_lane #(.PARTITIONS(3)) three (.core_clk(core_clk), .cfg_clk(cfg_clk), .dma_clk(dma_clk),
         .finished(finished[2]), .misses(misses[2]));
+    lce_rates_lane #(.PARTITIONS(4)) four (.core_clk(core_clk), .cfg_clk(cfg_clk), .dma_clk(dma_clk),
+        .finished(finished[3]), .misses(misses[3]));
 
     // core_clk 851 ps, cfg_clk divided by two with rising edges aligned, dma_clk 1 ns
     initial
@@ -493,13 +496,13 @@ module lce_rates_tb;
 
     initial begin
         fork
-            wait (finished === 3'b111);
+            wait (finished === 4'b1111);
             #(0.851 * 80000);
         join_any
-        if (finished !== 3'b111)
+        if (finished !== 4'b1111)
             $display("BENCH FAIL: watchdog after 80000 core_clk cycles");
-        else if (misses[0] + misses[1] + misses[2] > 0)
-            $display("BENCH FAIL: %0d rates or completions missed", misses[0] + misses[1] + misses[2]);
+        else if (misses[0] + misses[1] + misses[2] + misses[3] > 0)
+            $display("BENCH FAIL: %0d rates or completions missed", misses[0] + misses[1] + misses[2] + misses[3]);
         else
             $display("BENCH PASS");
         $finish;
