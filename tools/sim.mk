@@ -78,7 +78,7 @@ bench-random-start: $(BENCH_PROGRAM)
 	done; \
 	echo "$$failed failed"; [ $$failed -eq 0 ]
 
-# Rate bench: one engine each at one, two and three partitions, built apart because
+# Rate bench: one engine each at one, two, three and four partitions, built apart because
 # the sign-off bench may not set parameters. Every rate must reach 99% of its goal,
 # or stand in the pending list as a miss.
 RATES_DIR ?= build/rates
