@@ -220,6 +220,15 @@ Wrappers hold every macro (``lce_sram_ring``, ``lce_sram_tag``,
 because the kit's models OR a write into the old word and the kit's register
 file model has one port where its LEF has two.
 
+The block is planned at about 84,000 cells, and sign-off allows the
+synthesized netlist 1.5 times that, 126,000 cells with buffers and ties aside.
+The netlist at ``NUM_PARTITIONS`` = 4 has 130,750 such cells (131,228 in all),
+1.56 times the plan, so the block misses its planned size by 4,750 cells, 3.8%
+over the bar. Most of the cells hold or select the 512-bit entries of the
+staging, flush and apply buffers, whose 64 entries take 32,768 of the
+53,218 flip-flops. The miss stands in ``signoff/pending`` as
+``lce:size:cells``.
+
 Ring and schedule
 ~~~~~~~~~~~~~~~~~
 
@@ -243,8 +252,9 @@ reset too, so it knows each cycle which partition's beat arrives without a
 select from the partitions.
 
 A ring holds at most 64 records, and their descriptors (slot, counted
-length, CRC result) sit in a 64-entry table beside it. Ring space and a
-descriptor are freed when the applier has read or skipped the record.
+length, CRC result) sit in a 64-entry table beside it. A descriptor is freed
+when the applier starts to read or skips its record, and ring space as the
+applier reads each beat or skips the record.
 
 Buffers
 ~~~~~~~
@@ -254,11 +264,19 @@ Buffer              Beats  Sizing
 ==================  =====  =========================================================
 staging             4      The workload's four-beat record arrives in four cycles
                            and drains at one beat in three, so at most three wait
-flush               4      A four-beat record is sent to the log as one unbroken
-                           burst. A longer record starts once four beats wait and
-                           can leave gaps in its W beats.
+flush               4      A record is offered to the log master only when every
+                           beat of it is in the ring or the flush buffer, so its
+                           burst never waits for ring space. A record of up to four
+                           beats is offered once all its beats are read from the
+                           ring, and goes out as one unbroken burst. A longer record
+                           is offered once its first four beats are read and its
+                           last beat is written into the ring, and its later W
+                           beats follow the flush reads, one in three cycles.
 apply               8      The whole record is re-checked before any of it is
-                           written to its home
+                           written to its home. Below four partitions each
+                           partition also has a hold of three beats that empties
+                           the buffer ahead of the home write, so a partition can
+                           read an eight-beat record in every eight apply turns.
 ==================  =====  =========================================================
 
 Every buffer entry is a 512-bit register behind its own clock gate, enabled by
@@ -268,8 +286,8 @@ Flush and the log master
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Flush reads a partition's next record into the partition's flush buffer as
-its flush slots come round. It offers the log master a record once its whole
-record, or four beats of a longer one, are buffered. The log master takes one
+its flush slots come round, and offers it to the log master as the Buffers
+table states. The log master takes one
 ready record or waiting marker at a time, round robin over the four partitions
 with markers first, issues its AW, and sends its W beats back to back. The
 next AW goes out while the previous burst's W beats are still being sent, so
@@ -312,7 +330,11 @@ which inverts bit 0 of the next record's computed CRC.
 
 Home AWID is the partition number. Responses of one partition return in order,
 as AXI4 requires for one ID, and the applier keeps up to 16 records a partition
-waiting for them.
+waiting for them at four partitions and 32 below. At four partitions a
+partition gets at most a quarter of the log master's beats, so 200-cycle
+responses keep about 12 four-beat records waiting. Below four a partition can
+take a four-beat record every 12 cycles, which keeps about 17 waiting. The home
+master raises ``home_wvalid`` without waiting for ``home_awready``.
 
 Scoreboard
 ~~~~~~~~~~
@@ -439,9 +461,32 @@ and a slot lives 64 x 17, about 1,090 cycles. The workload run therefore reads
 up to 64 slots open while it meets the throughput bound. A source that offers
 no more than 16 beats in 17 cycles would see about 41.
 
-The workload run measured 941.2 beats per 1,000 cycles at four partitions,
-but 526.9 at three and 533.6 at two, so the goal needs all four rings (run
-record "First synthesis", section "Throughput at fewer partitions").
+The workload run measures 941.1 beats per 1,000 cycles. The rate bench
+(``make bench-rates``) runs one engine at each partition count, with a beat
+offered in every cycle, records taken by the rings in turn and every port
+ready. Each rate must reach 99% of the lower of the rings' P/3 and the log
+master's bound, or stand as a listed miss in ``signoff/pending``. It measures,
+in beats per 1,000 cycles installed:
+
+==========  ================  ================  ================  ============
+Partitions  Four 4-beat       Four 4-beat       Four 8-beat       Bound, 4-beat
+            records, at once  records, after    records, at once  / 8-beat
+                              200 cycles
+==========  ================  ================  ================  ============
+1           333.0             333.3             333.3             333.3 / 333.3
+2           664.9             666.2             559.4             666.7 / 666.7
+3           940.4             940.1             571.4             941.2 / 969.7
+4           941.1             941.1             557.6             941.2 / 969.7
+==========  ================  ================  ================  ============
+
+Two limits fall short of the bound, and each case stands in
+``signoff/pending``. Eight-beat records reach about 560 from two partitions on,
+because the log master sends one record at a time and, past the four beats of
+its flush buffer, a long record's W beats wait for flush reads, one in three
+cycles. Ingest opens at most one transaction in four cycles, so
+transactions of a single one-beat record reach 250 beats per 1,000 cycles at
+every partition count, and of a single two-beat record 500 from two
+partitions on, against the bounds of 333.3 to 500 and of 666.7.
 
 Clocks, resets and modes
 ------------------------
