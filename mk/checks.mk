@@ -1,4 +1,4 @@
-# Hold cells and clock trees of the layout
+# Hold cells, clock trees and wiring of the layout
 
 REPORT_DIR ?= $(FLOW_DIR)/reports
 HOLD_CELL_STAGES ?= cts final
@@ -6,7 +6,7 @@ CLOCK_CORNERS ?= SS TT FF
 CLOCK_JOBS ?= 3
 CLOCK_THREADS ?= 1
 
-.PHONY: hold-cells hold-cells-case clock-report clock-report-case
+.PHONY: hold-cells hold-cells-case clock-report clock-report-case check-routing check-routing-case
 
 # Hold cells by the class of their sinks, after the clock trees and routed
 hold-cells:
@@ -67,3 +67,47 @@ clock-report-case:
 	elif ! grep -q "no parasitics on the clock net" $(REPORT_DIR)/clock_report_bad.log; then \
 	    cat $(REPORT_DIR)/clock_report_bad.log; echo "clock-report-case: the report failed for another reason"; exit 1; \
 	else echo "clock-report-case: the report failed the clock nets without parasitics, as it must"; fi
+
+# Router violations left by the routing and ECO stages, and the wiring of
+# every signal net of the routed layout
+ROUTING_REPORTS = $(FLOW_DIR)/route_drc_final.rpt $(FLOW_DIR)/eco_drc.rpt
+
+check-routing:
+	@$(PYTHON) scripts/check_routing $(foreach report,$(ROUTING_REPORTS),--drc $(report)) \
+	    --def $(FLOW_DIR)/final.def $(foreach lef,$(GDS_LEFS),--lef $(lef))
+
+# The check must fail on a report with a violation, on a report it cannot
+# read, on a missing report, and on a layout with an unrouted net and a net
+# cut off one of its pins. The cases run without the pending list, which
+# could otherwise excuse them.
+check-routing-case:
+	@mkdir -p $(REPORT_DIR)
+	@if $(PYTHON) scripts/check_routing --drc tests/cases/routing_drc_bad.rpt --pending /dev/null \
+	    > $(REPORT_DIR)/check_routing_bad.log 2>&1; then \
+	    cat $(REPORT_DIR)/check_routing_bad.log; echo "check-routing-case: the check passed a router violation"; exit 1; \
+	elif ! grep -q "router violations, and routed_drc" $(REPORT_DIR)/check_routing_bad.log; then \
+	    cat $(REPORT_DIR)/check_routing_bad.log; echo "check-routing-case: the check failed for another reason"; exit 1; \
+	else echo "check-routing-case: the check failed the router violation, as it must"; fi
+	@sed -f tests/cases/routing_drc_unread.sed tests/cases/routing_drc_bad.rpt > $(REPORT_DIR)/routing_drc_unread.rpt
+	@if $(PYTHON) scripts/check_routing --drc $(REPORT_DIR)/routing_drc_unread.rpt --pending /dev/null \
+	    > $(REPORT_DIR)/check_routing_bad.log 2>&1; then \
+	    cat $(REPORT_DIR)/check_routing_bad.log; echo "check-routing-case: the check passed a report it cannot read"; exit 1; \
+	elif ! grep -q "cannot parse line 3" $(REPORT_DIR)/check_routing_bad.log; then \
+	    cat $(REPORT_DIR)/check_routing_bad.log; echo "check-routing-case: the check failed for another reason"; exit 1; \
+	else echo "check-routing-case: the check failed the report it cannot read, as it must"; fi
+	@rm -f $(REPORT_DIR)/routing_drc_missing.rpt
+	@if $(PYTHON) scripts/check_routing --drc $(REPORT_DIR)/routing_drc_missing.rpt --pending /dev/null \
+	    > $(REPORT_DIR)/check_routing_bad.log 2>&1; then \
+	    cat $(REPORT_DIR)/check_routing_bad.log; echo "check-routing-case: the check passed a missing report"; exit 1; \
+	elif ! grep -q "routing_drc_missing.rpt is missing" $(REPORT_DIR)/check_routing_bad.log; then \
+	    cat $(REPORT_DIR)/check_routing_bad.log; echo "check-routing-case: the check failed for another reason"; exit 1; \
+	else echo "check-routing-case: the check failed the missing report, as it must"; fi
+	@sed -f tests/cases/routing_bad.sed $(FLOW_DIR)/final.def > $(REPORT_DIR)/routing_bad.def
+	@if $(PYTHON) scripts/check_routing --def $(REPORT_DIR)/routing_bad.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	    --pending /dev/null > $(REPORT_DIR)/check_routing_bad.log 2>&1; then \
+	    cat $(REPORT_DIR)/check_routing_bad.log; echo "check-routing-case: the check passed a layout with open nets"; exit 1; \
+	elif ! grep -q "unrouted net cfg_rst_n" $(REPORT_DIR)/check_routing_bad.log \
+	    || ! grep -q "open net cfg_clk" $(REPORT_DIR)/check_routing_bad.log; then \
+	    cat $(REPORT_DIR)/check_routing_bad.log; echo "check-routing-case: the check failed for another reason"; exit 1; \
+	else echo "check-routing-case: the check failed the unrouted and the open net, as it must"; fi
+	@rm -f $(REPORT_DIR)/routing_bad.def

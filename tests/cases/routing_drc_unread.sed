@@ -1,0 +1,2 @@
+# Unreadable report: the marker's box line misspelt
+s/^\tbbox = /\tbox = /
