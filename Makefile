@@ -152,8 +152,9 @@ check-slack-case:
 	    echo "check-slack-case: the check passed a negative slack"; exit 1; \
 	else echo "check-slack-case: the check failed the negative slack, as it must"; fi
 
-# Continuous integration: sources, bench and mutants, both revisions through
-# placement with their checks and on through routing to GDS side by side, the
+# Continuous integration: sources, bench and mutants, both revisions
+# through placement with their checks and on through routing to GDS side by
+# side, the router violations and open nets of each routed layout, the
 # four-state bench, the scan shift simulation, the hold cells, the pins of the
 # two revisions, and the equivalence of both netlists to the RTL
 CI_SHORT_THREADS ?= 6
@@ -177,6 +178,8 @@ ci-base:
 	$(MAKE) bench-four-state
 	$(MAKE) gds
 	$(PYTHON) scripts/check_slack $(FLOW_DIR)/eco.log signoff/pending routed_slack
+	$(MAKE) check-routing
+	$(MAKE) check-routing-case
 	$(MAKE) check-feed-points
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-case
@@ -191,6 +194,7 @@ ci-short:
 	$(MAKE) check-floorplan VARIANT=short
 	$(MAKE) slvt-share VARIANT=short
 	$(PYTHON) scripts/check_slack $(BUILD)/flow/short/eco.log signoff/pending routed_slack
+	$(MAKE) check-routing VARIANT=short
 	$(MAKE) check-feed-points VARIANT=short
 
 # Sign-off of one revision: the layout to GDS with its ECO, the sign-off
