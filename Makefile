@@ -152,7 +152,7 @@ check-slack-case:
 	    echo "check-slack-case: the check passed a negative slack"; exit 1; \
 	else echo "check-slack-case: the check failed the negative slack, as it must"; fi
 
-# Continuous integration: sources, bench and mutants, both revisions
+# Continuous integration: sources, bench, mutants and coverage, both revisions
 # through placement with their checks and on through routing to GDS side by
 # side, the router violations and open nets of each routed layout, the
 # four-state bench, the scan shift simulation, the hold cells, the pins of the
@@ -166,7 +166,7 @@ ci:
 	$(MAKE) compare-pins-case
 
 ci-base:
-	signoff run signoff/lce.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lce-$(VARIANT).ci
+	signoff run signoff/lce.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/lce-$(VARIANT).ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
