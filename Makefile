@@ -158,10 +158,12 @@ bench-rates-case:
 	    echo "bench-rates-case: the check passed an unlisted miss"; exit 1; \
 	else echo "bench-rates-case: the check failed the unlisted miss, as it must"; fi
 
-# Continuous integration: sources, bench and mutants, both revisions through
-# placement with their checks and on through routing to GDS side by side, the
-# four-state bench, the scan shift simulation, the hold cells, the pins of the
-# two revisions, and the equivalence of both netlists to the RTL
+# Continuous integration: sources, bench, mutants and coverage, the rates at
+# one to four partitions, both revisions through placement with their checks
+# and on through routing to GDS side by side, the router violations and open
+# nets of each routed layout, the four-state bench, the scan shift simulation,
+# the hold cells, the pins of the two revisions, and the equivalence of both
+# netlists to the RTL
 CI_SHORT_THREADS ?= 6
 
 ci:
@@ -171,7 +173,7 @@ ci:
 	$(MAKE) compare-pins-case
 
 ci-base:
-	signoff run signoff/lce.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lce-$(VARIANT).ci
+	signoff run signoff/lce.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/lce-$(VARIANT).ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -180,9 +182,13 @@ ci-base:
 	$(MAKE) slvt-share-case
 	$(PYTHON) scripts/check_slack $(FLOW_DIR)/place.log signoff/pending placed_slack setup
 	$(MAKE) check-slack-case
+	$(MAKE) bench-rates
+	$(MAKE) bench-rates-case
 	$(MAKE) bench-four-state
 	$(MAKE) gds
 	$(PYTHON) scripts/check_slack $(FLOW_DIR)/eco.log signoff/pending routed_slack
+	$(MAKE) check-routing
+	$(MAKE) check-routing-case
 	$(MAKE) check-feed-points
 	$(MAKE) scan-sim
 	$(MAKE) scan-sim-case
@@ -197,6 +203,7 @@ ci-short:
 	$(MAKE) check-floorplan VARIANT=short
 	$(MAKE) slvt-share VARIANT=short
 	$(PYTHON) scripts/check_slack $(BUILD)/flow/short/eco.log signoff/pending routed_slack
+	$(MAKE) check-routing VARIANT=short
 	$(MAKE) check-feed-points VARIANT=short
 
 # Sign-off of one revision: the layout to GDS with its ECO, the sign-off
@@ -208,7 +215,8 @@ SIGNOFF_JOBS ?= 6
 RELEASE ?=
 SIGNOFF_MODE = $(if $(filter 1,$(RELEASE)),--release,--record)
 SIGNOFF_OUT = $(BUILD)/signoff/lce-$(VARIANT)
-PROJECT_CHECKS = check-feed-points check-floorplan check-floorplan-case slvt-share slvt-share-case \
+PROJECT_CHECKS = check-feed-points check-floorplan check-floorplan-case check-routing check-routing-case \
+    bench-rates bench-rates-case slvt-share slvt-share-case \
     bench-four-state scan-sim scan-sim-case hold-cells hold-cells-case clock-report clock-report-case
 ifeq ($(VARIANT),short)
 PROJECT_CHECKS += compare-pins compare-pins-case
