@@ -131,7 +131,24 @@ Status   Meaning
 =======  ===============================================================
 
 Completions are returned in the order that slots resolve, which can differ from
-the order of the transactions.
+the order of the transactions. With the completion port idle, ``cpl_valid`` is
+first high a fixed number of edges after the event that resolves the slot:
+
+================================================================  ======
+Event at edge e                                                   Edge
+================================================================  ======
+Marker write response (status 0 or 3)                             e + 4
+Last record write response (status 2, or 1 with records logged)   e + 6
+Acceptance of the last beat of a transaction aborted at ingest    e + 11
+with no record in the log (status 1)
+================================================================  ======
+
+A completion is offered later while completions queued ahead of it wait for
+``cpl_ready``, while the barrier reads the transaction table for a marker, and,
+for status 1, while its last beat waits in ingest behind a record ahead. With
+``cpl_ready`` always high a scratch bench measured up to 8, 14 and 15 edges for
+the three rows. Completions can therefore leave the order of these events by
+the difference between the rows.
 
 Write responses
 ~~~~~~~~~~~~~~~
