@@ -212,7 +212,10 @@ Offset   Name             Access  Reset       Contents
                                               check uses it. Writing 0 has no effect.
 0x008    STATUS           RO      0x00000001  Bit 0 RECOVERY: every lookup answers blocked. Bit 1
                                               OVERFLOW: overflow count not zero. Bits 14:8 OPEN: slots
-                                              in use (0 to 64).
+                                              in use (0 to 64). The specification gives the edges at
+                                              which RECOVERY and OPEN change
+                                              (sections Write responses, Transaction
+                                              slots).
 0x00C    ERROR            RW1C    0           Bit 0 INGEST_CRC, bit 1 INGEST_FORMAT, bit 2 LOG_WRITE,
                                               bit 3 MARKER_WRITE, bit 4 HOME_WRITE, bit 5 APPLY_CRC.
                                               Write 1 to clear a bit. A record that fails its CRC sets

@@ -119,7 +119,10 @@ The completion is offered on the completion port once the slot resolves.
 A slot is freed only when all three hold: every log response of its records
 has returned, every record is installed or skipped, and the completion has
 been accepted. A new transaction can therefore never see responses, installs
-or a completion of the one before it in the same slot.
+or a completion of the one before it in the same slot. When the completion's
+acceptance at edge e is the last of the three, STATUS reads whose address is
+accepted from e + 5 count the slot free. When the last install's home write
+response at edge e is the last, they do so from e + 8.
 
 =======  ===============================================================
 Status   Meaning
@@ -172,7 +175,16 @@ record to its home      The record counts as installed for the slot, but its
 ======================  =====================================================
 
 In the recovery state every lookup answers blocked until software writes the
-recovery-done command. A tag that stays held keeps its key blocked after that
+recovery-done command. After a failed marker or home write response accepted at
+edge e, lookups accepted from e + 1 answer blocked, and a STATUS read whose
+address is accepted at e + 4 or later returns RECOVERY 1. A failed second CRC
+check sets the state when the applier has read the record. With nothing ahead
+of the record in its partition, lookups answer blocked from 13 cycles after the
+marker response for a one-beat record, and three cycles later for each further
+beat (34 for eight beats). The recovery-done write takes effect before its
+response. For a write accepted at cfg_clk edge a, lookups accepted from a + 1
+answer normally, the response is offered at a + 4, and every STATUS read after
+the response returns RECOVERY 0. A tag that stays held keeps its key blocked after that
 too, until the next core reset.
 
 Log and marker layout
