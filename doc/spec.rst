@@ -500,18 +500,16 @@ Reset          Minimum low time          Effect
 =============  ========================  ============================================================
 core_rst_n     8 core_clk cycles         Empties rings, buffers, slots, the scoreboard and its queues,
                                          and returns the registers to their reset values. The
-                                         scoreboard enters the recovery state. The core logic takes
-                                         the reset from the sixth core_clk edge after the pin falls
-                                         to the fifth edge after it rises. ``ing_tready``,
-                                         ``lkp_ready`` and both masters' ``bready`` are low from the
-                                         fourth edge after the pin falls to the fifth edge after it
-                                         rises. A lookup accepted before that is answered three
-                                         edges later, from the state before the reset.
-                                         ``cpl_valid``, ``lkp_rsp_valid`` and both masters'
-                                         ``awvalid`` and ``wvalid`` are low from the seventh edge
-                                         after the pin falls to the sixth edge after it rises. The
-                                         AXI4-Lite slave accepts nothing while the core domain is
-                                         in reset.
+                                         scoreboard enters the recovery state. With f the last
+                                         core_clk edge before the pin falls and r the last before it
+                                         rises, the core logic is in reset at edges f + 6 to r + 5.
+                                         ``ing_tready``, ``lkp_ready`` and both masters' ``bready``
+                                         are low at edges f + 4 to r + 5, and ``cpl_valid``,
+                                         ``lkp_rsp_valid`` and both masters' ``awvalid`` and
+                                         ``wvalid`` at f + 7 to r + 6. A lookup accepted up to f + 3
+                                         is answered three edges later, from the state before the
+                                         reset. The AXI4-Lite slave completes no handshake at the
+                                         cfg_clk edges from f + 5 to r + 5.
 cfg_rst_n      4 cfg_clk cycles          Clears the AXI4-Lite slave's handshake state. An access in
                                          progress gets no response, but a write whose data the slave
                                          has accepted takes effect. The engine and the register file
