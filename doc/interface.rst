@@ -58,7 +58,10 @@ ing_tlast    in    1      Last beat of a transaction
 ``ing_tready`` is low during core reset, while no slot is free at a
 transaction's first beat, and while the record's partition, descriptor table or
 scoreboard in-flight buffer is full. It can be low in any cycle, and it does
-not depend on ``ing_tvalid`` or ``ing_tdata`` in the same cycle.
+not depend on ``ing_tvalid`` or ``ing_tdata`` in the same cycle. With nothing
+freed, ingest takes for one partition 66 one-beat records, two beyond its 64
+descriptors, or 263 beats of eight-beat records, seven beyond its 256 ring
+beats, before ``ing_tready`` stays low.
 
 Beats leave ingest in the order accepted. A beat waits while a record ahead of
 it waits for room in its partition, whatever its own partition.
@@ -209,7 +212,10 @@ Offset   Name             Access  Reset       Contents
                                               check uses it. Writing 0 has no effect.
 0x008    STATUS           RO      0x00000001  Bit 0 RECOVERY: every lookup answers blocked. Bit 1
                                               OVERFLOW: overflow count not zero. Bits 14:8 OPEN: slots
-                                              in use (0 to 64).
+                                              in use (0 to 64). The specification gives the edges at
+                                              which RECOVERY and OPEN change
+                                              (sections Write responses, Transaction
+                                              slots).
 0x00C    ERROR            RW1C    0           Bit 0 INGEST_CRC, bit 1 INGEST_FORMAT, bit 2 LOG_WRITE,
                                               bit 3 MARKER_WRITE, bit 4 HOME_WRITE, bit 5 APPLY_CRC.
                                               Write 1 to clear a bit. A record that fails its CRC sets

@@ -119,7 +119,10 @@ The completion is offered on the completion port once the slot resolves.
 A slot is freed only when all three hold: every log response of its records
 has returned, every record is installed or skipped, and the completion has
 been accepted. A new transaction can therefore never see responses, installs
-or a completion of the one before it in the same slot.
+or a completion of the one before it in the same slot. When the completion's
+acceptance at edge e is the last of the three, STATUS reads whose address is
+accepted from e + 5 count the slot free. When the last install's home write
+response at edge e is the last, they do so from e + 8.
 
 =======  ===============================================================
 Status   Meaning
@@ -131,7 +134,24 @@ Status   Meaning
 =======  ===============================================================
 
 Completions are returned in the order that slots resolve, which can differ from
-the order of the transactions.
+the order of the transactions. With the completion port idle, ``cpl_valid`` is
+first high a fixed number of edges after the event that resolves the slot:
+
+================================================================  ======
+Event at edge e                                                   Edge
+================================================================  ======
+Marker write response (status 0 or 3)                             e + 4
+Last record write response (status 2, or 1 with records logged)   e + 6
+Acceptance of the last beat of a transaction aborted at ingest    e + 11
+with no record in the log (status 1)
+================================================================  ======
+
+A completion is offered later while completions queued ahead of it wait for
+``cpl_ready``, while the barrier reads the transaction table for a marker, and,
+for status 1, while its last beat waits in ingest behind a record ahead. With
+``cpl_ready`` always high a scratch bench measured up to 8, 14 and 15 edges for
+the three rows. Completions can therefore leave the order of these events by
+the difference between the rows.
 
 Write responses
 ~~~~~~~~~~~~~~~
@@ -155,7 +175,16 @@ record to its home      The record counts as installed for the slot, but its
 ======================  =====================================================
 
 In the recovery state every lookup answers blocked until software writes the
-recovery-done command. A tag that stays held keeps its key blocked after that
+recovery-done command. After a failed marker or home write response accepted at
+edge e, lookups accepted from e + 1 answer blocked, and a STATUS read whose
+address is accepted at e + 4 or later returns RECOVERY 1. A failed second CRC
+check sets the state when the applier has read the record. With nothing ahead
+of the record in its partition, lookups answer blocked from 13 cycles after the
+marker response for a one-beat record, and three cycles later for each further
+beat (34 for eight beats). The recovery-done write takes effect before its
+response. For a write accepted at cfg_clk edge a, lookups accepted from a + 1
+answer normally, the response is offered at a + 4, and every STATUS read after
+the response returns RECOVERY 0. A tag that stays held keeps its key blocked after that
 too, until the next core reset.
 
 Log and marker layout
@@ -516,18 +545,16 @@ Reset          Minimum low time          Effect
 =============  ========================  ============================================================
 core_rst_n     8 core_clk cycles         Empties rings, buffers, slots, the scoreboard and its queues,
                                          and returns the registers to their reset values. The
-                                         scoreboard enters the recovery state. The core logic takes
-                                         the reset from the sixth core_clk edge after the pin falls
-                                         to the fifth edge after it rises. ``ing_tready``,
-                                         ``lkp_ready`` and both masters' ``bready`` are low from the
-                                         fourth edge after the pin falls to the fifth edge after it
-                                         rises. A lookup accepted before that is answered three
-                                         edges later, from the state before the reset.
-                                         ``cpl_valid``, ``lkp_rsp_valid`` and both masters'
-                                         ``awvalid`` and ``wvalid`` are low from the seventh edge
-                                         after the pin falls to the sixth edge after it rises. The
-                                         AXI4-Lite slave accepts nothing while the core domain is
-                                         in reset.
+                                         scoreboard enters the recovery state. With f the last
+                                         core_clk edge before the pin falls and r the last before it
+                                         rises, the core logic is in reset at edges f + 6 to r + 5.
+                                         ``ing_tready``, ``lkp_ready`` and both masters' ``bready``
+                                         are low at edges f + 4 to r + 5, and ``cpl_valid``,
+                                         ``lkp_rsp_valid`` and both masters' ``awvalid`` and
+                                         ``wvalid`` at f + 7 to r + 6. A lookup accepted up to f + 3
+                                         is answered three edges later, from the state before the
+                                         reset. The AXI4-Lite slave completes no handshake at the
+                                         cfg_clk edges from f + 5 to r + 5.
 cfg_rst_n      4 cfg_clk cycles          Clears the AXI4-Lite slave's handshake state. An access in
                                          progress gets no response, but a write whose data the slave
                                          has accepted takes effect. The engine and the register file
