@@ -5,18 +5,19 @@ The log commit engine is delivered as one hard block, ``lce``, in two outline
 revisions with the same netlist, constraints and limits. This page gives what
 the chip top needs to place, connect, clock, power and time it. Ports and
 registers are in the interface description ("Log commit engine interface").
-Figures name the run and the commit that made them. Layout figures come from
-the layouts of commit 951ab08 (runs ``scan_margin_base`` and
-``scan_margin_short``). Sign-off figures of the base come from the run
-record "Third sign-off of the base revision" (``make signoff`` on a clean
-checkout of commit be66caf, whose layout is that of commit 951ab08), which
-ended in SIGNOFF PASS; those of the short revision from the run record
-"Sign-off of the short revision" (``make signoff`` on a clean checkout of
-commit b5a58ac, whose layout is also that of commit 951ab08), which ended
-in SIGNOFF PASS too. Setup, hold, power and IR drop figures are estimates,
-because the SRAM macros are timed from their typical view (0.7 V, 25 C) with
-a 10% derate in place of 5% at every corner, and power and drop rest on the
-SRAM models and the macro powers that the kit's models state.
+Figures name the run and the commit that made them. They come from the layouts
+of release 1.0, of commit 951ab08 (runs ``scan_margin_base`` and
+``scan_margin_short``), and from their sign-off runs: the run record "Third
+sign-off of the base revision" (commit be66caf) and "Sign-off of the short
+revision" (commit b5a58ac), both SIGNOFF PASS. The RTL was repaired after that
+release, and the layouts of commit b9b4ae2 keep the same die, pins, power grid
+and port budgets. Their flow figures are in the README and the run record "RTL
+repairs after release 1.0", and this page takes over their sign-off figures
+once a whole sign-off of them has ended. Setup, hold, power and IR drop
+figures are estimates, because the SRAM macros are timed from their typical
+view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner, and power
+and drop rest on the SRAM models and the macro powers that the kit's models
+state.
 
 Revisions
 ---------

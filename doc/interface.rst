@@ -183,7 +183,9 @@ The slave handles one access at a time. It takes a write when ``csr_awvalid``
 and ``csr_wvalid`` are both high, raising ``csr_awready`` and ``csr_wready``
 together for one cycle. When a read and a write wait at the same edge, the
 write goes first, unless ``csr_arready`` is already high, which takes the read.
-A read that follows a write's response returns the written value. The slave accepts nothing while cfg_clk or core_clk logic is in reset.
+A read that follows a write's response returns the written value. During a
+reset the slave completes no handshake at the edges that the specification's
+reset table gives, and a write that it has accepted takes effect.
 
 Pass-through (west in, east out, dma_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

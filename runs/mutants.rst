@@ -14,6 +14,28 @@ Survivor    Change                                                       Outcome
             in the test of whether log responses are owed                 stimulus, stays
 ==========  ===========================================================  ==============================
 
+Repaired RTL
+------------
+
+On the RTL and bench of commit b9b4ae2 (``signoff run --only
+lock,design,bench,mutants,coverage -j 3``) the check caught 28 of 30 and all
+20 control mutants. Survivor 19 is the one below. Survivor 25 is new:
+
+==========  ===========================================================  ==============================
+Survivor    Change                                                       Outcome
+==========  ===========================================================  ==============================
+25          ``rtl/lce_scoreboard.v``: ``bank_one_older`` inverted, so    no port rule tells the two
+            when both banks' releases can read, the younger goes first   orders apart, stays
+==========  ===========================================================  ==============================
+
+The scoreboard reads one release a cycle, the older when both banks could
+read. The mutant reads the younger first, which delays the older release by
+a cycle or more. At the ports this moves only when its key first answers
+clear, and the specification lets a released key answer either way until
+64 cycles after its install response, or 352 with a backlog, so no test of
+the stated rules can fail on it. It was not proved equivalent, and it stays
+listed.
+
 Survivor 23
 -----------
 

@@ -11,7 +11,7 @@ one flat hard macro, `lce`, on ASAP7 at 1.175 GHz at the SS corner, with 41 SRAM
 macros, in two outline revisions of the same netlist: `base`, and `short`,
 which gives the top 4% of its height to the packet buffer to the north.
 
-![Placed base revision, cells coloured by unit, commit 951ab08](doc/img/lce_base.png)
+![Placed base revision, cells coloured by unit, commit b9b4ae2](doc/img/lce_base.png)
 
 More pictures of both revisions are in `doc/img/`: the routed wires
 (`lce_base_routed.png`, `lce_short_routed.png`) and the global-route
@@ -19,106 +19,98 @@ congestion (`lce_base_congestion.png`, `lce_short_congestion.png`).
 
 ## Targets and results
 
-Both revisions are signed off under the same limits. `make signoff
-VARIANT=base` on a clean checkout of commit be66caf gave SIGNOFF PASS for
-`lce-base` (run record "Third sign-off of the base revision"), and `make
-signoff VARIANT=short` on a clean checkout of commit b5a58ac gave SIGNOFF
-PASS for `lce-short` (run record "Sign-off of the short revision"); every
-project check passed after each. The figures below come from those two
-runs. The layout inputs of both commits are those of commit 951ab08, and
-each run rebuilt its layout exactly as runs `scan_margin_base`,
-`scan_margin_short` and `slack-951ab08` had. Timing is in `func` with 5%
-OCV unless a mode is named. The layout's own figures are marked as the
-flow's.
+The RTL was repaired after release 1.0 (run record "RTL repairs after
+release 1.0"), and both revisions were laid out again from commit b9b4ae2
+under the same limits, die and pins. The figures below come from that commit:
+the bench and the sign-off command's `lock`, `design`, `bench`, `coverage`
+and `mutants` checks, `make bench-rates`, synthesis, both layouts and the
+project's own checks. No whole sign-off of these layouts has ended yet, so
+the rows that only the sign-off command measures give the release 1.0 runs'
+figures, of the RTL before the repairs, and say so. Timing is in `func` with
+5% OCV. Setup, hold, IR drop and power figures are estimates, because the
+SRAM macros are timed from their typical view (0.7 V, 25 C) with a 10% derate
+in place of 5% at every corner, and drop and power rest on the SRAM models and
+the macro powers that the kit's models state.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 28 checks passed | "Third sign-off of the base revision", be66caf; "Sign-off of the short revision", b5a58ac |
-| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.2 | 941.2 | sign-off bench, be66caf and b5a58ac |
-| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, be66caf and b5a58ac |
-| Bench runs | all pass, in both simulators | 15 of 15 items, four-state runs too | 15 of 15 items, four-state runs too | sign-off bench, `make bench-four-state`, be66caf and b5a58ac |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 1 survivor equivalent under legal stimulus | the same | sign-off mutants, "Mutation survivors" |
-| Cells after synthesis | about 84,000, corrected to the measured 129,734 | 129,734 | same netlist | "First synthesis" |
-| Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | sign-off goals, be66caf and b5a58ac; specification, Floorplan |
-| Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.6% | `make check-floorplan`, be66caf and b5a58ac |
-| Setup, SS | met | +23.6 ps (flow +10.4 ps) | +12.9 ps (flow +13.3 ps) | sign-off slack, be66caf and b5a58ac |
-| Hold, SS / TT / FF, `func` | met | +14.5 / +11.3 / +1.2 ps | +11.8 / +10.3 / +1.4 ps | same runs |
-| Hold, SS / TT / FF, `shift` | met | +14.5 / +11.3 / +1.2 ps | +11.8 / +10.3 / +1.4 ps | same runs |
-| Hold cells | a few thousand | 16,765 (9.8% of 171,504 cells) | 18,399 (10.7% of 172,251) | `make hold-cells`, be66caf and b5a58ac |
-| core_clk insertion, SS | about 300 ps | 299 ps mean, 55 ps skew at the registers | 319 ps mean, 52 ps skew | `make clock-report`, be66caf and b5a58ac |
-| Router violations | none | 0; sign-off routing 0 opens, 0 shorts | 0; sign-off routing 0 opens, 0 shorts | sign-off routing, be66caf and b5a58ac |
-| Global-route overflow | none | 0 | 0 | `make picture`, 951ab08 |
-| DRC | sign-off deck passes | passed | passed | sign-off drc, be66caf and b5a58ac |
-| SLVT share | at most 28% | 6.9% placed | 6.7% placed | `make slvt-share`, be66caf and b5a58ac |
-| Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | the same comparison | `make compare-pins`, b5a58ac |
-| Scan chains | at most 500 flops, one domain each | 108 chains, 53,037 flops, every chain shifts | 108 chains, 53,037 flops, every chain shifts | `make check-floorplan`, `make scan-sim`, be66caf and b5a58ac |
-| Equivalence to the RTL | proved | sign-off equiv and rtl passed, scan off; 308 of 163,797 points by random cycles | the same netlist; 310 of 163,797 points by random cycles | sign-off, be66caf and b5a58ac |
-| Static IR drop | at most 3% a rail, at the M8 feed points | 2.64% VDD, 2.76% VSS | 2.07% VDD, 2.44% VSS | sign-off ir, be66caf and b5a58ac |
-| Power, workload at TT | | 299.5 mW | 298.6 mW | sign-off power, be66caf and b5a58ac |
-| Constraint audit | sdc, exceptions, constrained, clocks pass | all four passed | all four passed | sign-off, be66caf and b5a58ac |
+| Sign-off verdict | SIGNOFF PASS | not yet run on these layouts; at best SIGNOFF OPEN while the size row stands | the same | release 1.0 gave SIGNOFF PASS under the earlier size bar (below) |
+| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, b9b4ae2 |
+| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 16 of 29 cases; 13 misses listed with figure and cause | same RTL | `make bench-rates`, b9b4ae2 |
+| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, b9b4ae2 |
+| Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, b9b4ae2 |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.84% of branches | same RTL | sign-off coverage, b9b4ae2 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; 2 survivors listed | same RTL | sign-off mutants, run record "Mutation survivors" |
+| Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 130,750 (131,228 in all): missed by 4,750 | same netlist | sign-off size, b9b4ae2 |
+| Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
+| Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.9% | `make check-floorplan`, b9b4ae2 |
+| Setup, SS, estimate | met | flow +10.7 ps; release 1.0 sign-off +23.6 ps | flow +10.3 ps; release 1.0 sign-off +12.9 ps | ECO stage, b9b4ae2; release 1.0 |
+| Hold, estimate | met | flow +6.1 ps; release 1.0 sign-off +1.2 ps at FF | flow +5.9 ps; release 1.0 sign-off +1.4 ps at FF | ECO stage, b9b4ae2; release 1.0 |
+| Hold cells | a few thousand | 15,344 (9.0% of 170,922 cells) | 18,889 (10.7% of 177,273) | `make hold-cells`, b9b4ae2 |
+| core_clk insertion, SS | about 300 ps | 303 ps mean, 59 ps spread at the registers | 296 ps mean, 53 ps spread | `make clock-report`, b9b4ae2 |
+| Global-route overflow | none | 0 | 0 | global-route stage, b9b4ae2 |
+| Router violations and open nets | none | 0 and 0 of 174,563 nets | 0 and 0 of 180,914 nets | `make check-routing`, b9b4ae2 |
+| SLVT share | at most 28% | 7.3% placed | 8.4% placed | `make slvt-share`, b9b4ae2 |
+| Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | the same comparison | `make compare-pins`, b9b4ae2 |
+| Scan chains | at most 500 flops, one domain each | 108 chains, 53,218 flops | 108 chains, 53,218 flops, every chain shifts | `make check-floorplan`, `make scan-sim`, b9b4ae2 |
+| DRC, equivalence, crossings, IR drop, power, constraint audit | sign-off checks pass | release 1.0: all passed (IR 2.64% VDD, 2.76% VSS; 299.5 mW) | release 1.0: all passed (IR 2.07% VDD, 2.44% VSS; 298.6 mW) | release 1.0 runs, of the RTL before the repairs |
 
-## What is signed off and what is open
+## What is closed and what is open
 
-Signed off: both revisions, under the same limits.
+Closed at commit b9b4ae2:
 
-- `lce-base`: `make signoff VARIANT=base` on a clean checkout of commit
-  be66caf ended in SIGNOFF PASS with 28 checks passed (frozen, antenna,
-  rebuilt, levels, faults and record not applicable). The sign-off command
-  ran for 4.3 hours, 2.3 of them in the constraint audit.
-- `lce-short`: `make signoff VARIANT=short` on a clean checkout of commit
-  b5a58ac ended in SIGNOFF PASS with the same 28 checks passed and the same
-  six not applicable. The sign-off command ran for 3.6 hours.
-
-Each run recorded its 15 figures in `runs/signoff.csv`, and every project
-check passed after it, each bad case failing as it must; after the short
-revision's run the pin comparison passed, 3,268 pins agreeing.
-`signoff/pending` is empty.
-
-Release 1.0 is made (below): the release run of each revision, on a clean
-checkout of commit 67861c9 (base) and 17e4966 (short), gave SIGNOFF PASS
-with the record check passed, every figure equal to the recorded one.
+- The five RTL faults found after release 1.0: a log deadlock behind a long
+  record, the home master waiting for AWREADY before WVALID, a lost apply
+  turn per record, one-beat records taken every other cycle, and ports that
+  took a transfer at the first edge of a core reset. Each has a test that
+  fails on the released RTL (run record "RTL repairs after release 1.0").
+- CI runs the sign-off command's coverage check, the rate bench against
+  `signoff/pending`, and `make check-routing`, which fails on any router
+  DRC violation or open net in either revision that `signoff/pending` does
+  not list.
 
 Open:
 
-- Hold at FF is met by 1.2 ps on the base and 1.4 ps on the short
-  revision, on register-to-register paths, where the layout reads about
-  6 ps: the ECO stage's 6 ps hold margin covers the 4.6 to 4.8 ps by which
-  sign-off reads worse, with little to spare. A top that times the block
-  flat may read these paths a few ps worse; no such run has been made
+- Neither repaired layout has passed a whole sign-off. `make signoff
+  VARIANT=base` and then `VARIANT=short` must run on these layouts, each
+  taking about four hours, and their verdict can be no better than SIGNOFF
+  OPEN while the size row stands.
+- The block misses its planned size: 130,750 logic cells against the bar of
+  126,000 (1.5 times the planned 84,000), 4,750 over. Most of the cells hold
+  the 64 buffer entries of 512 bits. The row `lce:size:cells` stands in
+  `signoff/pending`.
+- Eight-beat records reach about 560 beats per 1,000 cycles from two
+  partitions on (557.6 at four, against the log master's 969.7), because the
+  log master sends one record at a time and a long record's W beats follow
+  its ring's flush reads. Ingest opens one transaction in four cycles, which
+  holds one-record transactions of one or two beats to 250 or 500. Thirteen
+  rate cases stand in `signoff/pending` (rows `rates_*`).
+- Hold at FF was met by an estimated 1.2 ps (base) and 1.4 ps (short) in the
+  release 1.0 sign-off, on register-to-register paths. A top that times the
+  block flat may read these paths a few ps worse; no such run has been made
   (integration notes, Port budgets).
-- The netlist has 129,734 cells, above the 110,000 that one ASAP7 level of
+- The netlist has 131,228 cells, above the 110,000 that one ASAP7 level of
   the sign-off command fits on this machine. A whole sign-off runs at this
-  size in over four hours.
-- The equivalence check of the synthesized netlist to the RTL leaves 308
-  of 163,797 compare points to 20,000 random cycles rather than a proof
-  (sign-off rtl, a note of a passed check).
-- The clock gates sit early in the core_clk tree (233 ps of setup skew on
-  the worst enable path at SS in run `hold_d`); setup is met there, and they
+  size in about four hours.
+- The equivalence check of release 1.0 left 308 of 163,797 compare points to
+  random cycles rather than a proof.
+- The clock gates sit early in the core_clk tree; setup is met there, and they
   were not moved.
-- One mutant survives, equivalent under legal stimulus (run record
-  "Mutation survivors").
+- Two mutants survive (run record "Mutation survivors"): one equivalent under
+  legal stimulus, and one that only reorders two releases within the time
+  where the specification allows either answer.
+- The bench does not catch the register slave's gate under `cfg_rst_n`
+  alone, and a write accepted just before a core reset is argued, not seen,
+  to land before it.
 
 ## Release 1.0
 
-Release 1.0 is made: both release runs gave SIGNOFF PASS. Each is
-`make signoff RELEASE=1` on a clean checkout with an empty build folder,
-which runs `signoff run --release`: the release bars apply, nothing may be
-open, and the record check compares the run's figures with the signed-off
-ones in `runs/signoff.csv` (run record "Release 1.0").
-
-| Revision | Commit | Verdict | Pending items |
-|---|---|---|---|
-| `base` | 67861c9 | SIGNOFF PASS, 29 passed (record included); frozen, antenna, rebuilt, levels, faults not applicable | none |
-| `short` | 17e4966 | SIGNOFF PASS, 29 passed (record included); frozen, antenna, rebuilt, levels, faults not applicable | none |
-
-The base's release run rebuilt the same routed layout as the signed-off run
-on be66caf, and each of the 15 figures equals the recorded one (the core
-area, 104,845.36 um2, was recorded rounded to 104,845). The short
-revision's release run rebuilt both layouts as the signed-off run on
-b5a58ac had, and each of its 15 figures equals the recorded one. Every
-project check passed after each run, the pin comparison included (3,268
-pins agree). Commit 17e4966 differs from 67861c9 only in the run record,
-this README and `runs/runs.csv`.
+Release 1.0 is `make signoff RELEASE=1` of commits 67861c9 (`base`) and
+17e4966 (`short`), each on a clean checkout, and both gave SIGNOFF PASS with
+every figure equal to the recorded one (run record "Release 1.0"). It holds
+the RTL before the repairs above, and was judged under the size bar then
+locked, twice the planned cells. Under the present bar its netlist misses the
+planned size too.
 
 ## Layout of the repository
 
@@ -129,10 +121,11 @@ this README and `runs/runs.csv`.
 | `model/` | Python reference model and the Murphi models of the protocol and scoreboard |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Layout stages from the floorplan to the ECO on the routed layout, and the hand-off views |
-| `scripts/` | The project's own checks (floorplan and scan targets, SLVT share, slack, hold cells, clock report, feed points, pin comparison) and pictures |
+| `scripts/` | The project's own checks (floorplan and scan targets, SLVT share, slack, rates, routing, hold cells, clock report, feed points, pin comparison) and pictures |
 | `mk/` | Make targets of the checks, views and pictures |
 | `signoff/` | Sign-off configuration, locked limits, feed points of each revision and the pending list |
 | `tests/cases/` | Bad inputs on which each of the project's own checks must fail |
+| `tests/rates/`, `tests/scan/` | Rate bench at one to four partitions, and the scan shift bench |
 | `doc/` | Specification, interface, integration notes (the hand-off document) and design review |
 | `runs/` | Table of runs, the sign-off figures, and a record of each run that decided something |
 | `tools/` | The tools that run synthesis, layout, simulation and equivalence, with versions |
@@ -147,19 +140,27 @@ Python 3 are used as installed. `make model` needs the Debian package `rumur`.
 
 ## Test command
 
-CI runs `make ci` from a clean checkout (through `.ci/run`), in about 35
-minutes at 8 threads (a run at 4 threads beside other work passed in about 46 minutes). It runs the sign-off checks `lock`, `design`, `bench` and
-`mutants`, synthesizes the block, and takes both revisions side by side
-through placement, routing, the ECO stage and GDS. On the base it runs
-`signoff run --early` on the placed DEF, holds the placed design to the
-floorplan and scan targets, counts the SLVT share, checks the placed and
-routed slack against `signoff/pending`, checks the committed feed points,
-runs every bench run in four states, shifts through every scan chain of the
-routed netlist, breaks the hold cells down by class, and proves the
-synthesized and routed netlists equal to the RTL. On the short revision it
-runs the floorplan check, the SLVT share, the routed slack and the feed
+CI runs `make ci` from a clean checkout (through `.ci/run`). It runs the
+sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage`,
+synthesizes the block, and takes both revisions side by side through
+placement, routing, the ECO stage and GDS. On the base it runs `signoff run
+--early` on the placed DEF, holds the placed design to the floorplan and scan
+targets, counts the SLVT share, checks the placed and routed slack against
+`signoff/pending`, and runs the rate bench (`make bench-rates`), whose rates
+below their bar pass only where `signoff/pending` lists them. It then runs
+`make check-routing`, which fails on any violation in the DRC reports of the
+routing and ECO stages and on any signal net that the routed layout leaves
+unrouted or open, unless `signoff/pending` lists it under `routed_drc` or
+`routed_open`. After that it checks the committed feed points, runs every
+bench run in four states, shifts through every scan chain of the routed
+netlist, breaks the hold cells down by class, and proves the synthesized and
+routed netlists equal to the RTL. On the short revision it runs the floorplan
+check, the SLVT share, the routed slack, the routing check and the feed
 points, and then compares the pins of the two. Each of the project's own
-checks is also run on a bad input from `tests/cases/` and must fail.
+checks is also run on a bad input from `tests/cases/` and must fail. A run
+with the coverage check and the routing check, on commit 5b4fbb2, took 51
+minutes at 2 to 3 threads beside other work, with the layouts already built.
+CI has not been timed from a clean checkout since they were added.
 
 `make signoff VARIANT=base` (or `short`) is the sign-off and release run: it
 rebuilds the revision to GDS with its ECO stage (for `short`, first the base
