@@ -10,7 +10,7 @@ of release 1.0, of commit 951ab08 (runs ``scan_margin_base`` and
 ``scan_margin_short``), and from their sign-off runs: the run record "Third
 sign-off of the base revision" (commit be66caf) and "Sign-off of the short
 revision" (commit b5a58ac), both SIGNOFF PASS. The RTL was repaired after that
-release, and the layouts of commit b9b4ae2 keep the same die, pins, power grid
+release, and the layouts of commit b96f6b4 keep the same die, pins, power grid
 and port budgets. Their flow figures are in the README and the run record "RTL
 repairs after release 1.0", and this page takes over their sign-off figures
 once a whole sign-off of them has ended. Setup, hold, power and IR drop

@@ -17,7 +17,7 @@ Survivor    Change                                                       Outcome
 Repaired RTL
 ------------
 
-On the RTL and bench of commit b9b4ae2 (``signoff run --only
+On the RTL and bench of commit b96f6b4 (``signoff run --only
 lock,design,bench,mutants,coverage -j 3``) the check caught 28 of 30 and all
 20 control mutants. Survivor 19 is the one below. Survivor 25 is new:
 

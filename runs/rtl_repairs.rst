@@ -70,7 +70,7 @@ Scoreboard).
 Rates
 -----
 
-``make bench-rates`` at commit b9b4ae2, beats per 1,000 cycles installed. The
+``make bench-rates`` at commit b96f6b4, beats per 1,000 cycles installed. The
 released figures come from the same bench built on the RTL of commit 67a5f64,
 and the ``ingest_rate`` figures from that bench run:
 
@@ -110,7 +110,7 @@ Synthesis estimate at 851 ps           met              met, 0 ps
 The size check now holds the netlist to 1.5 times the planned 84,000 cells,
 126,000, and misses it by 4,750 cells (row ``lce:size:cells``).
 
-Both revisions were laid out again from commit b9b4ae2, the base at 8 threads
+Both revisions were laid out again from commit b96f6b4, the base at 8 threads
 and the short revision at 4, as the sign-off runs build them. The flow's
 figures after the ECO stage:
 
@@ -123,7 +123,7 @@ Router violations      0             0
 Open nets              0             0
 =====================  ============  ============
 
-On commit b9b4ae2 the sign-off command's ``lock``, ``design``, ``bench``,
+On commit b96f6b4 the sign-off command's ``lock``, ``design``, ``bench``,
 ``coverage`` and ``mutants`` checks passed (coverage 99.85% of lines and
 99.84% of branches, 28 of 30 and 20 of 20 mutants caught), the four-state
 bench passed all 12 runs, and every project check passed on both layouts:

@@ -39,5 +39,5 @@ short-elec,951ab08,signoff-electrical-partial,,,,,,,
 signoff-short-1,b5a58ac,signoff,12.9,,1.4,0,0,,
 release-base,67861c9,signoff-release,23.6,,1.2,0,0,,
 release-short,17e4966,signoff-release,12.9,,1.4,0,0,,
-repaired_base,b9b4ae2,eco,10.7,0,6.1,0,0,57621,
-repaired_short,b9b4ae2,eco,10.3,0,5.9,0,0,57933,
+repaired_base,b96f6b4,eco,10.7,0,6.1,0,0,57621,
+repaired_short,b96f6b4,eco,10.3,0,5.9,0,0,57933,

@@ -11,7 +11,7 @@ one flat hard macro, `lce`, on ASAP7 at 1.175 GHz at the SS corner, with 41 SRAM
 macros, in two outline revisions of the same netlist: `base`, and `short`,
 which gives the top 4% of its height to the packet buffer to the north.
 
-![Placed base revision, cells coloured by unit, commit b9b4ae2](doc/img/lce_base.png)
+![Placed base revision, cells coloured by unit, commit b96f6b4](doc/img/lce_base.png)
 
 More pictures of both revisions are in `doc/img/`: the routed wires
 (`lce_base_routed.png`, `lce_short_routed.png`) and the global-route
@@ -20,7 +20,7 @@ congestion (`lce_base_congestion.png`, `lce_short_congestion.png`).
 ## Targets and results
 
 The RTL was repaired after release 1.0 (run record "RTL repairs after
-release 1.0"), and both revisions were laid out again from commit b9b4ae2
+release 1.0"), and both revisions were laid out again from commit b96f6b4
 under the same limits, die and pins. The figures below come from that commit:
 the bench and the sign-off command's `lock`, `design`, `bench`, `coverage`
 and `mutants` checks, `make bench-rates`, synthesis, both layouts and the
@@ -35,29 +35,29 @@ the macro powers that the kit's models state.
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | not yet run on these layouts; at best SIGNOFF OPEN while the size row stands | the same | release 1.0 gave SIGNOFF PASS under the earlier size bar (below) |
-| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, b9b4ae2 |
-| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 16 of 29 cases; 13 misses listed with figure and cause | same RTL | `make bench-rates`, b9b4ae2 |
-| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, b9b4ae2 |
-| Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, b9b4ae2 |
-| Coverage | 90% of lines and branches | 99.85% of lines, 99.84% of branches | same RTL | sign-off coverage, b9b4ae2 |
+| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, b96f6b4 |
+| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 16 of 29 cases; 13 misses listed with figure and cause | same RTL | `make bench-rates`, b96f6b4 |
+| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, b96f6b4 |
+| Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, b96f6b4 |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.84% of branches | same RTL | sign-off coverage, b96f6b4 |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; 2 survivors listed | same RTL | sign-off mutants, run record "Mutation survivors" |
-| Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 130,750 (131,228 in all): missed by 4,750 | same netlist | sign-off size, b9b4ae2 |
+| Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 130,750 (131,228 in all): missed by 4,750 | same netlist | sign-off size, b96f6b4 |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
-| Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.9% | `make check-floorplan`, b9b4ae2 |
-| Setup, SS, estimate | met | flow +10.7 ps; release 1.0 sign-off +23.6 ps | flow +10.3 ps; release 1.0 sign-off +12.9 ps | ECO stage, b9b4ae2; release 1.0 |
-| Hold, estimate | met | flow +6.1 ps; release 1.0 sign-off +1.2 ps at FF | flow +5.9 ps; release 1.0 sign-off +1.4 ps at FF | ECO stage, b9b4ae2; release 1.0 |
-| Hold cells | a few thousand | 15,344 (9.0% of 170,922 cells) | 18,889 (10.7% of 177,273) | `make hold-cells`, b9b4ae2 |
-| core_clk insertion, SS | about 300 ps | 303 ps mean, 59 ps spread at the registers | 296 ps mean, 53 ps spread | `make clock-report`, b9b4ae2 |
-| Global-route overflow | none | 0 | 0 | global-route stage, b9b4ae2 |
-| Router violations and open nets | none | 0 and 0 of 174,563 nets | 0 and 0 of 180,914 nets | `make check-routing`, b9b4ae2 |
-| SLVT share | at most 28% | 7.3% placed | 8.4% placed | `make slvt-share`, b9b4ae2 |
-| Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | the same comparison | `make compare-pins`, b9b4ae2 |
-| Scan chains | at most 500 flops, one domain each | 108 chains, 53,218 flops | 108 chains, 53,218 flops, every chain shifts | `make check-floorplan`, `make scan-sim`, b9b4ae2 |
+| Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.9% | `make check-floorplan`, b96f6b4 |
+| Setup, SS, estimate | met | flow +10.7 ps; release 1.0 sign-off +23.6 ps | flow +10.3 ps; release 1.0 sign-off +12.9 ps | ECO stage, b96f6b4; release 1.0 |
+| Hold, estimate | met | flow +6.1 ps; release 1.0 sign-off +1.2 ps at FF | flow +5.9 ps; release 1.0 sign-off +1.4 ps at FF | ECO stage, b96f6b4; release 1.0 |
+| Hold cells | a few thousand | 15,344 (9.0% of 170,922 cells) | 18,889 (10.7% of 177,273) | `make hold-cells`, b96f6b4 |
+| core_clk insertion, SS | about 300 ps | 303 ps mean, 59 ps spread at the registers | 296 ps mean, 53 ps spread | `make clock-report`, b96f6b4 |
+| Global-route overflow | none | 0 | 0 | global-route stage, b96f6b4 |
+| Router violations and open nets | none | 0 and 0 of 174,563 nets | 0 and 0 of 180,914 nets | `make check-routing`, b96f6b4 |
+| SLVT share | at most 28% | 7.3% placed | 8.4% placed | `make slvt-share`, b96f6b4 |
+| Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | the same comparison | `make compare-pins`, b96f6b4 |
+| Scan chains | at most 500 flops, one domain each | 108 chains, 53,218 flops | 108 chains, 53,218 flops, every chain shifts | `make check-floorplan`, `make scan-sim`, b96f6b4 |
 | DRC, equivalence, crossings, IR drop, power, constraint audit | sign-off checks pass | release 1.0: all passed (IR 2.64% VDD, 2.76% VSS; 299.5 mW) | release 1.0: all passed (IR 2.07% VDD, 2.44% VSS; 298.6 mW) | release 1.0 runs, of the RTL before the repairs |
 
 ## What is closed and what is open
 
-Closed at commit b9b4ae2:
+Closed at commit b96f6b4:
 
 - The five RTL faults found after release 1.0: a log deadlock behind a long
   record, the home master waiting for AWREADY before WVALID, a lost apply
