@@ -97,8 +97,10 @@ lkp_rsp_blocked  out   1      1 blocked, 0 clear
 ===============  ====  =====  ==============================================
 
 The answer to a lookup accepted at edge n is valid at edge n + 3. Answers come
-in request order, one for each accepted lookup unless a core reset comes
-first, and cannot be stalled.
+in request order, one for each accepted lookup, and cannot be stalled. A
+core reset loses no answer, because ``lkp_ready`` is low from the edge after
+the reset reaches the block until the core logic leaves it (specification,
+reset table).
 ``lkp_ready`` is low during core reset and for single cycles in which a waiting
 insert or release takes the bank. It is never low for two cycles in a row
 outside core reset. A lookup answers blocked:
