@@ -404,34 +404,47 @@ is answered within four cycles of its request. A release counts its wait from
 the cycle in which it was queued.
 
 A release's cause is the last install response of its record, or the
-applier's decision to drop the record. The release reaches the queue three
-cycles later at the earliest. With a lookup of its bank in every cycle, a
-release reads its set only in the cycle after a stall. A head that has waited
-the limit also stalls lookups in the cycle of its own read, which gives the
-next release a read two cycles later, so releases read in runs of one every
-other cycle. The queue is refilled two cycles after each read, and a release
-queued during a run reaches the head after six cycles, too early to extend the
-run. A run is therefore five releases long, and the next one starts when its
-first release has waited 16 cycles, 22 cycles after the last run started. An
-insert waiting for the same bank takes every other free cycle, which gives four
-releases in 20 cycles, five cycles a release.
+applier's decision to drop the record. The applier passes one release a
+cycle to the scoreboard through one release register, taking the partitions
+in turn, and the release reaches the queue three cycles later at the
+earliest. The register and the four-entry queue are shared by both banks.
+The oldest queued release of each bank may read its set, one release a
+cycle, so once queued a release never waits behind one of the other bank.
+With a lookup of its bank in every cycle, a release reads its set only in
+the cycle after a stall. A release that has waited the limit also stalls
+lookups in the cycle of its own read, which gives the next release of the
+bank a read two cycles later, so releases of one bank read in runs of one
+every other cycle. The queue is refilled two cycles after each read, and a
+release queued during a run becomes the oldest of its bank after six cycles,
+too early to extend the run. A run is therefore five releases long, and the
+next one starts when its first release has waited 16 cycles, 22 cycles after
+the last run started. An insert waiting for the same bank takes every other
+free cycle, which gives four releases in 20 cycles, five cycles a release.
 
-Eight releases of one bank queued back to back all read their sets well within
-64 cycles of the last one's cause. The applier keeps up to 64 records waiting for home
-responses, so a release can find 63 of them, the applier's release register
-and a full queue ahead of it, 68 releases in all. At five cycles a release it
-reads its set about 345 cycles after its cause. A scratch bench that returned
-the home responses back to back with a lookup of the bank in every cycle
-measured the longest time from a cause to the first lookup that answers clear:
+A release can wait behind releases of the other bank in the register and the
+queue, and behind releases of other partitions caused after its own. Eight
+releases of either bank all read their sets well within 64 cycles of the last
+one's cause when no other release is caused from 351 cycles before it to 63
+cycles after it. At four partitions the applier keeps up to 64 records
+waiting for home responses, so a release can find 63 of them, the release
+register and a full queue ahead of it, 68 releases in all. At five cycles a
+release it reads its set about 345 cycles after its cause. A scratch
+testbench that returned the home responses back to back, with a lookup of the
+bank in every cycle, measured the longest time from a cause to the first
+lookup that answers clear, over three to five seeds:
 
-==================================  ============  ===================
-Releases of one bank                No inserts    Inserts of the bank
-==================================  ============  ===================
-8                                   42            38
-16                                  73
-64                                  232           337
-64, every lookup on the other bank  51
-==================================  ============  ===================
+====================================================  ============  ===================
+Releases                                              No inserts    Inserts of the bank
+====================================================  ============  ===================
+8 of one bank                                         43            37
+16 of one bank                                        76            123
+32 of one bank                                        127           246
+48 of one bank                                        180           328
+64 of one bank                                        232           338
+64 of one bank, every lookup on the other bank        75
+8 of bank 0 behind 56 of bank 1, lookups on bank 1    193           234
+8 of one partition, then 24 of the others             83
+====================================================  ============  ===================
 
 The bound on clear answers at the ports rests on these figures.
 
@@ -450,7 +463,7 @@ Case                                                       Answer
 Lookup accepted at edge n                                  ``lkp_rsp_valid`` high at edge n + 3
 Key's record: last beat accepted at edge m, CRC good       blocked from lookups accepted at m + 4
 Release of the key caused at edge r, at most eight          clear from lookups accepted at r + 64,
-releases of its bank caused from r - 351 to r               if nothing else holds the key
+releases of either bank caused from r - 351 to r + 63       if nothing else holds the key
 Release of the key caused at edge r, any backlog           clear from lookups accepted at r + 352,
                                                            if nothing else holds the key
 Lookup accepted between m and m + 3                        either answer

@@ -62,10 +62,16 @@ before the reset (specification, reset table).
 
 The ingest rates made the scoreboard's release backlog visible in the
 ``lookups`` run: a key was answered blocked after the 64 cycles that the
-specification promised. The bound now holds while no more than eight
-releases of the key's bank wait, and the longest wait, 64 releases of one
-bank with a lookup of that bank in every cycle, is 352 cycles (specification,
-Scoreboard).
+specification promised. The 64 cycles now hold only while at most eight
+releases of either bank are caused from 351 cycles before the key's release
+to 63 cycles after it, and the longest wait, 64 releases of one bank with a
+lookup of that bank in every cycle, is bounded at 352 cycles (specification,
+Scoreboard). A second measurement on the final RTL found the earlier
+condition, eight releases of the key's own bank up to its release, too weak:
+eight releases of bank 0 behind 56 of bank 1 cleared 193 cycles after their
+cause. The bench's lookup model still uses that earlier condition, so it
+requires clear answers in cases where the specification allows either. No
+bench run reaches such a case, and all pass.
 
 Rates
 -----

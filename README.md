@@ -102,6 +102,11 @@ Open:
 - The bench does not catch the register slave's gate under `cfg_rst_n`
   alone, and a write accepted just before a core reset is argued, not seen,
   to land before it.
+- The bench's lookup model demands a clear answer 64 cycles after a release
+  whenever at most eight releases of the key's bank came in the 351 cycles
+  before it, which is stricter than the specification's rule (eight of
+  either bank, up to 63 cycles after it). No run reaches a case between the
+  two, and every run passes.
 
 ## Release 1.0
 
