@@ -146,7 +146,7 @@ scan-sim: $(SCAN_SIM_NETLIST)
 
 # The simulation must fail on a chain list with one length and one inversion count off by one
 scan-sim-case: $(SCAN_SIM_NETLIST)
-	@sed -f tests/cases/scan_sim_bad.sed $(SCAN_CHAIN_LIST) > $(SCAN_SIM_DIR)/scan_chains_bad.tsv
+	@awk -f tests/cases/scan_sim_bad.awk $(SCAN_CHAIN_LIST) > $(SCAN_SIM_DIR)/scan_chains_bad.tsv
 	@edits=$$(diff $(SCAN_CHAIN_LIST) $(SCAN_SIM_DIR)/scan_chains_bad.tsv | grep -c '^>'); \
 	if [ $$edits -ne 2 ]; then \
 	    echo "scan-sim-case: the edit changed $$edits chains of $(SCAN_CHAIN_LIST), not 2"; exit 1; fi
