@@ -1,2 +1,2 @@
-# Bad netlist for the equivalence check: the AND gate before bit 3 of partition 3's append pointer made an OR
-s/^  AND2x2_ASAP7_75t_R _158585_ (/  OR2x2_ASAP7_75t_R _158585_ (/
+# Bad netlist for the equivalence check: the first two-input AND gate of the netlist made an OR
+0,/^  AND2x2_ASAP7_75t_R / s/^  AND2x2_ASAP7_75t_R /  OR2x2_ASAP7_75t_R /
