@@ -79,21 +79,21 @@ Over 3,300 of the ends that miss are reached from an AXI4 ready input. These
 ports have a budget of 425 ps, and their paths then cross the die from the
 east edge and run through up to eleven levels of logic to wide enables.
 
-==============================================  ===================================  =====  =======  ======
-Start                                           End (worst)                          Logic  Repeat-  Slack
-                                                                                     cells  ers      (ps)
-==============================================  ===================================  =====  =======  ======
-``home_awready`` (3,202 ends)                   ``u_apply.home_awaddr[43]``          11     18       -192
-``log_awready`` (61 ends)                       ``u_flush.addr_slot[3]``             9      9        -131
-``log_wready`` (108 ends)                       ``gen_part[2]...flush_index[5]``     11     7        -118
-``home_wready`` (21 ends)                       ``gen_part[3]...ab_count[3]``        7      10       -47
-``u_ingest.m_data[110]``                        ``u_ingest.crc_state[3]``            13     3        -118
-``u_scoreboard.look2_bank``                     ``u_scoreboard.overflow_count[9]``   21     7        -109
-``u_barrier.cpl_queue_head[2]``                 ``u_barrier.fetch_status[1]``        16     3        -100
-``gen_part[1].u_partition.ap_fill_valid``       ``u_apply.gen_engine[0].a_south[3]`` 11     7        -95
-``u_csr.marker_base_lo[12]``                    ``u_flush.log_awaddr[47]``           23     3        -76
-``u_flush.log_awaddr[33]``                      ``log_awaddr[33]`` (port)            1      9        -71
-==============================================  ===================================  =====  =======  ======
+==============================================  ====================================  =====  =======  ======
+Start                                           End (worst)                           Logic  Repeat-  Slack
+                                                                                      cells  ers      (ps)
+==============================================  ====================================  =====  =======  ======
+``home_awready`` (3,202 ends)                   ``u_apply.home_awaddr[43]``           11     18       -192
+``log_awready`` (61 ends)                       ``u_flush.addr_slot[3]``              9      9        -131
+``log_wready`` (108 ends)                       ``gen_part[2]...flush_index[5]``      11     7        -118
+``home_wready`` (21 ends)                       ``gen_part[3]...ab_count[3]``         7      10       -47
+``u_ingest.m_data[110]``                        ``u_ingest.crc_state[3]``             13     3        -118
+``u_scoreboard.look2_bank``                     ``u_scoreboard.overflow_count[9]``    21     7        -109
+``u_barrier.cpl_queue_head[2]``                 ``u_barrier.fetch_status[1]``         16     3        -100
+``gen_part[1].u_partition.ap_fill_valid``       ``u_apply.gen_engine[0].a_south[3]``  11     7        -95
+``u_csr.marker_base_lo[12]``                    ``u_flush.log_awaddr[47]``            23     3        -76
+``u_flush.log_awaddr[33]``                      ``log_awaddr[33]`` (port)             1      9        -71
+==============================================  ====================================  =====  =======  ======
 
 The ready inputs need a register, or a skid buffer, between the pin and the
 logic that they steer. The internal paths need a stage more or shallower

@@ -16,20 +16,20 @@ and counts it in the first class that these pins fall into. The layout of
 db6c01f was rebuilt from that commit's flow for it (same netlist, same
 figures as its run row ``route``).
 
-==========================  ==============  ==============
-Class                       db6c01f         run ``hold_d``
-==========================  ==============  ==============
-Ring macro inputs           11,799          2,016
-Scoreboard macro inputs     3               0
-Transaction table inputs    4               0
-Scan shift paths (SI)       29,297          10,019
-Port paths                  896             1,128
-Register to register        9,653           997
-All hold cells              51,652          14,160
-Share of the cells          25.1%           8.4%
-Hold cell area              4,156 um2       1,017 um2
-Cells without fill and taps 205,817         168,280
-==========================  ==============  ==============
+===========================  ==============  ==============
+Class                        db6c01f         run ``hold_d``
+===========================  ==============  ==============
+Ring macro inputs            11,799          2,016
+Scoreboard macro inputs      3               0
+Transaction table inputs     4               0
+Scan shift paths (SI)        29,297          10,019
+Port paths                   896             1,128
+Register to register         9,653           997
+All hold cells               51,652          14,160
+Share of the cells           25.1%           8.4%
+Hold cell area               4,156 um2       1,017 um2
+Cells without fill and taps  205,817         168,280
+===========================  ==============  ==============
 
 Causes
 ------
