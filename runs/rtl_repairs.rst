@@ -138,6 +138,15 @@ SLVT share, the routed slack, the routing check, the feed points, the hold
 cells, the clock report, the scan shift of the short revision and the pin
 comparison, 3,268 pins agreeing.
 
+The project's equivalence check of the synthesized netlist gave no answer on
+this RTL: its reference holds x where the applier's three-entry read queue
+and its round-robin request can be read past their end, which no state
+reached from reset does. With an x of the reference taken as any value the
+synthesized and routed netlists were proved equal to the RTL, and the bad
+case failed. The scan shift simulation's bad case and the equivalence bad
+case had matched the old netlist's chain lengths and gate numbers, and now
+find their edits by pattern.
+
 Not run or not met
 ------------------
 

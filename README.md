@@ -102,6 +102,11 @@ Open:
 - The bench does not catch the register slave's gate under `cfg_rst_n`
   alone, and a write accepted just before a core reset is argued, not seen,
   to land before it.
+- The applier reads two arrays with an index that can pass their end (its
+  three-entry read queue and the round-robin request), which no state
+  reached from reset does. The equivalence reference holds x there, so the
+  project's equivalence jobs take an x of the reference as any value
+  (`tools/README.rst`).
 - The bench's lookup model demands a clear answer 64 cycles after a release
   whenever at most eight releases of the key's bank came in the 351 cycles
   before it, which is stricter than the specification's rule (eight of
