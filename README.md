@@ -166,10 +166,11 @@ netlist, breaks the hold cells down by class, and proves the synthesized and
 routed netlists equal to the RTL. On the short revision it runs the floorplan
 check, the SLVT share, the routed slack, the routing check and the feed
 points, and then compares the pins of the two. Each of the project's own
-checks is also run on a bad input from `tests/cases/` and must fail. A run
-with the coverage check and the routing check, on commit 5b4fbb2, took 51
-minutes at 2 to 3 threads beside other work, with the layouts already built.
-CI has not been timed from a clean checkout since they were added.
+checks is also run on a bad input from `tests/cases/` and must fail. On
+commit a6ec975 `make ci THREADS=4 CI_SHORT_THREADS=4` passed in 39 minutes
+beside a sign-off run, with the layouts that an earlier run of it had left
+in the build folder. CI has not been timed from an empty build folder since
+the coverage, rate and routing checks were added.
 
 `make signoff VARIANT=base` (or `short`) is the sign-off and release run: it
 rebuilds the revision to GDS with its ECO stage (for `short`, first the base
