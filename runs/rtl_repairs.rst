@@ -147,6 +147,47 @@ case failed. The scan shift simulation's bad case and the equivalence bad
 case had matched the old netlist's chain lengths and gate numbers, and now
 find their edits by pattern.
 
+Sign-off of the base revision
+-----------------------------
+
+``make signoff VARIANT=base THREADS=8`` ran on a clean checkout of the tree of
+commit b96f6b4 with an empty build folder, from 21:09 on 2026-12-26. The
+layout was rebuilt in 9 minutes with the same flow figures as above, and the
+sign-off command (``--record``, ``-j 6``) started at 21:18; the routed DEF has
+the same content as that of the layout above. By 01:03 on 2026-12-27, when the
+run was stopped unfinished, 20 checks had ended: 19 passed and the size check
+was open on its pending row. The constraint audit of mode ``shift`` had run
+since 22:57 and that of ``func`` had not started, so ``sdc``, ``constrained``,
+``exceptions``, ``clocks``, ``macros``, ``routing``, ``ir`` and ``goals`` gave
+no verdict, and neither did the project checks that ``make signoff`` runs
+after the command.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   OPEN  size         1 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  power        5 of 5 items passed
+   PASS  grid         7 of 7 items passed
+
+The slack check's worst paths, from its reports: setup +17.9 ps at SS in
+``func``, and hold +2.0 ps at FF in both modes.
+
 Not run or not met
 ------------------
 

@@ -24,9 +24,10 @@ release 1.0"), and both revisions were laid out again from commit b96f6b4
 under the same limits, die and pins. The figures below come from that commit:
 the bench and the sign-off command's `lock`, `design`, `bench`, `coverage`
 and `mutants` checks, `make bench-rates`, synthesis, both layouts and the
-project's own checks. No whole sign-off of these layouts has ended yet, so
-the rows that only the sign-off command measures give the release 1.0 runs'
-figures, of the RTL before the repairs, and say so. Timing is in `func` with
+project's own checks, and from the base's sign-off run, which was stopped
+unfinished. The rows that only the sign-off command measures and that it did
+not reach give the release 1.0 runs' figures, of the RTL before the repairs,
+and say so. Timing is in `func` with
 5% OCV. Setup, hold, IR drop and power figures are estimates, because the
 SRAM macros are timed from their typical view (0.7 V, 25 C) with a 10% derate
 in place of 5% at every corner, and drop and power rest on the SRAM models and
@@ -34,7 +35,7 @@ the macro powers that the kit's models state.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not yet run on these layouts; at best SIGNOFF OPEN while the size row stands | the same | release 1.0 gave SIGNOFF PASS under the earlier size bar (below) |
+| Sign-off verdict | SIGNOFF PASS | none: the whole run was stopped unfinished, with 19 checks passed, size open and the constraint audit (sdc, constrained, exceptions), clocks, macros, routing, IR drop and goals not ended; at best SIGNOFF OPEN while the size row stands | not run | run record "RTL repairs after release 1.0", b96f6b4 |
 | Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, b96f6b4 |
 | Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 16 of 29 cases; 13 misses listed with figure and cause | same RTL | `make bench-rates`, b96f6b4 |
 | Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, b96f6b4 |
@@ -44,16 +45,17 @@ the macro powers that the kit's models state.
 | Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 130,750 (131,228 in all): missed by 4,750 | same netlist | sign-off size, b96f6b4 |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
 | Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.9% | `make check-floorplan`, b96f6b4 |
-| Setup, SS, estimate | met | flow +10.7 ps; release 1.0 sign-off +23.6 ps | flow +10.3 ps; release 1.0 sign-off +12.9 ps | ECO stage, b96f6b4; release 1.0 |
-| Hold, estimate | met | flow +6.1 ps; release 1.0 sign-off +1.2 ps at FF | flow +5.9 ps; release 1.0 sign-off +1.4 ps at FF | ECO stage, b96f6b4; release 1.0 |
+| Setup, SS, estimate | met | +17.9 ps (flow +10.7 ps) | flow +10.3 ps; release 1.0 sign-off +12.9 ps | sign-off slack of the unfinished run and ECO stage, b96f6b4; release 1.0 |
+| Hold, estimate | met | +2.0 ps at FF, both modes (flow +6.1 ps) | flow +5.9 ps; release 1.0 sign-off +1.4 ps at FF | sign-off slack of the unfinished run and ECO stage, b96f6b4; release 1.0 |
 | Hold cells | a few thousand | 15,344 (9.0% of 170,922 cells) | 18,889 (10.7% of 177,273) | `make hold-cells`, b96f6b4 |
 | core_clk insertion, SS | about 300 ps | 303 ps mean, 59 ps spread at the registers | 296 ps mean, 53 ps spread | `make clock-report`, b96f6b4 |
 | Global-route overflow | none | 0 | 0 | global-route stage, b96f6b4 |
 | Router violations and open nets | none | 0 and 0 of 174,563 nets | 0 and 0 of 180,914 nets | `make check-routing`, b96f6b4 |
 | SLVT share | at most 28% | 7.3% placed | 8.4% placed | `make slvt-share`, b96f6b4 |
 | Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | the same comparison | `make compare-pins`, b96f6b4 |
-| Scan chains | at most 500 flops, one domain each | 108 chains, 53,218 flops | 108 chains, 53,218 flops, every chain shifts | `make check-floorplan`, `make scan-sim`, b96f6b4 |
-| DRC, equivalence, crossings, IR drop, power, constraint audit | sign-off checks pass | release 1.0: all passed (IR 2.64% VDD, 2.76% VSS; 299.5 mW) | release 1.0: all passed (IR 2.07% VDD, 2.44% VSS; 298.6 mW) | release 1.0 runs, of the RTL before the repairs |
+| Scan chains | at most 500 flops, one domain each | 108 chains, 53,218 flops, every chain shifts | the same | `make check-floorplan`, `make scan-sim`, b96f6b4 |
+| DRC, LVS, equivalence, RTL check, crossings, gatesim, power, grid | sign-off checks pass | passed in the unfinished run | release 1.0: all passed (298.6 mW) | sign-off run of b96f6b4; release 1.0 |
+| IR drop, constraint audit, routing | sign-off checks pass | not ended in the unfinished run; release 1.0: passed (IR 2.64% VDD, 2.76% VSS) | release 1.0: passed (IR 2.07% VDD, 2.44% VSS) | release 1.0 runs, of the RTL before the repairs |
 
 ## What is closed and what is open
 
@@ -71,10 +73,14 @@ Closed at commit b96f6b4:
 
 Open:
 
-- Neither repaired layout has passed a whole sign-off. `make signoff
-  VARIANT=base` and then `VARIANT=short` must run on these layouts, each
-  taking about four hours, and their verdict can be no better than SIGNOFF
-  OPEN while the size row stands.
+- Neither repaired layout has passed a whole sign-off. The run of the base
+  on commit b96f6b4 was stopped after 3.8 hours, with 19 checks passed
+  (slack, DRC, LVS, equivalence, the RTL check, gatesim, power and the
+  power grid among them), the size check open on its row, and the
+  constraint audit, clocks, macros, routing, IR drop and goals not ended. `make signoff
+  VARIANT=base` and then `VARIANT=short` must run whole, each taking over
+  four hours, and their verdict can be no better than SIGNOFF OPEN while the
+  size row stands.
 - The block misses its planned size: 130,750 logic cells against the bar of
   126,000 (1.5 times the planned 84,000), 4,750 over. Most of the cells hold
   the 64 buffer entries of 512 bits. The row `lce:size:cells` stands in
