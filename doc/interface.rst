@@ -55,7 +55,8 @@ ing_tdata    in    512    Beat, byte i in bits 8i+7 to 8i
 ing_tlast    in    1      Last beat of a transaction
 ===========  ====  =====  ==========================================================
 
-``ing_tready`` is low during core reset, while no slot is free at a
+``ing_tready`` is low at the core reset edges that the specification's reset
+table gives, while no slot is free at a
 transaction's first beat, and while the record's partition, descriptor table or
 scoreboard in-flight buffer is full. It can be low in any cycle, and it does
 not depend on ``ing_tvalid`` or ``ing_tdata`` in the same cycle. With nothing
@@ -99,11 +100,11 @@ lkp_rsp_blocked  out   1      1 blocked, 0 clear
 The answer to a lookup accepted at edge n is valid at edge n + 3. Answers come
 in request order, one for each accepted lookup, and cannot be stalled. A
 core reset loses no answer, because ``lkp_ready`` is low from the edge after
-the reset reaches the block until the core logic leaves it (specification,
-reset table).
-``lkp_ready`` is low during core reset and for single cycles in which a waiting
-insert or release takes the bank. It is never low for two cycles in a row
-outside core reset. A lookup answers blocked:
+the reset reaches the block until the edge after the core logic leaves it
+(specification, reset table).
+``lkp_ready`` is low at the core reset edges that the specification's reset
+table gives, and for single cycles in which a waiting insert or release takes
+the bank. It is never low for two cycles in a row outside those edges. A lookup answers blocked:
 
 * from edge m + 4, where m is the edge at which the last beat of a record with
   a good CRC and the same key was accepted, until that record is installed,
@@ -139,7 +140,7 @@ wready     in    1      Write data accepted
 wdata      out   512    Write data
 wlast      out   1      Last beat of the burst
 bvalid     in    1      Write response valid
-bready     out   1      Always high outside core reset
+bready     out   1      High except at the core reset edges of the specification's reset table
 bid        in    7      Response ID
 bresp      in    2      OKAY 0, EXOKAY 1, SLVERR 2, DECERR 3
 =========  ====  =====  ======================================================
@@ -186,8 +187,10 @@ and ``csr_wvalid`` are both high, raising ``csr_awready`` and ``csr_wready``
 together for one cycle. When a read and a write wait at the same edge, the
 write goes first, unless ``csr_arready`` is already high, which takes the read.
 A read that follows a write's response returns the written value. During a
-reset the slave completes no handshake at the edges that the specification's
-reset table gives, and a write that it has accepted takes effect.
+reset the slave accepts no access (AW, W or AR) at the edges that the
+specification's reset table gives, though the response of an access accepted
+before can still be taken there (in a cfg reset at F + 3 at the latest), and a
+write that it has accepted takes effect.
 
 Pass-through (west in, east out, dma_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

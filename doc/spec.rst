@@ -122,7 +122,8 @@ been accepted. A new transaction can therefore never see responses, installs
 or a completion of the one before it in the same slot. When the completion's
 acceptance at edge e is the last of the three, STATUS reads whose address is
 accepted from e + 5 count the slot free. When the last install's home write
-response at edge e is the last, they do so from e + 8.
+response at edge e is the last, they do so from e + 8 at the earliest, and
+later while releases wait for the scoreboard.
 
 =======  ===============================================================
 Status   Meaning
@@ -562,19 +563,22 @@ core_rst_n     8 core_clk cycles         Empties rings, buffers, slots, the scor
                                          core_clk edge before the pin falls and r the last before it
                                          rises, the core logic is in reset at edges f + 6 to r + 5.
                                          ``ing_tready``, ``lkp_ready`` and both masters' ``bready``
-                                         are low at edges f + 4 to r + 5, and ``cpl_valid``,
+                                         are low at edges f + 4 to r + 6, and ``cpl_valid``,
                                          ``lkp_rsp_valid`` and both masters' ``awvalid`` and
                                          ``wvalid`` at f + 7 to r + 6. A lookup accepted up to f + 3
                                          is answered three edges later, from the state before the
-                                         reset. The AXI4-Lite slave completes no handshake at the
-                                         cfg_clk edges from f + 5 to r + 5.
+                                         reset. The AXI4-Lite slave accepts no access (AW, W or
+                                         AR) at the cfg_clk edges from f + 5 to r + 5, though the
+                                         response of an access accepted before can still be taken
+                                         there.
 cfg_rst_n      4 cfg_clk cycles          Clears the AXI4-Lite slave's handshake state. With F the
                                          last cfg_clk edge before the pin falls and R the last before
                                          it rises, the slave's logic is in reset at edges F + 3 to
-                                         R + 2, and it completes no handshake at edges F + 3 to
-                                         R + 3. An access in progress gets no response, but a write
-                                         whose data the slave has accepted takes effect. The engine
-                                         and the register file are not affected.
+                                         R + 2, and it accepts no access (AW, W or AR) at edges
+                                         F + 3 to R + 3. The response of an access accepted before
+                                         can still be taken up to F + 3, and is lost after it. A
+                                         write whose data the slave has accepted takes effect. The
+                                         engine and the register file are not affected.
 dma_rst_n      4 dma_clk cycles          Clears both pass-through stages, so ``pt_out`` is zero from
                                          the third dma_clk edge after the pin falls until data
                                          entered after the reset reaches it.

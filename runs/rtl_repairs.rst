@@ -224,6 +224,6 @@ On the RTL of this record all 12 runs pass in both simulators, and the
 passed all five: coverage 99.86% of lines (1,432 of 1,434) and 99.85% of
 branches (663 of 664), and 28 of 30 and 20 of 20 mutants caught, with
 survivors 19 and 25 as before. The write accepted at
-f + 3 or f + 4 of a core reset stays argued: its response falls in the edges
-where the slave refuses handshakes, so the next access comes after the reset
+f + 3 or f + 4 of a core reset stays argued: the slave accepts no further
+access until the reset has ended, so the next access comes after the reset
 has cleared every register it could reach, and no port can show it.

@@ -108,9 +108,10 @@ Open:
   legal stimulus, and one that only reorders two releases within the time
   where the specification allows either answer.
 - A register write accepted at cfg_clk edge f + 3 or f + 4 of a core reset
-  is argued, not seen, to land before the reset: the slave's response falls
-  in the edges where it refuses handshakes, and the reset clears every
-  register that the write could reach, so no port shows it.
+  is argued, not seen, to land before the reset: its response can still be
+  taken, but the slave accepts no further access until the reset has ended,
+  and the reset clears every register that the write could reach, so no port
+  shows it.
 - The applier reads two arrays with an index that can pass their end (its
   three-entry read queue and the round-robin request), which no state
   reached from reset does. The equivalence reference holds x there, so the
