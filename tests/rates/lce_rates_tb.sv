@@ -224,19 +224,32 @@ module lce_rates_lane #(
     endfunction
 
     longint unsigned rng = 64'h2545_F491_4F6C_DD1D ^ 64'(PARTITIONS);
+    longint unsigned key_rng = 0;
+
+    function automatic logic [31:0] xorshift(inout longint unsigned state);
+        state = state ^ (state << 13);
+        state = state ^ (state >> 7);
+        state = state ^ (state << 17);
+        return state[63:32] ^ state[31:0];
+    endfunction
 
     function automatic logic [31:0] rnd();
-        rng = rng ^ (rng << 13);
-        rng = rng ^ (rng >> 7);
-        rng = rng ^ (rng << 17);
-        return rng[63:32] ^ rng[31:0];
+        return xorshift(rng);
+    endfunction
+
+    // Keys come from their own stream while a case has a key seed, so the seed moves
+    // only the keys, and with them each record's scoreboard bank and set
+    function automatic logic [31:0] key_rnd();
+        if (key_rng == 0)
+            return rnd();
+        return xorshift(key_rng);
     endfunction
 
     // Key whose hash names ring part; hash values below PARTITIONS name their own ring
     function automatic logic [63:0] steer_key(int part);
         logic [63:0] key;
         logic [31:0] f;
-        key = {rnd(), rnd()};
+        key = {key_rnd(), key_rnd()};
         f = key[31:0] ^ key[63:32];
         key[1:0] = key[1:0] ^ f[1:0] ^ f[9:8] ^ f[17:16] ^ f[25:24] ^ 2'(part);
         return key;
@@ -366,24 +379,21 @@ module lce_rates_lane #(
 
     // One shape at one latency: warm up, measure, then drain. The rate is judged at the home
     // port, past every stage, because ingest runs ahead while the rings fill.
-    task automatic run_case(int records, int beats, int response_latency, int warmup);
+    task automatic measure_case(string name, int records, int beats, int response_latency, int warmup,
+                                int key_seed, output real measured, output real ingested, output bit valid);
         int first;
         int last;
         int first_home;
         int last_home;
         int waited;
         longint window_start;
-        real ingested;
-        real measured;
-        real expected;
-        real per_transaction;
-        string name;
 
-        name = $sformatf("P=%0d %0d x %0d-beat records, responses after %0d", PARTITIONS, records, beats, response_latency);
+        valid = 1'b0;
         core_reset();
         latency = response_latency;
         shape_records = records;
         shape_beats = beats;
+        key_rng = key_seed == 0 ? 64'h0 : 64'h9E37_79B9_7F4A_7C15 * 64'(key_seed);
         generating = 1'b1;
         cycles(warmup);
 
@@ -413,6 +423,24 @@ module lce_rates_lane #(
         end
         ingested = real'(start_beats[last] - start_beats[first]) * 1000.0 / real'(start_edge[last] - start_edge[first]);
         measured = real'(end_beats[last_home] - end_beats[first_home]) * 1000.0 / real'(end_edge[last_home] - end_edge[first_home]);
+        valid = 1'b1;
+
+        // Every transaction offered completes
+        waited = 0;
+        while ((beat_data.size() > 0 || outstanding.size() > 0) && waited < 6000) begin
+            cycles(1);
+            waited++;
+        end
+        if (outstanding.size() > 0) begin
+            $display("BENCH FAIL: %s: %0d transactions without a completion 6000 cycles after the last was offered", name, outstanding.size());
+            misses++;
+        end
+    endtask
+
+    // Print the row that the rate check reads, and judge it
+    task automatic judge_case(string name, int records, int beats, real measured, real ingested);
+        real expected;
+        real per_transaction;
 
         // The ring gives appends one cycle in three, and the log carries one marker beat per transaction
         per_transaction = real'(records * beats);
@@ -425,17 +453,53 @@ module lce_rates_lane #(
             $display("BENCH FAIL: %s: %0.1f beats per 1000 cycles, below 99%% of %0.1f", name, measured, expected);
             misses++;
         end
+    endtask
 
-        // Every transaction offered completes
-        waited = 0;
-        while ((beat_data.size() > 0 || outstanding.size() > 0) && waited < 6000) begin
-            cycles(1);
-            waited++;
+    function automatic string case_name(int records, int beats, int response_latency);
+        return $sformatf("P=%0d %0d x %0d-beat records, responses after %0d", PARTITIONS, records, beats, response_latency);
+    endfunction
+
+    task automatic run_case(int records, int beats, int response_latency, int warmup);
+        string name;
+        real measured;
+        real ingested;
+        bit valid;
+
+        name = case_name(records, beats, response_latency);
+        measure_case(name, records, beats, response_latency, warmup, 0, measured, ingested, valid);
+        if (valid)
+            judge_case(name, records, beats, measured, ingested);
+    endtask
+
+    // One shape with keys from seeds 1 to seeds. The rate check keys its rows by shape and
+    // latency alone, so each seed's figure is printed on a line of its own and the row
+    // carries the lowest of them.
+    task automatic run_seeded_case(int records, int beats, int response_latency, int warmup, int seeds);
+        string name;
+        real measured;
+        real ingested;
+        real lowest;
+        real lowest_ingested;
+        bit valid;
+        bit any;
+
+        name = case_name(records, beats, response_latency);
+        any = 1'b0;
+        for (int seed = 1; seed <= seeds; seed++) begin
+            measure_case($sformatf("%s, key seed %0d", name, seed), records, beats, response_latency, warmup,
+                seed, measured, ingested, valid);
+            if (!valid)
+                continue;
+            $display("Key seed %0d of %s: %6.1f beats per 1000 cycles installed (%6.1f taken)",
+                seed, name, measured, ingested);
+            if (!any || measured < lowest) begin
+                lowest = measured;
+                lowest_ingested = ingested;
+            end
+            any = 1'b1;
         end
-        if (outstanding.size() > 0) begin
-            $display("BENCH FAIL: %s: %0d transactions without a completion 6000 cycles after the last was offered", name, outstanding.size());
-            misses++;
-        end
+        if (any)
+            judge_case(name, records, beats, lowest, lowest_ingested);
     endtask
 
     initial begin
@@ -458,6 +522,22 @@ module lce_rates_lane #(
         if (PARTITIONS == 1)
             run_case(1, 8, 200, 1500);
         run_case(4, 4, 200, 1500);
+
+        // Four partitions, every transaction from partition 0
+        if (PARTITIONS == 4) begin
+            // Restart the turn here, and whole transactions of four or eight records keep it.
+            // The cases above keep the turn they inherit, because a ring's place in the
+            // three-cycle rotation moves their figures.
+            next_ring = 0;
+
+            // Eight one-beat records, the banks left to the keys
+            run_seeded_case(8, 1, 0, 400, 4);
+
+            // Four records of five to seven beats
+            run_case(4, 5, 0, 400);
+            run_case(4, 6, 0, 400);
+            run_case(4, 7, 0, 400);
+        end
         finished = 1'b1;
     end
 endmodule
