@@ -56,9 +56,10 @@ ing_tlast    in    1      Last beat of a transaction
 ===========  ====  =====  ==========================================================
 
 ``ing_tready`` is low at the core reset edges that the specification's reset
-table gives, while no slot is free at a
-transaction's first beat, and while the record's partition, descriptor table or
-scoreboard in-flight buffer is full. It can be low in any cycle, and it does
+table gives, while no slot is free at a transaction's first beat, for a cycle
+at times between two first beats (specification, Transaction slots), and while
+the record's partition, descriptor table or scoreboard in-flight buffer is
+full. It can be low in any cycle, and it does
 not depend on ``ing_tvalid`` or ``ing_tdata`` in the same cycle. With nothing
 freed, ingest takes for one partition 66 one-beat records, two beyond its 64
 descriptors, or 263 beats of eight-beat records, seven beyond its 256 ring

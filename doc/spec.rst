@@ -93,7 +93,11 @@ Transaction slots
 ~~~~~~~~~~~~~~~~~
 
 The engine gives each transaction one of 64 slots at its first beat, and holds
-ingest (``ing_tready`` low) while no slot is free. Which free slot it takes is
+ingest (``ing_tready`` low) while no slot is free. A first beat can be accepted
+at the edge after another first beat while a second slot is free and no ended
+transaction waits to have its record count written in the transaction table.
+Otherwise it waits one cycle, so ingest opens a transaction at least every
+other cycle while slots are free. Which free slot it takes is
 not fixed, and shows only in the log AWID. Because beats leave ingest in the
 order accepted (interface description, section "Ingest, AXI4-Stream slave"),
 an aborted transaction without records completes only after the record
@@ -522,14 +526,10 @@ Partitions  Four 4-beat       Four 4-beat       Four 8-beat       Bound, 4-beat
 4           941.1             941.1             557.6             941.2 / 969.7
 ==========  ================  ================  ================  ============
 
-Two limits fall short of the bound, and each case stands in
-``signoff/pending``. Eight-beat records reach about 560 from two partitions on,
-because the log master sends one record at a time and, past the four beats of
-its flush buffer, a long record's W beats wait for flush reads, one in three
-cycles. Ingest opens at most one transaction in four cycles, so
-transactions of a single one-beat record reach 250 beats per 1,000 cycles at
-every partition count, and of a single two-beat record 500 from two
-partitions on, against the bounds of 333.3 to 500 and of 666.7.
+Eight-beat records fall short of the bound, and each such case stands in
+``signoff/pending``. They reach about 560 from two partitions on, because the
+log master sends one record at a time and, past the four beats of its flush
+buffer, a long record's W beats wait for flush reads, one in three cycles.
 
 Clocks, resets and modes
 ------------------------

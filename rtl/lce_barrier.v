@@ -126,6 +126,43 @@ module lce_barrier (
         end
     endfunction
 
+    // At least two of eight bits set, over pairs and fours
+    function automatic several8;
+        input [7:0] bits;
+        reg   [3:0] pair_any;
+        reg   [3:0] pair_both;
+        reg   [1:0] four_any;
+        reg   [1:0] four_several;
+        integer index;
+        begin
+            for (index = 0; index < 4; index = index + 1) begin
+                pair_any[index] = bits[2*index] | bits[2*index+1];
+                pair_both[index] = bits[2*index] & bits[2*index+1];
+            end
+            for (index = 0; index < 2; index = index + 1) begin
+                four_any[index] = pair_any[2*index] | pair_any[2*index+1];
+                four_several[index] = pair_both[2*index] | pair_both[2*index+1]
+                                    | (pair_any[2*index] & pair_any[2*index+1]);
+            end
+            several8 = four_several[0] | four_several[1] | (four_any[0] & four_any[1]);
+        end
+    endfunction
+
+    // At least two bits of a slot vector set, over groups of eight
+    function automatic several;
+        input [63:0] vector;
+        reg   [7:0]  group_any;
+        reg   [7:0]  group_several;
+        integer index;
+        begin
+            for (index = 0; index < 8; index = index + 1) begin
+                group_any[index] = vector[8*index +: 8] != 8'd0;
+                group_several[index] = several8(vector[8*index +: 8]);
+            end
+            several = (group_several != 8'd0) | several8(group_any);
+        end
+    endfunction
+
     function automatic [63:0] decode;
         input [5:0] slot;
         begin
@@ -213,21 +250,28 @@ module lce_barrier (
     wire       cpl_push = marker_response || (resolve && !resolve_to_marker);
     wire [5:0] cpl_push_slot = marker_response ? lb_slot : resolve_slot;
 
-    // Table reads for markers and completions, one a cycle
+    // Table reads for markers and completions, one a cycle. A read can start
+    // in the cycle that its port's entry is taken, so each port can offer an
+    // entry every other cycle.
     reg        fetch_cpl;
     reg        fetch_mk;
     reg        fetch_turn;
 
-    wire        want_cpl = (cpl_queue_count != 7'd0) && !cpl_valid && !fetch_cpl;
-    wire        want_mk = (is_marker != 64'd0) && !mk_valid && !fetch_mk;
-    wire        start_cpl = want_cpl && (!want_mk || fetch_turn);
-    wire        start_mk = want_mk && !start_cpl;
+    wire        want_cpl = (cpl_queue_count != 7'd0) && !fetch_cpl;
+    wire        want_mk = (is_marker != 64'd0) && (!mk_valid || mk_ready) && !fetch_mk;
+    wire        pick_cpl = want_cpl && (!want_mk || fetch_turn);
+    wire        start_mk = want_mk && !pick_cpl;
     wire [5:0]  cpl_head_slot = cpl_queue[cpl_queue_head];
     wire [5:0]  marker_slot = lowest(is_marker);
 
+    // Pick the completion read without cpl_ready, which arrives late from the
+    // port, and drop the read when the entry ahead is not taken. The marker
+    // then waits for its next turn.
+    wire        start_cpl = pick_cpl && (!cpl_valid || cpl_ready);
+
     always @(*) begin
-        table_read = start_cpl || start_mk;
-        table_read_slot = start_cpl ? cpl_head_slot : marker_slot;
+        table_read = pick_cpl || start_mk;
+        table_read_slot = pick_cpl ? cpl_head_slot : marker_slot;
     end
 
     always @(posedge clk) begin
@@ -374,6 +418,8 @@ module lce_barrier (
 
     // Offer the lowest free slot, never the one taken at this edge
     reg [63:0] offer_candidates;
+    reg        offer_one;
+    reg        offer_two;
 
     always @(*) begin
         offer_candidates = is_free;
@@ -382,14 +428,25 @@ module lce_barrier (
     end
 
     always @(posedge clk) begin
-        if (rst)
-            slot_avail <= 1'b0;
-        else
-            slot_avail <= offer_candidates != 64'd0;
+        if (rst) begin
+            offer_one <= 1'b0;
+            offer_two <= 1'b0;
+        end else begin
+            offer_one <= offer_candidates != 64'd0;
+            offer_two <= several(offer_candidates);
+        end
     end
 
     always @(posedge clk) begin
         slot_id <= lowest(offer_candidates);
+    end
+
+    // Promise a slot for a take in the next cycle. The registered flags do
+    // not yet count a take in this cycle, so a take right behind it needs a
+    // second free slot. It is also refused while a closing slot waits for the
+    // table write port, since takes in a row would hold the close off.
+    always @(*) begin
+        slot_avail = slot_take ? (offer_two && !close_pick_valid && !close_valid) : offer_one;
     end
 
     // Slots in use, counted over two cycles

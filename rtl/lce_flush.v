@@ -117,7 +117,7 @@ module lce_flush #(
 
     // Choose a marker or a record while the queue and the AW stage have room
     reg  marker_wrapped;
-    wire choose = (burst_count != 3'd4) & (!addr_valid | !aw_skid_valid) & !marker_wrapped;
+    wire choose = (burst_count != 3'd4) & (!addr_valid | !aw_skid_valid);
     wire take_marker = choose & mk_valid;
     wire take_record = choose & !mk_valid & grant_any;
 
@@ -141,11 +141,11 @@ module lce_flush #(
     // Form log and marker addresses. Bits 22:12 are summed a cycle ahead from
     // the counters and select the upper bits or their increment. Every part
     // of the bases is taken at that same edge, so that an address never mixes
-    // two values of a base. After the marker count passes a multiple of 64,
-    // choose waits a cycle for its sum.
+    // two values of a base.
     reg  [24:0] log_high;
     reg  [24:0] marker_high;
     reg  [11:0] marker_middle;
+    reg  [11:0] marker_middle_next;
     wire [24:0] log_high_next = log_high + 25'd1;
     wire [24:0] marker_high_next = marker_high + 25'd1;
 
@@ -153,6 +153,7 @@ module lce_flush #(
         log_high <= log_base[47:23];
         marker_high <= marker_base[47:23];
         marker_middle <= {1'b0, marker_base[22:12]} + {6'd0, marker_seq[11:6]};
+        marker_middle_next <= {1'b0, marker_base[22:12]} + {6'd0, marker_seq[11:6]} + 12'd1;
     end
 
     generate
@@ -165,8 +166,11 @@ module lce_flush #(
         end
     endgenerate
 
-    wire [41:0] marker_line = {marker_middle[11] ? marker_high_next : marker_high,
-                               marker_middle[10:0], marker_seq[5:0]};
+    // In the cycle after the count passes a multiple of 64 the first sum
+    // still holds the old count, and the second one is current
+    wire [11:0] marker_middle_now = marker_wrapped ? marker_middle_next : marker_middle;
+    wire [41:0] marker_line = {marker_middle_now[11] ? marker_high_next : marker_high,
+                               marker_middle_now[10:0], marker_seq[5:0]};
     wire [41:0] record_line = {grant_middle[11] ? log_high_next : log_high,
                                grant_middle[10:0], grant_low, 3'd0};
 

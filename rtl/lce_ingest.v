@@ -482,21 +482,16 @@ module lce_ingest #(
     end
 
     // Take the slot offered while slot_take is high
-    reg slot_take_delayed;
-
     always @(posedge clk) begin
         if (slot_take)
             txn_slot <= slot_id;
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             slot_take <= 1'b0;
-            slot_take_delayed <= 1'b0;
-        end else begin
+        else
             slot_take <= accept & next_first;
-            slot_take_delayed <= slot_take;
-        end
     end
 
     // Insert every record with a good CRC, so each descriptor with crc_ok
@@ -508,10 +503,9 @@ module lce_ingest #(
     assign ins_set = record_set;
     assign ins_tag = record_key_tag;
 
-    // Trust the barrier's offer again two cycles after a take, by when the
-    // offer must reflect it
-    wire first_next = accept ? ing_tlast : next_first;
-    wire slot_ok = !first_next | (slot_avail & !(accept & next_first) & !slot_take & !slot_take_delayed);
+    // Hold a first beat until the barrier promises a slot for it. The promise
+    // allows for a take in this cycle.
+    wire slot_ok = !next_first | slot_avail;
 
     // Hold an in-flight entry for every record that may still be inserted
     // before the beat offered now. A beat accepted at edge n is inserted at
@@ -539,18 +533,18 @@ module lce_ingest #(
     // Keep the skid register empty for the beat after next
     wire skid_next = (s_valid & !a_load) | m_to_s;
 
-    // The port's ready is the registered skid and slot check with the credit
-    // of this cycle, which does not depend on ing_tvalid
+    // The port's ready is the registered skid check with the slot and credit
+    // checks of this cycle, none of which depends on ing_tvalid
     reg tready_held;
 
-    assign ing_tready = tready_held & credit_ok;
+    assign ing_tready = tready_held & slot_ok & credit_ok;
 
     always @(posedge clk) begin
         if (rst) begin
             tready_held <= 1'b0;
             evt_beat <= 1'b0;
         end else begin
-            tready_held <= !skid_next & slot_ok;
+            tready_held <= !skid_next;
             evt_beat <= accept;
         end
     end
