@@ -381,15 +381,18 @@ that fails is never inserted.
 An insert waits in the four-entry in-flight buffer until a cycle in which its
 bank has no lookup. It then writes its partial tag into the first free way of
 its set. When all four ways are held, the insert is counted in the overflow
-counter instead. A release from the applier waits in a four-entry queue, reads
-its set and clears the first valid way whose tag matches. If none matches, it
+counter instead. A release from the applier waits in an eight-entry queue,
+reads its set and clears the first valid way whose tag matches. If none matches, it
 decrements the overflow counter. A release waits for the in-flight inserts of
 its bank, set and tag that were in the buffer when it was queued, and for no
 later ones, so that a key inserted again and again cannot hold the release
 queue. One operation uses a bank at an edge: the lookup accepted at the edge
-before, else an insert write, else a release read. When an insert and a
-release wait for one bank they take turns, and inserts of one bank land
-oldest first.
+before, else an insert write, else a release read. A waiting insert goes
+ahead of a release of its bank unless the release queue is full or the
+release has waited 16 cycles, and when the insert has waited 16 cycles too
+the two take turns. Inserts go first because ingest's insert credit leaves
+room for little more than the insert accepted at the last edge, while
+releases can wait in the queue. Inserts of one bank land oldest first.
 
 A lookup takes its bank in the cycle after it is accepted, and its answer is
 fixed at three cycles. It compares the four ways read from the bank, every
@@ -412,19 +415,14 @@ A release's cause is the last install response of its record, or the
 applier's decision to drop the record. The applier passes one release a
 cycle to the scoreboard through one release register, taking the partitions
 in turn, and the release reaches the queue three cycles later at the
-earliest. The register and the four-entry queue are shared by both banks.
+earliest. The register and the eight-entry queue are shared by both banks.
 The oldest queued release of each bank may read its set, one release a
 cycle, so once queued a release never waits behind one of the other bank.
 With a lookup of its bank in every cycle, a release reads its set only in
 the cycle after a stall. A release that has waited the limit also stalls
 lookups in the cycle of its own read, which gives the next release of the
-bank a read two cycles later, so releases of one bank read in runs of one
-every other cycle. The queue is refilled two cycles after each read, and a
-release queued during a run becomes the oldest of its bank after six cycles,
-too early to extend the run. A run is therefore five releases long, and the
-next one starts when its first release has waited 16 cycles, 22 cycles after
-the last run started. An insert waiting for the same bank takes every other
-free cycle, which gives four releases in 20 cycles, five cycles a release.
+bank a read two cycles later, so releases of one bank that have waited the
+limit read in runs of one every other cycle.
 
 A release can wait behind releases of the other bank in the register and the
 queue, and behind releases of other partitions caused after its own. Eight
@@ -432,26 +430,27 @@ releases of either bank all read their sets well within 64 cycles of the last
 one's cause when no other release is caused from 351 cycles before it to 63
 cycles after it. At four partitions the applier keeps up to 64 records
 waiting for home responses, so a release can find 63 of them, the release
-register and a full queue ahead of it, 68 releases in all. At five cycles a
-release it reads its set about 345 cycles after its cause. A scratch
+register and a full queue ahead of it, 72 releases in all. A scratch
 testbench that returned the home responses back to back, with a lookup of the
 bank in every cycle, measured the longest time from a cause to the first
-lookup that answers clear, over three to five seeds:
+lookup that answers clear, over three seeds, which gave equal figures:
 
 ====================================================  ============  ===================
 Releases                                              No inserts    Inserts of the bank
 ====================================================  ============  ===================
-8 of one bank                                         43            37
-16 of one bank                                        76            123
-32 of one bank                                        127           246
-48 of one bank                                        180           328
-64 of one bank                                        232           338
-64 of one bank, every lookup on the other bank        75
-8 of bank 0 behind 56 of bank 1, lookups on bank 1    193           234
-8 of one partition, then 24 of the others             83
+8 of one bank                                         29            30
+16 of one bank                                        42            48
+32 of one bank                                        66            85
+48 of one bank                                        90            117
+64 of one bank                                        113           150
+64 of one bank, every lookup on the other bank        4
+8 of bank 0 behind 56 of bank 1, lookups on bank 1    101           133
+8 of one partition, then 24 of the others             65
 ====================================================  ============  ===================
 
-The bound on clear answers at the ports rests on these figures.
+The bound on clear answers at the ports rests on these figures. At the rate
+of the slowest row, 150 cycles for 64 releases, a backlog of 72 clears in
+about 170 cycles, which leaves a wide margin to the 352 cycles given below.
 
 The scoreboard is in the recovery state from every core reset, and after a
 failed marker write, a failed home write or a failed second CRC check, until

@@ -7,9 +7,9 @@
 -- Left out:
 --   Sizes are cut down. Each bank has one set of two ways (the design has 256
 --   sets of four), the in-flight insert buffer and the release queue hold two
---   entries (four), and at most three records hold a tag or wait to release
---   it at a time. Three keys give two tags in bank 0 and one in bank 1, so a
---   set fills and overflows and a lookup can hit either bank.
+--   entries (four and eight), and at most three records hold a tag or wait to
+--   release it at a time. Three keys give two tags in bank 0 and one in bank
+--   1, so a set fills and overflows and a lookup can hit either bank.
 --   The starvation limit is 2 cycles instead of 16. With 3 the checks also
 --   pass (bounds of 9 and 12 edges) but take about five and a half minutes.
 --   The wait bounds are counted for one insert or release at a time, picked
@@ -32,7 +32,9 @@
 --   at edge n + 2.
 --   One operation uses a bank at an edge: the lookup accepted at the previous
 --   edge, one insert write, or one release read. When an insert and a release
---   both wait for a free cycle of one bank they alternate. Inserts of one bank
+--   both wait for a free cycle of one bank, the insert goes first unless the
+--   release queue is full or the release has waited the starvation limit. If
+--   the insert has waited the limit too, they alternate. Inserts of one bank
 --   land oldest first.
 --   The release queue is one FIFO, and only its head is issued. The head waits
 --   for the in-flight inserts of its bank and tag that were in the buffer when
@@ -338,7 +340,8 @@ begin
     endif;
   end;
 
-  -- let the release head take its bank, alternating with inserts
+  -- let the release head take its bank, after a waiting insert unless the
+  -- queue is full or the head has waited the limit
   rel_go := false;
   if rel_count > 0 then
     b := bank_of(rel[0].key);
@@ -348,11 +351,18 @@ begin
       rel_ok := !busy[b] & rel[0].ahead = 0;
     endif;
     if rel_ok & ins_pick[b] != INF_DEPTH then
-      if release_turn[b] then
-        rel_go := true;
-        ins_pick[b] := INF_DEPTH;
+      if rel_count = REL_DEPTH | rel[0].wait = STARVE then
+        if inf[ins_pick[b]].wait = STARVE then
+          if release_turn[b] then
+            rel_go := true;
+            ins_pick[b] := INF_DEPTH;
+          endif;
+          release_turn[b] := !release_turn[b];
+        else
+          rel_go := true;
+          ins_pick[b] := INF_DEPTH;
+        endif;
       endif;
-      release_turn[b] := !release_turn[b];
     elsif rel_ok then
       rel_go := true;
     endif;

@@ -30,6 +30,7 @@ module lce_scoreboard (
 );
 
     localparam DEPTH = 4;
+    localparam QUEUE_DEPTH = 8;
     localparam [4:0] STARVE_LIMIT = 5'd16;
 
     integer i;
@@ -101,13 +102,13 @@ module lce_scoreboard (
     // waits behind one of the other. Each entry keeps a mask of the
     // in-flight inserts of its bank, set and tag that were there when it
     // was queued.
-    reg [DEPTH-1:0] rq_valid;
-    reg [DEPTH-1:0] rq_bank;
-    reg [7:0]       rq_set [0:DEPTH-1];
-    reg [31:0]      rq_tag [0:DEPTH-1];
-    reg [4:0]       rq_wait [0:DEPTH-1];
-    reg [DEPTH-1:0] rq_ahead [0:DEPTH-1];
-    reg [DEPTH-1:0] rq_younger [0:DEPTH-1];
+    reg [QUEUE_DEPTH-1:0] rq_valid;
+    reg [QUEUE_DEPTH-1:0] rq_bank;
+    reg [7:0]             rq_set [0:QUEUE_DEPTH-1];
+    reg [31:0]            rq_tag [0:QUEUE_DEPTH-1];
+    reg [4:0]             rq_wait [0:QUEUE_DEPTH-1];
+    reg [DEPTH-1:0]       rq_ahead [0:QUEUE_DEPTH-1];
+    reg [QUEUE_DEPTH-1:0] rq_younger [0:QUEUE_DEPTH-1];
 
     // Release in its compare cycle, and the clear it made last
     reg        cmp_valid;
@@ -140,6 +141,7 @@ module lce_scoreboard (
     reg [DEPTH-1:0] of_bank [0:1];
     reg [DEPTH-1:0] has_older;
     reg [1:0]       insert_waiting;
+    reg [1:0]       insert_aged;
     reg [7:0]       pick_set [0:1];
     reg [31:0]      pick_tag [0:1];
     reg [3:0]       pick_row [0:1];
@@ -157,11 +159,13 @@ module lce_scoreboard (
                     has_older = has_older | inf_younger[i];
             end
             oldest[j] = of_bank[j] & ~has_older;
+            insert_aged[j] = 1'b0;
             for (i = 0; i < DEPTH; i = i + 1) begin
                 if (oldest[j][i]) begin
                     pick_set[j] = pick_set[j] | inf_set[i];
                     pick_tag[j] = pick_tag[j] | inf_tag[i];
                     pick_row[j] = pick_row[j] | inf_row_now[i];
+                    insert_aged[j] = insert_aged[j] | (inf_wait[i] == STARVE_LIMIT);
                 end
             end
             insert_waiting[j] = |oldest[j];
@@ -169,27 +173,34 @@ module lce_scoreboard (
     end
 
     // Find the oldest release of each bank. It may read once its earlier
-    // inserts have landed, and takes the bank on its turn.
-    reg [DEPTH-1:0] rq_oldest [0:1];
-    reg [DEPTH-1:0] rq_of_bank [0:1];
-    reg [DEPTH-1:0] rq_has_older;
-    reg [DEPTH-1:0] rq_clear;
-    reg [1:0]       release_ok;
-    reg [1:0]       release_can;
+    // inserts have landed. An insert of the bank goes first unless the queue
+    // is full or the release has waited the limit, and when the insert has
+    // waited the limit as well they take turns.
+    reg [QUEUE_DEPTH-1:0] rq_oldest [0:1];
+    reg [QUEUE_DEPTH-1:0] rq_of_bank [0:1];
+    reg [QUEUE_DEPTH-1:0] rq_has_older;
+    reg [QUEUE_DEPTH-1:0] rq_clear;
+    reg [QUEUE_DEPTH-1:0] rq_aged;
+    reg [1:0]             release_ok;
+    reg [1:0]             release_first;
+    reg [1:0]             release_can;
 
     always @(*) begin
-        for (i = 0; i < DEPTH; i = i + 1)
+        for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
             rq_clear[i] = rq_ahead[i] == {DEPTH{1'b0}};
+            rq_aged[i] = rq_wait[i] == STARVE_LIMIT;
+        end
         for (j = 0; j < 2; j = j + 1) begin
-            rq_of_bank[j] = rq_valid & ~(rq_bank ^ {DEPTH{j[0]}});
-            rq_has_older = {DEPTH{1'b0}};
-            for (i = 0; i < DEPTH; i = i + 1) begin
+            rq_of_bank[j] = rq_valid & ~(rq_bank ^ {QUEUE_DEPTH{j[0]}});
+            rq_has_older = {QUEUE_DEPTH{1'b0}};
+            for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
                 if (rq_of_bank[j][i])
                     rq_has_older = rq_has_older | rq_younger[i];
             end
             rq_oldest[j] = rq_of_bank[j] & ~rq_has_older;
-            release_ok[j] = ((rq_oldest[j] & rq_clear) != {DEPTH{1'b0}}) && !busy[j];
-            release_can[j] = release_ok[j] && (!insert_waiting[j] || release_turn[j]);
+            release_ok[j] = ((rq_oldest[j] & rq_clear) != {QUEUE_DEPTH{1'b0}}) && !busy[j];
+            release_first[j] = (&rq_valid) || ((rq_oldest[j] & rq_aged) != {QUEUE_DEPTH{1'b0}});
+            release_can[j] = release_ok[j] && (!insert_waiting[j] || (release_first[j] && (!insert_aged[j] || release_turn[j])));
         end
     end
 
@@ -198,8 +209,8 @@ module lce_scoreboard (
 
     always @(*) begin
         bank_one_older = 1'b0;
-        for (i = 0; i < DEPTH; i = i + 1) begin
-            if (rq_oldest[1][i] && (rq_younger[i] & rq_oldest[0]) != {DEPTH{1'b0}})
+        for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
+            if (rq_oldest[1][i] && (rq_younger[i] & rq_oldest[0]) != {QUEUE_DEPTH{1'b0}})
                 bank_one_older = 1'b1;
         end
     end
@@ -207,14 +218,14 @@ module lce_scoreboard (
     wire            release_go = release_can[0] || release_can[1];
     wire            release_bank = release_can[1] && (!release_can[0] || bank_one_older);
     wire [1:0]      release_take = {release_go && release_bank, release_go && !release_bank};
-    wire [DEPTH-1:0] release_pick = release_go ? (release_bank ? rq_oldest[1] : rq_oldest[0]) : {DEPTH{1'b0}};
+    wire [QUEUE_DEPTH-1:0] release_pick = release_go ? (release_bank ? rq_oldest[1] : rq_oldest[0]) : {QUEUE_DEPTH{1'b0}};
     reg  [7:0]      pick_release_set;
     reg  [31:0]     pick_release_tag;
 
     always @(*) begin
         pick_release_set = 8'd0;
         pick_release_tag = 32'd0;
-        for (i = 0; i < DEPTH; i = i + 1) begin
+        for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
             if (release_pick[i]) begin
                 pick_release_set = pick_release_set | rq_set[i];
                 pick_release_tag = pick_release_tag | rq_tag[i];
@@ -224,10 +235,11 @@ module lce_scoreboard (
 
     // Pass the turn on at each contended edge of a bank, but keep a
     // release's turn when the other bank's release read instead
+    wire [1:0] contended = release_ok & release_first & insert_waiting & insert_aged;
     wire [1:0] release_turn_next;
 
-    assign release_turn_next[0] = release_turn[0] ^ (release_ok[0] && insert_waiting[0] && (release_take[0] || !release_turn[0]));
-    assign release_turn_next[1] = release_turn[1] ^ (release_ok[1] && insert_waiting[1] && (release_take[1] || !release_turn[1]));
+    assign release_turn_next[0] = release_turn[0] ^ (contended[0] && (release_take[0] || !release_turn[0]));
+    assign release_turn_next[1] = release_turn[1] ^ (contended[1] && (release_take[1] || !release_turn[1]));
 
     // Insert of each bank: first free way, or the overflow count
     reg [1:0] insert_go;
@@ -434,36 +446,36 @@ module lce_scoreboard (
     end
 
     // Queue a release in the first free entry
-    reg [DEPTH-1:0] rq_allocate;
+    reg [QUEUE_DEPTH-1:0] rq_allocate;
 
     always @(*) begin
-        rq_allocate = {DEPTH{1'b0}};
-        for (i = DEPTH - 1; i >= 0; i = i - 1) begin
+        rq_allocate = {QUEUE_DEPTH{1'b0}};
+        for (i = QUEUE_DEPTH - 1; i >= 0; i = i - 1) begin
             if (!rq_valid[i]) begin
-                rq_allocate = {DEPTH{1'b0}};
+                rq_allocate = {QUEUE_DEPTH{1'b0}};
                 rq_allocate[i] = release_accept;
             end
         end
     end
 
-    wire [DEPTH-1:0] rq_valid_next = (rq_valid & ~release_pick) | rq_allocate;
+    wire [QUEUE_DEPTH-1:0] rq_valid_next = (rq_valid & ~release_pick) | rq_allocate;
 
     always @(posedge clk) begin
         if (rst)
-            rq_valid <= {DEPTH{1'b0}};
+            rq_valid <= {QUEUE_DEPTH{1'b0}};
         else
             rq_valid <= rq_valid_next;
     end
 
     always @(posedge clk) begin
-        for (i = 0; i < DEPTH; i = i + 1) begin
+        for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
             if (rq_allocate[i]) begin
                 rq_bank[i] <= rel_bank;
                 rq_set[i] <= rel_set;
                 rq_tag[i] <= rel_tag;
                 rq_wait[i] <= 5'd0;
                 rq_ahead[i] <= new_ahead;
-                rq_younger[i] <= {DEPTH{1'b0}};
+                rq_younger[i] <= {QUEUE_DEPTH{1'b0}};
             end else begin
                 rq_ahead[i] <= rq_ahead[i] & ~landed;
                 if (rq_wait[i] != STARVE_LIMIT)
@@ -502,7 +514,11 @@ module lce_scoreboard (
     always @(*) begin
         starved = 1'b0;
         for (i = 0; i < DEPTH; i = i + 1) begin
-            if ((inf_valid[i] && inf_wait[i] == STARVE_LIMIT) || (rq_valid[i] && rq_wait[i] == STARVE_LIMIT))
+            if (inf_valid[i] && inf_wait[i] == STARVE_LIMIT)
+                starved = 1'b1;
+        end
+        for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
+            if (rq_valid[i] && rq_wait[i] == STARVE_LIMIT)
                 starved = 1'b1;
         end
     end
@@ -512,16 +528,25 @@ module lce_scoreboard (
                               + {2'd0, insert_accept};
 
     // Count the banks whose oldest insert is sure to land at the next edge:
-    // an insert waits there, no lookup takes the bank and no release has the
-    // turn. ins_free counts those entries as free already, because ingest
-    // promises room for inserts two edges ahead and each one lands by then.
+    // an insert waits there, no lookup takes the bank, the release queue
+    // cannot be full and no release of the bank is near the wait limit.
+    // The release tests leave out this edge's read to keep them off the
+    // release pick. ins_free counts those entries as free already, because
+    // ingest promises room for inserts two edges ahead and each one lands
+    // by then.
     reg  [1:0] land_sure;
+    reg  [1:0] release_due;
 
     always @(*) begin
         for (j = 0; j < 2; j = j + 1) begin
+            release_due[j] = 1'b0;
+            for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
+                if (rq_valid[i] && rq_bank[i] == j[0] && rq_wait[i] >= STARVE_LIMIT - 5'd1)
+                    release_due[j] = 1'b1;
+            end
             land_sure[j] = ((|(inf_keep & ~(inf_bank ^ {DEPTH{j[0]}}))) || (insert_accept && ins_bank == j[0]))
                         && !(lkp_accept && key_bank == j[0])
-                        && !(release_turn_next[j] && rq_valid_next != {DEPTH{1'b0}});
+                        && !(&(rq_valid | rq_allocate)) && !release_due[j];
         end
     end
 
@@ -535,7 +560,7 @@ module lce_scoreboard (
             lkp_ready <= !(lkp_ready && starved);
             ins_ready <= inf_count_next != 3'd4;
             ins_free <= 3'd4 - inf_count_next + {2'd0, land_sure[0]} + {2'd0, land_sure[1]};
-            rel_ready <= rq_valid_next != {DEPTH{1'b1}};
+            rel_ready <= rq_valid_next != {QUEUE_DEPTH{1'b1}};
         end
     end
 
