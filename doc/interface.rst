@@ -135,7 +135,8 @@ awready    in    1      Write address accepted
 awid       out   7      Log: ``{0, slot}`` for a record, ``{1, slot}`` for a
                         marker. Home: the partition number.
 awaddr     out   48     Byte address, 64-byte aligned
-awlen      out   8      Beats minus one (0 to 7)
+awlen      out   8      Beats minus one: 0 to 3 on the log master, 0 to 7 on
+                        the home master
 wvalid     out   1      Write data valid
 wready     in    1      Write data accepted
 wdata      out   512    Write data
@@ -259,7 +260,9 @@ Release and insert on one way in the same cycle                    Cannot happen
                                                                    release clears only after its compare
 Release of a key whose insert is still in flight                   The release waits for the insert
 Two inserts of one key                                             Two ways (or overflow counts) are held, one release each
-Append, flush and apply on one ring                                Each has its own cycle of the three-cycle rotation
+Append, flush and apply on one ring                                Apply reads in its own cycle of the three-cycle
+                                                                   rotation, and append and flush share the others as
+                                                                   the specification's Ring and schedule section gives
 Flush and apply of one record                                      Apply reads a record only after its slot resolves, which
                                                                    needs the record's log response
 Two log responses for one slot in one cycle                        Cannot happen: one B channel

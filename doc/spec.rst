@@ -200,6 +200,8 @@ which is 4 KB aligned. Partition ``p``'s record with log sequence number ``n``
 (counted from zero since the last core reset) is written at
 ``LOG_BASE + p * 2 MB + (n mod 4096) * 512``. Each record has a 512-byte log
 entry whatever its length, so a record burst never crosses a 4 KB boundary.
+A record of five to eight beats is written as two bursts, its first four beats
+at the entry and the rest 256 bytes above it.
 
 Marker ``m`` (counted from zero since the last core reset) is one beat at
 ``MARKER_BASE + (m mod 4096) * 64``:
@@ -280,6 +282,14 @@ flush (read)              (c + p) mod 3 = 1
 apply (read)              (c + p) mod 3 = 2
 ========================  ===============================================
 
+Append also takes a flush or apply turn that its owner leaves unused, and
+the flush turn while three or more beats are staged and flush trails append
+by fewer than four beats. Flush is then reading the record that is still
+arriving, which cannot be offered before its last beat is appended, and a
+record of five to eight beats would otherwise hold ingest. Flush keeps its
+turn whenever it trails by four beats or more, and apply reads only in its
+own turn.
+
 An apply read's beat reaches the applier's buffer two cycles after the
 read, in the cycle where (c + p) mod 3 = 1. The applier counts c from core
 reset too, so it knows each cycle which partition's beat arrives without a
@@ -298,14 +308,14 @@ Buffer              Beats  Sizing
 ==================  =====  =========================================================
 staging             4      The workload's four-beat record arrives in four cycles
                            and drains at one beat in three, so at most three wait
-flush               4      A record is offered to the log master only when every
-                           beat of it is in the ring or the flush buffer, so its
-                           burst never waits for ring space. A record of up to four
-                           beats is offered once all its beats are read from the
-                           ring, and goes out as one unbroken burst. A longer record
-                           is offered once its first four beats are read and its
-                           last beat is written into the ring, and its later W
-                           beats follow the flush reads, one in three cycles.
+flush               4      A record of up to four beats goes to the log as one
+                           burst, and a longer one as two, its first four beats
+                           and the rest. A burst is offered once all its beats are
+                           read from the ring, and a first half only once the
+                           record's last beat is in the ring too, so no burst
+                           waits for ring space, which only the applier frees, or
+                           for a flush read. Other partitions' bursts go out
+                           between the two halves.
 apply               8      The whole record is re-checked before any of it is
                            written to its home. Below four partitions each
                            partition also has a hold of three beats that empties
@@ -320,17 +330,23 @@ Flush and the log master
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Flush reads a partition's next record into the partition's flush buffer as
-its flush slots come round, and offers it to the log master as the Buffers
-table states. The log master takes one
-ready record or waiting marker at a time, round robin over the four partitions
+its flush turns come round, and offers its bursts to the log master as the
+Buffers table states. The log master takes one
+ready burst or waiting marker at a time, round robin over the four partitions
 with markers first, issues its AW, and sends its W beats back to back. The
 next AW goes out while the previous burst's W beats are still being sent, so
 W carries a beat in every cycle while records are ready. ``log_bready`` is
 always high.
 
-Log AWID is ``{0, slot}`` for a record and ``{1, slot}`` for a marker. The
-barrier counts record responses by slot, so responses for different slots can
-arrive in any order.
+Log AWID is ``{0, slot}`` for a record, both bursts of a long record
+included, and ``{1, slot}`` for a marker. The barrier counts record responses
+by slot, so responses for different slots can arrive in any order. The log
+master passes it one response per record: it counts by slot the first halves
+that it has sent and not yet matched, drops a record response of a slot whose
+count is not zero, and carries a dropped response's error into the next
+response of that slot that it passes on. Responses of one ID return in order,
+so a slot's last response is always passed on, and a failed first half shows
+as a failed record write at the latest with its slot's last response.
 
 Commit barrier
 ~~~~~~~~~~~~~~

@@ -38,10 +38,10 @@ module lce_flush #(
     input  wire [6:0]                    log_bid,
     input  wire [1:0]                    log_bresp,
 
-    output reg                           lb_valid,
+    output wire                          lb_valid,
     output reg  [5:0]                    lb_slot,
     output reg                           lb_marker,
-    output reg                           lb_error
+    output wire                          lb_error
 );
 
     localparam P = NUM_PARTITIONS;
@@ -90,6 +90,7 @@ module lce_flush #(
     wire         grant_any = offered != {P{1'b0}};
 
     // Pick the granted partition's fields
+    reg  [P-1:0] half_sent;
     reg  [1:0]  grant_part;
     reg  [5:0]  grant_slot;
     reg  [2:0]  grant_beats;
@@ -115,6 +116,15 @@ module lce_flush #(
         end
     end
 
+    // Write a record of more than four beats as two bursts, its first four
+    // beats at its log entry and the rest four beats on, so that other
+    // partitions' bursts go out while the rest is read from its ring. The
+    // partition offers the record's descriptor for both, and half_sent
+    // marks a partition whose next start is a second half.
+    wire        grant_second = (grant & half_sent) != {P{1'b0}};
+    wire        grant_split = grant_beats[2] & !grant_second;
+    wire [2:0]  grant_len = grant_second ? {1'b0, grant_beats[1:0]} : (grant_beats[2] ? 3'd3 : grant_beats);
+
     // Choose a marker or a record while the queue and the AW stage have room
     reg  marker_wrapped;
     wire choose = (burst_count != 3'd4) & (!addr_valid | !aw_skid_valid);
@@ -130,10 +140,14 @@ module lce_flush #(
     generate
         for (part = 0; part < P; part = part + 1) begin : gen_seq
             always @(posedge clk) begin
-                if (rst)
+                if (rst) begin
                     record_seq[part] <= 12'd0;
-                else if (take_record & grant[part])
-                    record_seq[part] <= record_seq[part] + 12'd1;
+                    half_sent[part] <= 1'b0;
+                end else if (take_record & grant[part]) begin
+                    if (!grant_split)
+                        record_seq[part] <= record_seq[part] + 12'd1;
+                    half_sent[part] <= grant_split;
+                end
             end
         end
     endgenerate
@@ -172,7 +186,7 @@ module lce_flush #(
     wire [41:0] marker_line = {marker_middle_now[11] ? marker_high_next : marker_high,
                                marker_middle_now[10:0], marker_seq[5:0]};
     wire [41:0] record_line = {grant_middle[11] ? log_high_next : log_high,
-                               grant_middle[10:0], grant_low, 3'd0};
+                               grant_middle[10:0], grant_low, grant_second, 2'd0};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -200,7 +214,7 @@ module lce_flush #(
         end else if (take_record) begin
             addr_id <= {1'b0, grant_slot};
             addr_line <= record_line;
-            addr_len <= grant_beats;
+            addr_len <= grant_len;
         end
     end
 
@@ -232,7 +246,7 @@ module lce_flush #(
 
     // Push the chosen burst
     wire        burst_push = take_marker | take_record;
-    wire [20:0] burst_new = take_marker ? {1'b1, mk_records, mk_tag} : {1'b0, 15'd0, grant_part, grant_beats};
+    wire [20:0] burst_new = take_marker ? {1'b1, mk_records, mk_tag} : {1'b0, 15'd0, grant_part, grant_len};
     wire [20:0] burst = burst_entry[burst_head];
     wire        burst_marker = burst[20];
     wire [1:0]  burst_part = burst[4:3];
@@ -328,22 +342,83 @@ module lce_flush #(
         end
     end
 
-    // Pass every response to the barrier, which ignores slots with nothing
-    // outstanding
+    // Count first halves by slot, a cycle after their choice and so before
+    // any response to them
+    reg        split_new;
+    reg  [5:0] split_new_slot;
+
+    always @(posedge clk) begin
+        if (rst)
+            split_new <= 1'b0;
+        else
+            split_new <= take_record & grant_split;
+        split_new_slot <= grant_slot;
+    end
+
+    // Pass one response for each record to the barrier, which counts records.
+    // A record response is dropped while its slot has a first half not yet
+    // matched by a dropped response, and the error of a dropped response is
+    // carried into the next response of its slot that is passed on. A count
+    // never exceeds its slot's bursts still owed a response, so the last
+    // response of a slot finds it at zero and is passed on, and the barrier
+    // cannot count a slot's records complete before that last response.
+    // The B channel is registered as it arrives, and the drop is chosen by
+    // the registered slot, so the late inputs reach no selection.
+    reg         response_valid;
+    reg         response_error;
+    reg  [3:0]  split_open [0:63];
+    reg         split_error [0:63];
+    wire        response_record = response_valid & !lb_marker;
+    wire        response_drop = response_record & (split_open[lb_slot] != 4'd0);
+
+    assign lb_valid = response_valid & !response_drop;
+    assign lb_error = response_error | (response_record & split_error[lb_slot]);
+
     always @(posedge clk) begin
         lb_slot <= log_bid[5:0];
         lb_marker <= log_bid[6];
-        lb_error <= log_bresp[1];
+        response_error <= log_bresp[1];
     end
 
     always @(posedge clk) begin
         if (rst) begin
             log_bready <= 1'b0;
-            lb_valid <= 1'b0;
+            response_valid <= 1'b0;
         end else begin
             log_bready <= 1'b1;
-            lb_valid <= log_bvalid & log_bready;
+            response_valid <= log_bvalid & log_bready;
         end
     end
+
+    // Share one increment and one decrement between the slots, since a
+    // cycle adds at most one first half and drops at most one response
+    wire [3:0]  open_added = split_open[split_new_slot] + 4'd1;
+    wire [3:0]  open_dropped = split_open[lb_slot] - 4'd1;
+
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 64; slot = slot + 1) begin : gen_split
+            wire add = split_new & (split_new_slot == slot);
+            wire here = response_record & (lb_slot == slot);
+            wire drop = here & response_drop;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    split_open[slot] <= 4'd0;
+                    split_error[slot] <= 1'b0;
+                end else begin
+                    if (add & !drop)
+                        split_open[slot] <= open_added;
+                    else if (drop & !add)
+                        split_open[slot] <= open_dropped;
+                    if (drop)
+                        split_error[slot] <= lb_error;
+                    else if (here)
+                        split_error[slot] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
 
 endmodule

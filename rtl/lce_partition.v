@@ -180,12 +180,24 @@ module lce_partition #(
     reg  [2:0] ab_tail;
     reg  [3:0] ab_count;
 
+    // Give append the flush cycle while three beats or more are staged and
+    // flush trails append by fewer than four beats. Flush is then reading
+    // the record still arriving, which cannot be offered before its last
+    // beat is appended, and a five- to eight-beat record would otherwise
+    // hold ingest. Flush keeps its cycle whenever it trails by four or more.
+    wire [8:0] flush_behind = append_ptr - flush_ptr;
+    wire       append_first = (stage_count > 3'd2) & !ring_full & (flush_behind < 9'd4);
+
     // Choose the next access
-    wire append_next = (phase == 2'd2) & (stage_count != 3'd0) & !ring_full;
-    wire flush_next = (phase == 2'd0) & (flush_ptr != append_ptr) & ((fb_count != 3'd4) | fl_pop);
+    wire flush_next = (phase == 2'd0) & (flush_behind != 9'd0) & ((fb_count != 3'd4) | fl_pop) & !append_first;
     // The applier holds the reads while a filled record waits to be taken
     wire apply_next = (phase == 2'd1) & ap_reading & !ap_hold & (ab_count + {3'd0, ap_fill_valid} < 4'd8);
     wire apply_done = apply_next & (ap_left == 3'd0);
+
+    // Append also takes a flush or apply cycle that its owner leaves unused.
+    // A beat whose write is under way still counts in stage_count.
+    wire stage_waiting = stage_count > {2'd0, ring_we};
+    wire append_next = stage_waiting & !ring_full & !flush_next & !apply_next;
 
     reg access_flush;
     reg access_apply;
@@ -197,7 +209,7 @@ module lce_partition #(
     reg return_last;
 
     always @(posedge clk) begin
-        if (phase == 2'd2)
+        if (append_next)
             ring_addr <= append_ptr[7:0];
         else if (phase == 2'd0)
             ring_addr <= flush_ptr[7:0];
@@ -295,16 +307,19 @@ module lce_partition #(
         end
     end
 
-    // Offer the head record to flush: a record of up to four beats once all
-    // of it is in the flush buffer, a longer one once its first four beats
-    // are there and its last beat is in the ring. A beat read from the ring
-    // counts as in the buffer: it lands there two cycles after its read,
-    // before the burst needs it.
-    // Every beat of an offered record is then in the ring or the flush
-    // buffer, so its burst never waits for ring space, which only the
-    // applier frees. The log master's start takes the descriptor, so the
-    // next one is known by the time the record's last beat leaves.
+    // Offer the head record to flush in bursts of at most four beats: a
+    // record of up to four beats whole, a longer one as its first four beats
+    // and then the rest. A burst is offered once all its beats are in the
+    // flush buffer, and a first half also needs the record's last beat in
+    // the ring. A beat read from the ring counts as in the buffer: it lands
+    // there two cycles after its read, before the burst needs it.
+    // Every beat of a started record is then in the ring or the flush
+    // buffer, so no burst waits for ring space, which only the applier
+    // frees, and no burst waits for a flush read. The log master's start of
+    // a record's last burst takes the descriptor, so the next one is known
+    // by the time that burst's last beat leaves.
     reg        fl_started;
+    reg        fl_second;
     reg  [2:0] fl_sent;
     reg  [2:0] fl_sent_last;
     reg        fl_known;
@@ -312,8 +327,8 @@ module lce_partition #(
     reg  [8:0] fl_base;
     reg        fl_whole;
     wire       fl_last_pop = fl_pop & (fl_sent == fl_sent_last);
-    wire [2:0] fl_need = (fl_desc[8:6] > 3'd2) ? 3'd4 : fl_desc[8:6] + 3'd1;
-    wire       fl_enough = (fl_desc[8:6] == 3'd0) ? fb_one : (fb_level >= fl_need);
+    wire [2:0] fl_burst = fl_second ? {1'b0, fl_desc[7:6]} : (fl_desc[8] ? 3'd3 : fl_desc[8:6]);
+    wire       fl_enough = (fl_burst == 3'd0) ? fb_one : (fb_level > fl_burst);
 
     // Beats of the head record in the ring, counted from its first beat,
     // which is the next beat to leave the flush buffer while no record is
@@ -323,7 +338,7 @@ module lce_partition #(
 
     assign fl_slot = fl_desc[5:0];
     assign fl_beats = fl_desc[8:6];
-    assign fl_valid = fl_known & !fl_started & fl_enough & (fl_whole | !fl_desc[8]);
+    assign fl_valid = fl_known & !fl_started & fl_enough & (fl_whole | !fl_desc[8] | fl_second);
     assign fl_data_valid = fl_started & (fb_count != 3'd0);
 
     always @(posedge clk) begin
@@ -343,7 +358,7 @@ module lce_partition #(
 
     always @(posedge clk) begin
         if (fl_start)
-            fl_sent_last <= fl_desc[8:6];
+            fl_sent_last <= fl_burst;
     end
 
     // Offer the head record to the applier. A read takes the descriptor at
@@ -381,6 +396,7 @@ module lce_partition #(
             apply_index <= 7'd0;
             desc_room <= 1'b0;
             fl_started <= 1'b0;
+            fl_second <= 1'b0;
             fl_sent <= 3'd0;
             fl_known <= 1'b0;
             ap_known <= 1'b0;
@@ -410,7 +426,12 @@ module lce_partition #(
                 fl_sent <= 3'd0;
             else if (fl_pop)
                 fl_sent <= fl_sent + 3'd1;
+
+            // Keep the descriptor of a long record over its first half. The
+            // log master counts the halves the same way.
             if (fl_start)
+                fl_second <= fl_desc[8] & !fl_second;
+            if (fl_start & (fl_second | !fl_desc[8]))
                 flush_index <= flush_index + 7'd1;
             fl_known <= (flush_index != desc_tail) & !fl_start;
 
