@@ -416,6 +416,7 @@ module lce_tb;
 
     int gtx_count = 0;
     int gtx_error_log [TXNS];
+    int gtx_error_log_half [TXNS];
     bit gtx_error_marker [TXNS];
     int gtx_error_home [TXNS];
     int gtx_late [TXNS];
@@ -621,6 +622,7 @@ module lce_tb;
         int g;
         g = gtx_count++;
         gtx_error_log[g % TXNS] = -1;
+        gtx_error_log_half[g % TXNS] = 0;
         gtx_error_marker[g % TXNS] = 1'b0;
         gtx_error_home[g % TXNS] = -1;
         gtx_late[g % TXNS] = 0;
@@ -706,6 +708,7 @@ module lce_tb;
         int log_matched;
         int log_out;
         bit log_error;
+        bit log_error_owed;
         longint log_last_edge;
         int marker;
         longint marker_edge;
@@ -733,6 +736,9 @@ module lce_tb;
         longint hold_clear;
         bit logged;
         int log_resp;
+        int log_parts;
+        int log_answered;
+        bit log_failed;
         int home_parts;
         int home_next;
         int home_resp;
@@ -770,6 +776,8 @@ module lce_tb;
     int log_expect [4][$];
     int apply_q [4][$];
     int log_seq [4];
+    int half_record [4];
+    logic [47:0] half_address [4];
     int marker_seq = 0;
     int slot_owner [64];
     int part_records [4];
@@ -1368,6 +1376,10 @@ module lce_tb;
     int responses_reordered = 0;
     int strays_sent = 0;
     int error_responses = 0;
+    int split_records = 0;
+    int log_errors_single = 0;
+    int log_errors_first = 0;
+    int log_errors_second = 0;
 
     function automatic bit burst_in_progress(int m);
         if (aw_q[m].size() > 0)
@@ -1396,10 +1408,16 @@ module lce_tb;
             fail($sformatf("marker AW for aborted transaction tag %h", txns[i].tag));
         else if (!txns[i].closed)
             fail($sformatf("marker AW for transaction tag %h before its last record arrived", txns[i].tag));
-        else if (txns[i].log_matched != txns[i].appended || txns[i].log_out != 0)
-            fail($sformatf("marker AW for tag %h with %0d of %0d record writes issued and %0d responses outstanding",
-                txns[i].tag, txns[i].log_matched, txns[i].appended, txns[i].log_out));
-        else if (txns[i].marker != 0)
+        else if (txns[i].log_matched != txns[i].appended || txns[i].log_out != 0) begin
+            string owed;
+            owed = "";
+            for (int r = txns[i].rec_base; r < txns[i].rec_base + txns[i].rec_n; r++)
+                if (recs[rec_index(r)].log_resp == 0)
+                    owed = {owed, $sformatf(" record %0d (%0d beats) has %0d of %0d bursts answered;", r - txns[i].rec_base,
+                        recs[rec_index(r)].count, recs[rec_index(r)].log_answered, recs[rec_index(r)].count > 4 ? 2 : 1)};
+            fail($sformatf("marker AW for tag %h with %0d of %0d record writes issued and %0d burst responses outstanding:%s",
+                txns[i].tag, txns[i].log_matched, txns[i].appended, txns[i].log_out, owed));
+        end else if (txns[i].marker != 0)
             fail($sformatf("second marker AW for tag %h", txns[i].tag));
     endfunction
 
@@ -1432,41 +1450,109 @@ module lce_tb;
         t = txn_index(recs[rec_index(r)].txn);
         if (txns[t].marker != 2 || txns[t].marker_edge >= now)
             fail($sformatf("home AW for partition %0d before the record of tag %h committed", id, txns[t].tag));
+        else if (recs[rec_index(r)].log_resp != 1)
+            fail($sformatf("home AW for partition %0d before every log burst of the record of tag %h has an OKAY response",
+                id, txns[t].tag));
     endfunction
 
-    function automatic int log_record_burst(logic [6:0] id, logic [47:0] addr, int len, longint aw_edge);
+    // A record of five to eight beats is written as two bursts, four beats at its entry
+    // and the rest 256 bytes above, and other partitions' bursts can come between them
+    function automatic int log_record_burst(logic [6:0] id, logic [47:0] addr, int len, longint aw_edge, output int half);
         logic [47:0] bases [$];
         logic [47:0] offset;
         int p;
         int r;
         int i;
         int t;
+        int want;
         bit match;
 
-        // Decode the partition and entry with any base in use since the last core reset
-        bases_in(0, last_core_fall, aw_edge, bases);
+        half = 0;
         p = -1;
-        foreach (bases[k]) begin
-            offset = addr - bases[k];
-            if (p < 0 && offset < 48'h80_0000 && offset[8:0] == 9'h0 && int'(offset[20:9]) == log_seq[int'(offset[22:21])] % 4096)
-                p = int'(offset[22:21]);
+
+        // Match an owed second half first, 256 bytes above its own first half
+        for (int q = 0; q < 4 && p < 0; q++)
+            if (half_record[q] >= 0 && addr == half_address[q] + 48'd256) begin
+                p = q;
+                half = 1;
+            end
+
+        // Decode the partition and entry with any base in use since the last core reset
+        if (p < 0) begin
+            bases_in(0, last_core_fall, aw_edge, bases);
+            foreach (bases[k]) begin
+                offset = addr - bases[k];
+                if (p < 0 && offset < 48'h80_0000 && offset[8:0] == 9'h0 && int'(offset[20:9]) == log_seq[int'(offset[22:21])] % 4096)
+                    p = int'(offset[22:21]);
+            end
         end
         if (p < 0) begin
             string list;
+            string carries;
             list = "";
             for (int k = 0; k < 2; k++)
                 for (int j = 0; j < cand_value[k].size(); j++)
                     if (cand_to[k][j] >= last_core_fall)
                         list = {list, $sformatf(" %0d:%h[%0d,%0d]", k, cand_value[k][j], cand_from[k][j], cand_to[k][j])};
-            address_fail($sformatf("log record write at %h (AWID %h) is not the next entry of any partition (next %0d %0d %0d %0d); bases%s",
-                addr, id, log_seq[0], log_seq[1], log_seq[2], log_seq[3], list));
 
-            // Keep in step by finding the record whose first beat the burst carries
-            for (int q = 0; q < 4 && p < 0; q++)
-                if (log_expect[q].size() > 0 && burst_beats[0] == acc_data[recs[rec_index(log_expect[q][0])].first % BEATS])
+            // Keep in step by finding the record whose beat the burst carries first
+            carries = "";
+            for (int q = 0; q < 4 && p < 0; q++) begin
+                if (half_record[q] >= 0 && burst_beats[0] == acc_data[(recs[rec_index(half_record[q])].first + 4) % BEATS]) begin
                     p = q;
+                    half = 1;
+                    carries = $sformatf("; it carries the second half of partition %0d's record of tag %h, whose first half is at %h, so %h is expected",
+                        q, txns[txn_index(recs[rec_index(half_record[q])].txn)].tag, half_address[q], half_address[q] + 48'd256);
+                end else if (log_expect[q].size() > 0 && burst_beats[0] == acc_data[recs[rec_index(log_expect[q][0])].first % BEATS]) begin
+                    p = q;
+                    carries = $sformatf("; it carries the first beats of partition %0d's record of tag %h", q,
+                        txns[txn_index(recs[rec_index(log_expect[q][0])].txn)].tag);
+                end else if (log_expect[q].size() > 0 && recs[rec_index(log_expect[q][0])].count > 4
+                        && burst_beats[0] == acc_data[(recs[rec_index(log_expect[q][0])].first + 4) % BEATS]) begin
+                    fail($sformatf("log burst at %h starts with beat 4 of partition %0d's record of tag %h, whose first half was not written yet",
+                        addr, q, txns[txn_index(recs[rec_index(log_expect[q][0])].txn)].tag));
+                    return -1;
+                end
+            end
+            address_fail($sformatf("log record write at %h (AWID %h) is not the next entry of any partition (next %0d %0d %0d %0d) nor 256 bytes above an owed first half; bases%s%s",
+                addr, id, log_seq[0], log_seq[1], log_seq[2], log_seq[3], list, carries));
             if (p < 0)
                 return -1;
+        end
+
+        // Check a second half, the record's beats from the fifth on under the first half's AWID
+        if (half == 1) begin
+            r = half_record[p];
+            i = rec_index(r);
+            t = txn_index(recs[i].txn);
+            half_record[p] = -1;
+            if (len + 1 != recs[i].count - 4) begin
+                fail($sformatf("second log burst of partition %0d has %0d beats, record of tag %h has %0d, so %0d are expected",
+                    p, len + 1, txns[t].tag, recs[i].count, recs[i].count - 4));
+                return -1;
+            end
+            for (int b = 0; b <= len; b++)
+                if (burst_beats[b] != acc_data[(recs[i].first + 4 + b) % BEATS]) begin
+                    fail($sformatf("second log burst of partition %0d entry %0d differs from the record in beat %0d",
+                        p, log_seq[p] - 1, 4 + b));
+                    return -1;
+                end
+            if (txns[t].cpl_done)
+                fail($sformatf("log record write for tag %h after its completion was taken", txns[t].tag));
+            if (txns[t].slot != int'(id[5:0]))
+                fail($sformatf("halves of a record of tag %h use slots %0d and %0d", txns[t].tag, txns[t].slot, id[5:0]));
+            txns[t].log_out++;
+            txns[t].log_matched++;
+            recs[i].logged = 1'b1;
+            apply_q[p].push_back(r);
+            return r;
+        end
+
+        // Check a first or only burst, which must follow any second half that the partition owes
+        if (half_record[p] >= 0) begin
+            fail($sformatf("log record write of partition %0d entry %0d before the second half of the record of tag %h at entry %0d",
+                p, log_seq[p], txns[txn_index(recs[rec_index(half_record[p])].txn)].tag, log_seq[p] - 1));
+            half_record[p] = -1;
         end
         log_seq[p]++;
 
@@ -1474,9 +1560,10 @@ module lce_tb;
         if (log_expect[p].size() > 0) begin
             r = log_expect[p].pop_front();
             i = rec_index(r);
-            if (!recs[i].ended || recs[i].count != len + 1) begin
-                fail($sformatf("log record write of partition %0d has %0d beats, record of tag %h has %0d",
-                    p, len + 1, txns[txn_index(recs[i].txn)].tag, recs[i].count));
+            want = (recs[i].count > 4) ? 4 : recs[i].count;
+            if (!recs[i].ended || len + 1 != want) begin
+                fail($sformatf("log record write of partition %0d has %0d beats, record of tag %h has %0d, so %0d are expected in this burst",
+                    p, len + 1, txns[txn_index(recs[i].txn)].tag, recs[i].count, want));
                 return -1;
             end
             for (int b = 0; b <= len; b++)
@@ -1518,10 +1605,17 @@ module lce_tb;
             end else if (txns[t].slot != int'(id[5:0]))
                 fail($sformatf("records of tag %h use slots %0d and %0d", txns[t].tag, txns[t].slot, id[5:0]));
 
-            recs[i].logged = 1'b1;
-            txns[t].log_matched++;
             txns[t].log_out++;
-            apply_q[p].push_back(r);
+            recs[i].log_parts = (recs[i].count > 4) ? 2 : 1;
+            if (recs[i].log_parts == 2) begin
+                half_record[p] = r;
+                half_address[p] = addr;
+                split_records++;
+            end else begin
+                recs[i].logged = 1'b1;
+                txns[t].log_matched++;
+                apply_q[p].push_back(r);
+            end
             return r;
         end
         fail($sformatf("log record write at %h for partition %0d with no record waiting", addr, p));
@@ -1612,10 +1706,18 @@ module lce_tb;
         if (kind == BURST_RECORD) begin
             t = txn_index(recs[rec_index(ref_id)].txn);
             g = txns[t].gen % TXNS;
-            if (gtx_error_log[g] >= 0 && ref_id - txns[t].rec_base == gtx_error_log[g])
+            if (gtx_error_log[g] >= 0 && ref_id - txns[t].rec_base == gtx_error_log[g] && part == gtx_error_log_half[g])
                 bad = 1'b1;
             else if (chance(RNG_SLAVE, error_pct_record))
                 bad = 1'b1;
+
+            // Count the failed bursts by kind
+            if (bad && part == 1)
+                log_errors_second++;
+            else if (bad && recs[rec_index(ref_id)].log_parts == 2)
+                log_errors_first++;
+            else if (bad)
+                log_errors_single++;
         end else if (kind == BURST_MARKER) begin
             g = txns[txn_index(ref_id)].gen % TXNS;
             if (gtx_error_marker[g] || chance(RNG_SLAVE, error_pct_marker))
@@ -1645,7 +1747,7 @@ module lce_tb;
         ref_id = -1;
         part = 0;
         if (m == 0 && !aw.id[6]) begin
-            ref_id = log_record_burst(aw.id, aw.addr, int'(aw.len), aw.edge_at);
+            ref_id = log_record_burst(aw.id, aw.addr, int'(aw.len), aw.edge_at, part);
             kind = (ref_id >= 0) ? BURST_RECORD : BURST_NONE;
         end else if (m == 0) begin
             ref_id = log_marker_burst(aw.id, aw.addr, int'(aw.len), aw.edge_at);
@@ -1671,6 +1773,14 @@ module lce_tb;
         bursts_done[m]++;
     endfunction
 
+    // A record of the transaction whose header asks for more than four beats
+    function automatic bit txn_has_split(int t);
+        for (int r = txns[t].rec_base; r < txns[t].rec_base + txns[t].rec_n; r++)
+            if (recs[rec_index(r)].header_beats > 4)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
     // A write response reaches the engine
     function automatic void deliver(int m, b_t b, longint now);
         int i;
@@ -1683,7 +1793,11 @@ module lce_tb;
                 t = txn_index(recs[i].txn);
                 if (recs[i].dead)
                     return;
-                recs[i].log_resp = ok ? 1 : 2;
+                recs[i].log_answered++;
+                if (!ok)
+                    recs[i].log_failed = 1'b1;
+                if (recs[i].log_answered == recs[i].log_parts)
+                    recs[i].log_resp = recs[i].log_failed ? 2 : 1;
                 txns[t].log_out--;
                 txns[t].log_last_edge = now;
                 if (!ok) begin
@@ -1691,7 +1805,20 @@ module lce_tb;
                         for (int r = txns[t].rec_base; r < txns[t].rec_base + txns[t].rec_n; r++)
                             hold_release_at(r, now);
                     txns[t].log_error = 1'b1;
+
+                    // The log master passes the barrier one response per record and carries a dropped
+                    // response's error into the slot's next one, so with a split record in the slot the
+                    // bit must show only once the slot's bursts are all answered
+                    if (txn_has_split(t)) begin
+                        err_event(now, 6'b0, 6'b0);
+                        event_allowed[event_allowed.size() - 1] = ERR_LOG_WRITE;
+                        txns[t].log_error_owed = 1'b1;
+                    end else
+                        err_event(now, ERR_LOG_WRITE, 6'b0);
+                end
+                if (txns[t].log_error_owed && txns[t].log_out == 0) begin
                     err_event(now, ERR_LOG_WRITE, 6'b0);
+                    txns[t].log_error_owed = 1'b0;
                 end
             end
             BURST_MARKER: begin
@@ -1804,6 +1931,7 @@ module lce_tb;
             log_expect[p].delete();
             apply_q[p].delete();
             log_seq[p] = 0;
+            half_record[p] = -1;
         end
         marker_seq = 0;
         foreach (slot_owner[s])
@@ -1958,14 +2086,14 @@ module lce_tb;
             else
                 allowed[2] = 1'b1;
             if (txns[i].log_matched != txns[i].appended || txns[i].log_out != 0)
-                fail($sformatf("aborted completion of tag %h with %0d of %0d record writes done and %0d responses owed",
+                fail($sformatf("aborted completion of tag %h with %0d of %0d record writes done and %0d burst responses owed",
                     tag, txns[i].log_matched, txns[i].appended, txns[i].log_out));
         end else if (txns[i].marker == 2 && txns[i].marker_edge < now)
             allowed[0] = 1'b1;
         else if (txns[i].marker == 3 && txns[i].marker_edge < now)
             allowed[3] = 1'b1;
         else begin
-            fail($sformatf("completion of tag %h status %0d before its marker response (records %0d of %0d written, %0d responses owed, marker state %0d)",
+            fail($sformatf("completion of tag %h status %0d before its marker response (records %0d of %0d written, %0d burst responses owed, marker state %0d)",
                 tag, status, txns[i].log_matched, txns[i].appended, txns[i].log_out, txns[i].marker));
             return;
         end
@@ -2204,6 +2332,8 @@ module lce_tb;
                     fail($sformatf("%s AWADDR %h is not 64-byte aligned", m == 0 ? "log" : "home", s_awaddr[m]));
                 if (s_awlen[m] > 8'd7)
                     fail($sformatf("%s AWLEN %0d is over 7", m == 0 ? "log" : "home", s_awlen[m]));
+                else if (m == 0 && s_awlen[m] > 8'd3)
+                    fail($sformatf("log AWLEN %0d is over 3", s_awlen[m]));
                 if (int'(s_awaddr[m][11:0]) + (int'(s_awlen[m]) + 1) * 64 > 4096)
                     fail($sformatf("%s burst at %h of %0d beats crosses a 4 KB boundary", m == 0 ? "log" : "home",
                         s_awaddr[m], int'(s_awlen[m]) + 1));
@@ -3209,6 +3339,9 @@ module lce_tb;
         for (int p = 0; p < 4; p++) begin
             if (log_expect[p].size() > 0)
                 fail($sformatf("%s: %0d records of partition %0d were never written to the log", what, log_expect[p].size(), p));
+            if (half_record[p] >= 0)
+                fail($sformatf("%s: second half of partition %0d's record of tag %h was never written to the log", what, p,
+                    txns[txn_index(recs[rec_index(half_record[p])].txn)].tag));
             void'(home_head(p));
             if (apply_q[p].size() > 0)
                 fail($sformatf("%s: %0d committed records of partition %0d were never installed", what, apply_q[p].size(), p));
@@ -3399,6 +3532,7 @@ module lce_tb;
         end
         for (int p = 0; p < 4; p++) begin
             log_seq[p] = 0;
+            half_record[p] = -1;
             part_records[p] = 0;
             part_beats[p] = 0;
         end
@@ -3454,8 +3588,8 @@ module lce_tb;
             return;
         finished = 1'b1;
         latency_final_check();
-        note($sformatf("%0d cycles, %0d beats taken, %0d completions, %0d lookups (%0d blocked), %0d lkp_ready drops, %0d log and %0d home bursts, %0d pass-through checks",
-            cycle, acc_count, completions, lookups_accepted, lookups_blocked, lkp_drops, bursts_done[0], bursts_done[1], pt_checked));
+        note($sformatf("%0d cycles, %0d beats taken, %0d completions, %0d lookups (%0d blocked), %0d lkp_ready drops, %0d log bursts (%0d records in two halves) and %0d home bursts, %0d pass-through checks",
+            cycle, acc_count, completions, lookups_accepted, lookups_blocked, lkp_drops, bursts_done[0], split_records, bursts_done[1], pt_checked));
         if (address_errors > 3)
             note($sformatf("%0d wrong log addresses in all", address_errors));
         latency_report();

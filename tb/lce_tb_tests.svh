@@ -978,6 +978,18 @@
         settle("log write error");
         clear_errors();
 
+        // Fail a single burst, a first half alone and a second half alone
+        note("error response to one burst of a record's log write: single, first half, second half");
+        g = queue_txn(SHAPE_RANDOM, CORRUPT_NONE, 0, 3, 1, 4, -1, 1'b0, 64'h0);
+        gtx_error_log[g % TXNS] = 1;
+        for (int half = 0; half < 2; half++) begin
+            g = queue_txn(SHAPE_RANDOM, CORRUPT_NONE, 0, 3, 5, 8, -1, 1'b0, 64'h0);
+            gtx_error_log[g % TXNS] = 1;
+            gtx_error_log_half[g % TXNS] = half;
+        end
+        settle("log burst errors");
+        clear_errors();
+
         note("error response to a marker");
         g = queue_txn(SHAPE_SMALL, CORRUPT_NONE, 0, 2, 1, 3, -1, 1'b0, 64'h0);
         gtx_error_marker[g % TXNS] = 1'b1;
@@ -1023,6 +1035,10 @@
         clear_errors();
         recovery_done();
         cycles(50);
+        note($sformatf("log error responses injected: %0d on single bursts, %0d on first halves, %0d on second halves",
+            log_errors_single, log_errors_first, log_errors_second));
+        if (log_errors_single == 0 || log_errors_first == 0 || log_errors_second == 0)
+            fail("the run did not fail a single burst, a first half and a second half of a record's log write");
 
         note("core reset frees held tags");
         start_reset(1, safe_offset());
@@ -1229,8 +1245,8 @@
             idle = (acc_count == last_count) ? idle + 1 : 0;
             last_count = acc_count;
         end
-        note($sformatf("ingest took %0d of %0d beats, %0d log record writes complete, %0d log W beats",
-            acc_count, beats, bursts_done[0], beats_taken[0]));
+        note($sformatf("ingest took %0d of %0d beats, %0d log record bursts complete (%0d records in two halves), %0d log W beats",
+            acc_count, beats, bursts_done[0], split_records, beats_taken[0]));
 
         // Release the held responses 400 cycles later, then answer at once
         cycles(400);
