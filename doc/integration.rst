@@ -63,7 +63,7 @@ west   M4, M6  1,111  y 4.09 to 209.87             Ingest, completion, pass-thro
 east   M4, M6  1,758  y 4.05 to 209.92             Log and home masters, pass-through
                                                    output (in the middle), same lane order
 north  M5      68     x 46.00 to 92.70             Lookup, above scoreboard bank 0
-south  M5      329    x 89.87 to 459.04            Registers, clocks, resets and scan,
+south  M5      333    x 84.68 to 459.04            Registers, clocks, resets and scan,
                                                    ``core_clk`` at x 231.13
 =====  ======  =====  ===========================  =======================================
 
@@ -198,9 +198,10 @@ Scan
 
 ``scan_en`` is 0 in functional mode. In shift mode every clock runs at 10 ns
 and ``scan_en`` is 1. ``scan_in`` and ``scan_out`` are ``SCAN_CHAINS`` bits
-wide (108) and sit on the south edge, east of ``core_clk``. Each chain stays
-in one clock domain: chains 0 to 103 run on core_clk, 104 on cfg_clk and 105
-to 107 on dma_clk, at most 500 flops each. The flow writes the chain list with
+wide (110) and sit on the south edge: chains 0 to 107 east of ``core_clk``,
+and 108 and 109 at the west end of the register pins. Each chain stays in one
+clock domain: chains 0 to 105 run on core_clk, 106 on cfg_clk and 107 to 109
+on dma_clk, at most 500 flops each. The flow writes the chain list with
 each chain's domain, length, inversions and end flops (``scan_chains.tsv``).
 Each scan flop's data output is QN, so a chain inverts once a flop; the list
 gives the count. Within a chain the flops are ordered by clock leaf, so the

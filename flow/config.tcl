@@ -96,6 +96,10 @@ set port_strip_depth 20.0
 
 # Scan chains
 set scan_chain_limit 500
+# The first 108 chains' pins sit east of core_clk at the pitch they were placed
+# at. Later chains' pins continue west of the register pins, so that every
+# earlier pin keeps its place.
+set south_scan_east 108
 # repair_design buffers scan_en by slew, and the check holds each net of its
 # tree to this many loads, which an unbuffered enable exceeds by far.
 set scan_enable_fanout 128

@@ -141,11 +141,15 @@ place_run south [ports core_clk] $middle $south_pin_pitch
 set west_of_clock [ports core_rst_n cfg_clk cfg_rst_n csr_awvalid csr_awready csr_awaddr csr_wvalid csr_wready \
     csr_wdata csr_wstrb csr_bvalid csr_bready csr_bresp csr_arvalid csr_arready csr_araddr csr_rvalid csr_rready \
     csr_rdata csr_rresp]
-place_run south $west_of_clock [expr {$middle - $south_pin_pitch}] [expr {-$south_pin_pitch}]
 set east_of_clock [ports dma_clk dma_rst_n scan_en]
 foreach scan_in [ports scan_in] scan_out [ports scan_out] {
-    lappend east_of_clock $scan_in $scan_out
+    if {[llength $east_of_clock] < 3 + 2 * $south_scan_east} {
+        lappend east_of_clock $scan_in $scan_out
+    } else {
+        lappend west_of_clock $scan_in $scan_out
+    }
 }
+place_run south $west_of_clock [expr {$middle - $south_pin_pitch}] [expr {-$south_pin_pitch}]
 # Close the pitch where the scan pins would run past the core's east end
 set east_room [expr {$die_width - $core_margin - $middle - $south_pin_pitch}]
 set east_pitch [expr {min($south_pin_pitch, $east_room / [llength $east_of_clock])}]

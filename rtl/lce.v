@@ -2,7 +2,7 @@
 
 module lce #(
     parameter NUM_PARTITIONS = 4,
-    parameter SCAN_CHAINS = 108
+    parameter SCAN_CHAINS = 110
 ) (
     // Clocks, resets and scan
     input  wire                   core_clk,

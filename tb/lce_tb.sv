@@ -11,7 +11,7 @@ module lce_tb;
     localparam int TXNS = 16384;
     localparam int CSR_IDS = 4096;
     // Scan chains of the block as built (interface, parameters)
-    localparam int SCAN_CHAINS = 108;
+    localparam int SCAN_CHAINS = 110;
 
     localparam int CLEAR = 0;
     localparam int BLOCKED = 1;

@@ -83,7 +83,7 @@ module lce_rates_lane #(
     output logic finished,
     output int   misses
 );
-    localparam int SCAN_CHAINS = 108;
+    localparam int SCAN_CHAINS = 110;
 
     logic core_rst_n = 1'b0;
     logic cfg_rst_n = 1'b0;

@@ -4,7 +4,7 @@
 
 module lce_scan_tb;
 
-    localparam int SCAN_CHAINS = 108;
+    localparam int SCAN_CHAINS = 110;
     localparam int MAX_LENGTH = 4096;
     localparam int MAX_CYCLES = 8192;
     localparam real HALF_PERIOD = 5.0;
