@@ -258,11 +258,11 @@ file model has one port where its LEF has two.
 
 The block is planned at about 84,000 cells, and sign-off allows the
 synthesized netlist 1.5 times that, 126,000 cells with buffers and ties aside.
-The netlist at ``NUM_PARTITIONS`` = 4 has 130,750 such cells (131,228 in all),
-1.56 times the plan, so the block misses its planned size by 4,750 cells, 3.8%
+The netlist at ``NUM_PARTITIONS`` = 4 has 134,075 such cells (134,562 in all),
+1.60 times the plan, so the block misses its planned size by 8,075 cells, 6.4%
 over the bar. Most of the cells hold or select the 512-bit entries of the
 staging, flush and apply buffers, whose 64 entries take 32,768 of the
-53,218 flip-flops. The miss stands in ``signoff/pending`` as
+53,817 flip-flops. The miss stands in ``signoff/pending`` as
 ``lce:size:cells``.
 
 Ring and schedule
@@ -535,16 +535,34 @@ Partitions  Four 4-beat       Four 4-beat       Four 8-beat       Bound, 4-beat
             records, at once  records, after    records, at once  / 8-beat
                               200 cycles
 ==========  ================  ================  ================  ============
-1           333.0             333.3             333.3             333.3 / 333.3
-2           664.9             666.2             559.4             666.7 / 666.7
-3           940.4             940.1             571.4             941.2 / 969.7
-4           941.1             941.1             557.6             941.2 / 969.7
+1           333.3             333.3             333.3             333.3 / 333.3
+2           666.7             666.7             635.6             666.7 / 666.7
+3           941.1             941.1             825.2             941.2 / 969.7
+4           941.0             941.1             969.6             941.2 / 969.7
 ==========  ================  ================  ================  ============
 
-Eight-beat records fall short of the bound, and each such case stands in
-``signoff/pending``. They reach about 560 from two partitions on, because the
-log master sends one record at a time and, past the four beats of its flush
-buffer, a long record's W beats wait for flush reads, one in three cycles.
+Transactions of a single record, responses at once:
+
+==========  ===========  ===========  ===========  ===========  ===============================
+Partitions  One beat     Two beats    Four beats   Eight beats  Bound, 1 / 2 / 4 / 8 beats
+==========  ===========  ===========  ===========  ===========  ===============================
+1           333.3        333.3        333.3        333.3        333.3 / 333.3 / 333.3 / 333.3
+2           509.5        666.9        666.9        636.3        500.0 / 666.7 / 666.7 / 666.7
+3           506.2        666.4        800.0        799.7        500.0 / 666.7 / 800.0 / 888.9
+4           508.2        666.4        800.3        888.3        500.0 / 666.7 / 800.0 / 888.9
+==========  ===========  ===========  ===========  ===========  ===============================
+
+At four partitions, transactions of four records of five, six and seven
+beats reach 952.4, 960.1 and 965.7 against 952.4, 960.0 and 965.5, and
+transactions of eight one-beat records with random keys 888.7 against 888.9
+(the lowest of four key seeds). A figure can sit a little above its bound,
+because the bench measures over a window of a few thousand cycles.
+
+Eight-beat records below four partitions fall short of the bound, and each
+such case stands in ``signoff/pending``. A long record goes to the log in two
+bursts, and its second half waits for flush reads, one in three cycles. At
+four partitions the other partitions' bursts fill the W channel meanwhile,
+but at two and three too few of them do.
 
 Clocks, resets and modes
 ------------------------
@@ -615,10 +633,10 @@ early and late. In ``func`` the clocks run as above. In ``shift`` every clock
 runs at 10 ns, ``scan_en`` is 1, and the chains shift. Every flip-flop is on a
 scan chain of at most 500 flip-flops within one clock domain, and no chain ends
 on a synchronizer's first stage. The chain count is ``SCAN_CHAINS`` in the RTL.
-The plan's 80 chains held too few flops: the netlist has about 51,800 core_clk,
-92 cfg_clk and 1,154 dma_clk flops, which need 104, 1 and 3 chains of at most
-500, so ``SCAN_CHAINS`` is 108. Chains 0 to 103 are core_clk's, 104 is
-cfg_clk's and 105 to 107 are dma_clk's.
+The plan's 80 chains held too few flops: the netlist has 52,572 core_clk, 91
+cfg_clk and 1,154 dma_clk flops, which need 106, 1 and 3 chains of at most 500,
+so ``SCAN_CHAINS`` is 110. Chains 0 to 105 are core_clk's, 106 is cfg_clk's
+and 107 to 109 are dma_clk's.
 Clock gates stand behind ``lce_clock_gate``, whose test enable is ``scan_en``.
 
 Floorplan
