@@ -156,3 +156,87 @@ Second review
        status 3, keeps the tags held and enters the recovery state. A failed
        home write keeps the tag held and enters the recovery state.
      - ``+test=errors``: SLVERR on a record, a marker and a home write
+
+Review of the throughput repairs
+--------------------------------
+
+The changes that let append take unused ring turns, write long records as two
+log bursts, put waiting inserts ahead of releases and open a transaction at
+consecutive edges were reviewed the same way, from the requirements and the
+specification alone. No case broke the two-burst scheme or the response
+count, across 1 to 8 records of 1 to 8 beats in any partitions, responses in
+any order between IDs, error responses and a core reset between the halves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The text let a release that the full queue puts first hold off an
+       insert that has waited 16 cycles, and pick a release that waits for an
+       in-flight insert of its key, which cannot read.
+     - medium
+     - Text only: an insert that has waited 16 cycles takes turns with such
+       a release, and a release that waits for an in-flight insert is never
+       chosen, as the scoreboard model and the RTL do.
+     - ``make model`` (scoreboard, deadlock and wait bounds); ``+test=lookups``
+   * - 17
+     - Append taking the flush turn while it cannot write (ring full) would
+       stop flush, and a transaction whose beats are all in the ring would
+       wait for home writes.
+     - medium
+     - Text only: append takes other turns only while the ring is not full,
+       as the RTL does.
+     - ``+test=full_ring``
+   * - 18
+     - The interface gave 108 scan chains where the specification gives 110.
+     - medium
+     - Interface corrected to 110.
+     - ``make scan-sim``, ``make check-floorplan``
+   * - 19
+     - Append can take the flush turn while the unread beats are an older
+       record's last ones, so that record's second burst goes out a few turns
+       late.
+     - low
+     - Stated in the specification (Ring and schedule). Not changed: it costs
+       a few cycles on one record and no rate in the bench.
+     - ``make bench-rates``
+   * - 20
+     - ``log_bready`` was called always high, the ring rotation fixed, and
+       eight-beat records below four partitions short of the bound, although
+       one partition meets it.
+     - low
+     - Text corrected.
+     - none needed
+   * - 21
+     - The rate bench's window error (figures up to 1.9% over their bound)
+       exceeds its 1% pass margin, so a rate truly at 97% could pass.
+     - low
+     - Not fixed; listed as open in the README.
+     - none
+   * - 22
+     - The clear bound after a backlog rested on a measured rate.
+     - low
+     - The specification derives it from the mechanism, about 311 cycles
+       within the 352 given.
+     - ``+test=lookups``
+   * - 23
+     - No upper edge is given for STATUS.OPEN after the last install while
+       releases wait, so no test can check it.
+     - low
+     - Not fixed; listed as open in the README.
+     - none
+   * - 24
+     - The edge at which the log master counts a first half was not stated;
+       counted late, a first half's early response would pass and the marker
+       could go before the second half's response.
+     - low
+     - Stated: counted from the cycle after the choice, before its AW can be
+       accepted, as the RTL does.
+     - ``+test=errors`` and the log checker's marker rule; the mutant that
+       passes every response fails 8 runs

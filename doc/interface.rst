@@ -13,7 +13,7 @@ Parameters
 Parameter       Value    Use
 ==============  =======  ===========================================================
 NUM_PARTITIONS  4        Partition rings (1 to 4 accepted; every macro is in only at 4)
-SCAN_CHAINS     108      Scan chains, and the width of ``scan_in`` and ``scan_out``
+SCAN_CHAINS     110      Scan chains, and the width of ``scan_in`` and ``scan_out``
 ==============  =======  ===========================================================
 
 Ports
@@ -261,8 +261,9 @@ Release and insert on one way in the same cycle                    Cannot happen
 Release of a key whose insert is still in flight                   The release waits for the insert
 Two inserts of one key                                             Two ways (or overflow counts) are held, one release each
 Append, flush and apply on one ring                                Apply reads in its own cycle of the three-cycle
-                                                                   rotation, and append and flush share the others as
-                                                                   the specification's Ring and schedule section gives
+                                                                   rotation, and append takes unused flush and apply
+                                                                   turns as the specification's Ring and schedule
+                                                                   section gives
 Flush and apply of one record                                      Apply reads a record only after its slot resolves, which
                                                                    needs the record's log response
 Two log responses for one slot in one cycle                        Cannot happen: one B channel

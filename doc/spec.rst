@@ -270,8 +270,8 @@ Ring and schedule
 
 Each partition's ring is 512 bits wide and 256 beats deep. Its eight macros
 share one address, and macro ``m`` holds lane ``m`` (bits 64m to 64m+63). The
-single port serves append, flush and apply in a fixed rotation of three
-cycles. The rotation of partition ``p`` is shifted by ``p`` cycles, so that no
+single port serves append, flush and apply in a rotation of three cycles,
+each client in its own turn. The rotation of partition ``p`` is shifted by ``p`` cycles, so that no
 more than two partitions read for the applier in one cycle.
 
 ========================  ===============================================
@@ -282,13 +282,15 @@ flush (read)              (c + p) mod 3 = 1
 apply (read)              (c + p) mod 3 = 2
 ========================  ===============================================
 
-Append also takes a flush or apply turn that its owner leaves unused, and
-the flush turn while three or more beats are staged and flush trails append
-by fewer than four beats. Flush is then reading the record that is still
-arriving, which cannot be offered before its last beat is appended, and a
-record of five to eight beats would otherwise hold ingest. Flush keeps its
-turn whenever it trails by four beats or more, and apply reads only in its
-own turn.
+While append can write (the ring is not full), it also takes a flush or
+apply turn that its owner leaves unused, and the flush turn while three or
+more beats are staged and flush trails append by fewer than four beats. A
+record of five to eight beats arriving at one beat a cycle would otherwise
+hold ingest. The three or fewer unread beats are most often those of the
+record still arriving, which cannot be offered before its last beat is
+appended, but they can be the last beats of an older record, whose second
+burst then waits a few turns. Flush keeps its turn whenever it trails by
+four beats or more, and apply reads only in its own turn.
 
 An apply read's beat reaches the applier's buffer two cycles after the
 read, in the cycle where (c + p) mod 3 = 1. The applier counts c from core
@@ -336,13 +338,14 @@ ready burst or waiting marker at a time, round robin over the four partitions
 with markers first, issues its AW, and sends its W beats back to back. The
 next AW goes out while the previous burst's W beats are still being sent, so
 W carries a beat in every cycle while records are ready. ``log_bready`` is
-always high.
+high outside the core reset edges of the reset table.
 
 Log AWID is ``{0, slot}`` for a record, both bursts of a long record
 included, and ``{1, slot}`` for a marker. The barrier counts record responses
 by slot, so responses for different slots can arrive in any order. The log
 master passes it one response per record: it counts by slot the first halves
-that it has sent and not yet matched, drops a record response of a slot whose
+that it has sent and not yet matched (from the cycle after it chooses one,
+before its AW can be accepted), drops a record response of a slot whose
 count is not zero, and carries a dropped response's error into the next
 response of that slot that it passes on. Responses of one ID return in order,
 so a slot's last response is always passed on, and a failed first half shows
@@ -405,8 +408,9 @@ later ones, so that a key inserted again and again cannot hold the release
 queue. One operation uses a bank at an edge: the lookup accepted at the edge
 before, else an insert write, else a release read. A waiting insert goes
 ahead of a release of its bank unless the release queue is full or the
-release has waited 16 cycles, and when the insert has waited 16 cycles too
-the two take turns. Inserts go first because ingest's insert credit leaves
+release has waited 16 cycles. An insert that has waited 16 cycles itself
+takes turns with such a release, and a release that waits for an in-flight
+insert is never chosen. Inserts go first because ingest's insert credit leaves
 room for little more than the insert accepted at the last edge, while
 releases can wait in the queue. Inserts of one bank land oldest first.
 
@@ -464,9 +468,12 @@ Releases                                              No inserts    Inserts of t
 8 of one partition, then 24 of the others             65
 ====================================================  ============  ===================
 
-The bound on clear answers at the ports rests on these figures. At the rate
-of the slowest row, 150 cycles for 64 releases, a backlog of 72 clears in
-about 170 cycles, which leaves a wide margin to the 352 cycles given below.
+The bound on clear answers at the ports rests on these figures and on the
+mechanism. With inserts of the bank at their limit and a lookup in every
+cycle, releases of the bank read at most one in four cycles, so a backlog of
+72 releases and a release that is dropped rather than installed read within
+73 x 4 + 19, about 311 cycles, inside the 352 cycles given below. The
+measured rows stay well under that.
 
 The scoreboard is in the recovery state from every core reset, and after a
 failed marker write, a failed home write or a failed second CRC check, until
@@ -558,8 +565,8 @@ transactions of eight one-beat records with random keys 888.7 against 888.9
 (the lowest of four key seeds). A figure can sit a little above its bound,
 because the bench measures over a window of a few thousand cycles.
 
-Eight-beat records below four partitions fall short of the bound, and each
-such case stands in ``signoff/pending``. A long record goes to the log in two
+Eight-beat records at two and three partitions fall short of the bound, and
+each such case stands in ``signoff/pending``. A long record goes to the log in two
 bursts, and its second half waits for flush reads, one in three cycles. At
 four partitions the other partitions' bursts fill the W channel meanwhile,
 but at two and three too few of them do.
