@@ -50,11 +50,15 @@ remove_fillers
 # paths between registers (run record "Sign-off of the base revision"), so
 # the ECO pads every end below 6 ps.
 set eco_hold_margin 6
+# Sign-off read the short revision's setup 0.4 ps worse than this stage at
+# release 1.0, and its worst paths are the ingest ports' CRC terms, so the
+# ECO keeps 5 ps of setup in hand.
+set eco_setup_margin 5
 set hold_args [list -hold_margin $eco_hold_margin -hold_missed_only]
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $eco_hold_margin \
+repair_routed_timing -rounds 2 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -repair_args {-sequence size} -hold_args $hold_args \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $eco_hold_margin -hold_args $hold_args \
+repair_routed_timing -rounds 2 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -hold_args $hold_args \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 # Fill the rows again and join every cell to the supplies
