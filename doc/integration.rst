@@ -6,13 +6,15 @@ revisions with the same netlist, constraints and limits. This page gives what
 the chip top needs to place, connect, clock, power and time it. Ports and
 registers are in the interface description ("Log commit engine interface").
 Figures name the run and the commit that made them. The layouts are those of
-commit b96f6b4, which repaired the RTL after release 1.0 and kept its die,
-pins, power grid and port budgets (run record "RTL repairs after release
-1.0"). Utilization, cell counts and clock latencies come from these layouts.
-The base revision's port margins, hold, power and IR drop come from its
-whole sign-off run on commit 30f6e59 (run record "Sign-off of the repaired
-base revision"), SIGNOFF OPEN with only the size row open. The short revision's still
-come from its release 1.0 run on the layout of commit 951ab08 (run record
+commit 7af4bac, whose RTL was repaired twice after release 1.0 (run records
+"RTL repairs after release 1.0" and "Throughput repairs"). They keep the die,
+power grid, port budgets and every earlier pin, and add the pins of two scan
+chains. Utilization, cell counts and clock latencies come from these layouts.
+Neither has had a whole sign-off yet. Port margins, hold, power and IR drop
+therefore come from the last whole runs, of the RTL before the throughput
+repairs: the base's on commit 30f6e59 (run record "Sign-off of the repaired
+base revision", SIGNOFF OPEN with only the size row open), and the short
+revision's in release 1.0 on the layout of commit 951ab08 (run record
 "Sign-off of the short revision", commit b5a58ac, SIGNOFF PASS). Setup, hold, power and IR drop
 figures are estimates, because the SRAM macros are timed from their typical
 view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner, and power
@@ -31,10 +33,10 @@ Use ``base`` where the packet buffer to the north keeps its present size, and
 Die (um)               462.24 x 233.28       462.24 x 223.92
 Core (um)              457.92 x 228.96 at    440.64 x 218.16 at
                        (2.16, 2.16)          (10.80, 2.16)
-Placed utilization     53.2%                 57.9%
-Cells, fill and taps   170,922               177,273
+Placed utilization     53.5%                 58.3%
+Cells, fill and taps   173,407               175,928
 left out
-Hold cells             15,344                18,889
+Hold cells             14,589                16,688
 =====================  ====================  ====================
 
 What differs between them:
@@ -92,7 +94,7 @@ dma_clk    1.0 GHz, asynchronous to the other two. Only the pass-through uses it
 =========  ========================================================================
 
 The block's insertion delays, from each clock pin to the register clock pins,
-on the extracted wires of the layouts of commit b96f6b4 (``make
+on the extracted wires of the layouts of commit 7af4bac (``make
 clock-report``, mean of early and late arrival, with the range in
 parentheses, in ps). The ECO stage adds no clock buffer, so these are the
 final trees.
@@ -102,9 +104,9 @@ final trees.
 ========  ==============  ==============  ==============  ===============
 Corner    core_clk        cfg_clk         dma_clk         core_clk macros
 ========  ==============  ==============  ==============  ===============
-SS        303 (273-332)   296 (293-298)   196 (189-202)   298 (275-312)
-TT        235 (212-261)   215 (212-217)   159 (152-165)   232 (217-249)
-FF        199 (177-224)   169 (167-171)   141 (133-146)   197 (187-216)
+SS        304 (274-329)   322 (320-325)   213 (207-218)   296 (276-308)
+TT        238 (212-260)   233 (232-236)   172 (166-178)   236 (219-248)
+FF        204 (179-225)   184 (182-186)   151 (145-157)   204 (189-219)
 ========  ==============  ==============  ==============  ===============
 
 ``short``:
@@ -112,18 +114,19 @@ FF        199 (177-224)   169 (167-171)   141 (133-146)   197 (187-216)
 ========  ==============  ==============  ==============  ===============
 Corner    core_clk        cfg_clk         dma_clk         core_clk macros
 ========  ==============  ==============  ==============  ===============
-SS        296 (268-321)   294 (293-295)   202 (187-216)   295 (281-311)
-TT        230 (206-251)   214 (213-215)   165 (152-178)   232 (219-250)
-FF        195 (172-217)   169 (168-171)   146 (134-158)   199 (184-218)
+SS        304 (275-334)   315 (312-315)   209 (206-212)   305 (291-317)
+TT        238 (207-264)   227 (224-227)   166 (164-169)   240 (224-254)
+FF        203 (171-228)   177 (175-178)   144 (142-147)   205 (188-219)
 ========  ==============  ==============  ==============  ===============
 
 The top must balance its clock tree to the latencies of the revision that it
-places, since the two differ by up to 7 ps for core_clk and 6 ps for dma_clk:
+places, since the two differ by up to 1 ps for core_clk and 7 ps for cfg_clk
+and dma_clk:
 the mean register latency of each clock is the point from which the block's
 port budgets count. Inside the block, cfg_clk is delayed to core_clk's
 latency by a chain of buffers at its pin. At the registers that trade data
-between the two, cfg_clk arrives 8 to 13 ps after core_clk at SS, 6 to 10 ps
-before it at TT and 18 to 21 ps before it at FF, on average over the register
+between the two, cfg_clk arrives 23 to 34 ps after core_clk at SS, up to 5 ps
+either way at TT and 13 to 21 ps before it at FF, on average over the register
 pairs of each direction in both revisions.
 
 Port budgets
@@ -146,7 +149,7 @@ Ports                  Clock      Input arrives by      Output is valid within
 The sign-off runs met these budgets at SS, TT and FF in both modes, with
 these worst margins: for the base, the whole sign-off run of commit 30f6e59
 on the layout of commit b96f6b4, and for the short revision, its release 1.0
-run, not yet repeated on the new layout.
+run. Neither has been repeated on the layouts of commit 7af4bac.
 
 =================================  ===============================  ==========================
 Worst port margin, estimate        ``base``                         ``short``

@@ -11,7 +11,7 @@ one flat hard macro, `lce`, on ASAP7 at 1.175 GHz at the SS corner, with 41 SRAM
 macros, in two outline revisions of the same netlist: `base`, and `short`,
 which gives the top 4% of its height to the packet buffer to the north.
 
-![Placed base revision, cells coloured by unit, commit b96f6b4](doc/img/lce_base.png)
+![Placed base revision, cells coloured by unit, commit 7af4bac](doc/img/lce_base.png)
 
 More pictures of both revisions are in `doc/img/`: the routed wires
 (`lce_base_routed.png`, `lce_short_routed.png`) and the global-route
@@ -19,49 +19,58 @@ congestion (`lce_base_congestion.png`, `lce_short_congestion.png`).
 
 ## Targets and results
 
-The RTL was repaired after release 1.0 (run record "RTL repairs after
-release 1.0"), and both revisions were laid out again from commit b96f6b4
-under the same limits, die and pins. The figures below come from that commit
-(the bench and the sign-off command's `lock`, `design`, `bench`, `coverage`
-and `mutants` checks, `make bench-rates`, synthesis, both layouts and the
-project's own checks), and from the whole sign-off run of the base on commit
-30f6e59, whose layout is the same. The short revision's rows that only the sign-off command
-measures give the release 1.0 runs' figures, of the RTL before the repairs,
-and say so. Timing is in `func` with
-5% OCV. Setup, hold, IR drop and power figures are estimates, because the
-SRAM macros are timed from their typical view (0.7 V, 25 C) with a 10% derate
-in place of 5% at every corner, and drop and power rest on the SRAM models and
-the macro powers that the kit's models state.
+The RTL was repaired after release 1.0 (run records "RTL repairs after
+release 1.0" and "Throughput repairs"), and both revisions were laid out
+again under the same limits and die, every earlier pin in its place. The
+figures below come from the RTL and bench of commit 44752f7 (the sign-off
+command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, `make
+bench-rates`, synthesis) and the layouts of commit 7af4bac (the project's own
+checks). Neither layout has had a whole sign-off, so the rows that only the
+sign-off command measures give the last such runs, of the RTL before the
+throughput repairs: the base's on commit 30f6e59 and the short's in release
+1.0, and say so. Timing is in `func` with 5% OCV. Setup, hold, IR drop and
+power figures are estimates, because the SRAM macros are timed from their
+typical view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner,
+and drop and power rest on the SRAM models and the macro powers that the
+kit's models state.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, size open on its pending row | not run on the new layout | run record "Sign-off of the repaired base revision", 30f6e59 |
-| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, b96f6b4 |
-| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 16 of 29 cases; 13 misses listed with figure and cause | same RTL | `make bench-rates`, b96f6b4 |
-| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, b96f6b4 |
-| Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, b96f6b4 |
-| Coverage | 90% of lines and branches | 99.86% of lines, 99.85% of branches | same RTL | sign-off coverage, 73e779a |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; 2 survivors listed | same RTL | sign-off mutants, run record "Mutation survivors" |
-| Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 130,750 (131,228 in all): missed by 4,750 | same netlist | sign-off size, b96f6b4 |
+| Sign-off verdict | SIGNOFF PASS | not run on this layout; 30f6e59: SIGNOFF OPEN, 27 checks passed, size open on its pending row | not run on this layout | run record "Sign-off of the repaired base revision", 30f6e59 |
+| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, 44752f7 |
+| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 29 of 33 cases; 4 misses listed with figure and cause (eight-beat records at two and three partitions) | same RTL | `make bench-rates`, 44752f7 |
+| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, 44752f7 |
+| Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, 44752f7 |
+| Coverage | 90% of lines and branches | 99.87% of lines, 99.86% of branches | same RTL | sign-off coverage, 44752f7 |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20; 4 survivors listed | same RTL | sign-off mutants, run record "Throughput repairs" |
+| Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 134,075 (134,562 in all): missed by 8,075 | same netlist | sign-off size, 44752f7 |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
-| Placed utilization | 53% base, 58% short, within 1 point | 53.2% | 57.9% | `make check-floorplan`, b96f6b4 |
-| Setup, SS, estimate | met | +17.9 ps (flow +10.7 ps) | flow +10.3 ps; release 1.0 sign-off +12.9 ps | sign-off slack, 30f6e59, and ECO stage, b96f6b4; release 1.0 |
-| Hold, estimate | met | +2.0 ps at FF, both modes (flow +6.1 ps) | flow +5.9 ps; release 1.0 sign-off +1.4 ps at FF | sign-off slack, 30f6e59, and ECO stage, b96f6b4; release 1.0 |
-| Hold cells | a few thousand | 15,344 (9.0% of 170,922 cells) | 18,889 (10.7% of 177,273) | `make hold-cells`, b96f6b4 |
-| core_clk insertion, SS | about 300 ps | 303 ps mean, 59 ps spread at the registers | 296 ps mean, 53 ps spread | `make clock-report`, b96f6b4 |
-| Global-route overflow | none | 0 | 0 | global-route stage, b96f6b4 |
-| Router violations and open nets | none | 0 and 0 of 174,563 nets | 0 and 0 of 180,914 nets | `make check-routing`, b96f6b4 |
-| SLVT share | at most 28% | 7.3% placed | 8.4% placed | `make slvt-share`, b96f6b4 |
-| Pins of the two revisions | west, east, south equal; north x equal | 3,268 pins agree | the same comparison | `make compare-pins`, b96f6b4 |
-| Scan chains | at most 500 flops, one domain each | 108 chains, 53,218 flops, every chain shifts | the same | `make check-floorplan`, `make scan-sim`, b96f6b4 |
-| DRC, LVS, equivalence, RTL check, crossings, gatesim, power, grid, macros, electrical | sign-off checks pass | all passed (298.7 mW at TT) | release 1.0: all passed (298.6 mW) | sign-off run of 30f6e59; release 1.0 |
-| Static IR drop, estimate | at most 3% | 2.62% VDD, 2.75% VSS | release 1.0: 2.07% VDD, 2.44% VSS | sign-off run of 30f6e59; release 1.0 |
-| Constraint audit, clocks, routing, goals | sign-off checks pass | all passed | release 1.0: passed | sign-off run of 30f6e59; release 1.0 |
+| Placed utilization | 53% base, 58% short, within 1 point | 53.5% | 58.3% | `make check-floorplan`, 7af4bac |
+| Setup, SS, estimate | met | flow +10.5 ps; 30f6e59 sign-off +17.9 ps | flow +5.8 ps; release 1.0 sign-off +12.9 ps | ECO stage, 7af4bac; sign-off slack, 30f6e59; release 1.0 |
+| Hold, estimate | met | flow +6.0 ps; 30f6e59 sign-off +2.0 ps at FF | flow +1.3 ps; release 1.0 sign-off +1.4 ps at FF | ECO stage, 7af4bac; sign-off slack, 30f6e59; release 1.0 |
+| Hold cells | a few thousand | 14,589 (8.4% of 173,407 cells) | 16,688 (9.5% of 175,928) | `make hold-cells`, 7af4bac |
+| core_clk insertion, SS | about 300 ps | 304 ps mean, 56 ps spread at the registers | 304 ps mean, 59 ps spread | `make clock-report`, 7af4bac |
+| Global-route overflow | none | 0 | 0 | global-route stage, 7af4bac |
+| Router violations and open nets | none | 0 and 0 of 177,050 nets | 0 and 0 of 179,571 nets | `make check-routing`, 7af4bac |
+| SLVT share | at most 28% | 8.3% placed | 7.4% placed | `make slvt-share`, 7af4bac |
+| Pins of the two revisions | west, east, south equal; north x equal | 3,272 pins agree | the same comparison | `make compare-pins`, 7af4bac |
+| Scan chains | at most 500 flops, one domain each | 110 chains, 53,817 flops, every chain shifts | the same | `make check-floorplan`, `make scan-sim`, 7af4bac |
+| DRC, LVS, equivalence, RTL check, crossings, gatesim, power, grid, macros, electrical | sign-off checks pass | not run on this layout; 30f6e59: all passed (298.7 mW at TT); the project's equivalence of both netlists to the RTL passed at 7af4bac | not run on this layout; release 1.0: all passed (298.6 mW) | sign-off run of 30f6e59; release 1.0; `make equiv`, `make equiv-routed` |
+| Static IR drop, estimate | at most 3% | not run; 30f6e59: 2.62% VDD, 2.75% VSS | not run; release 1.0: 2.07% VDD, 2.44% VSS | sign-off run of 30f6e59; release 1.0 |
+| Constraint audit, clocks, routing, goals | sign-off checks pass | not run; 30f6e59: all passed | not run; release 1.0: passed | sign-off run of 30f6e59; release 1.0 |
 
 ## What is closed and what is open
 
-Closed at commit b96f6b4 (the bench case for `cfg_rst_n` at commit 3f25abf):
+Closed at commit 7af4bac:
 
+- Three throughput faults: one-beat records with random keys held by the
+  scoreboard's insert credit (841.1 of 888.9, now 888.7), records of six to
+  eight beats holding the log master (557.6 of 969.7 for eight beats at four
+  partitions, now 969.6), and ingest opening one transaction in four cycles
+  (250 of 500, now at the bound). Each case is a row of the rate bench that
+  failed on the RTL before and passes now (run record "Throughput repairs").
+  The log master writes a record of five to eight beats as two bursts, which
+  the testbench's log checker follows.
 - The five RTL faults found after release 1.0: a log deadlock behind a long
   record, the home master waiting for AWREADY before WVALID, a lost apply
   turn per record, one-beat records taken every other cycle, and ports that
@@ -77,41 +86,55 @@ Closed at commit b96f6b4 (the bench case for `cfg_rst_n` at commit 3f25abf):
 
 Open:
 
-- The base's whole sign-off on commit 30f6e59 is SIGNOFF OPEN: 27 checks
-  passed and the size check is open on its row (run record "Sign-off of the
-  repaired base revision"). The short revision's new layout has had no
-  whole sign-off; `make signoff VARIANT=short` must run whole.
-- The block misses its planned size: 130,750 logic cells against the bar of
-  126,000 (1.5 times the planned 84,000), 4,750 over. Most of the cells hold
-  the 64 buffer entries of 512 bits. The row `lce:size:cells` stands in
-  `signoff/pending`.
-- Eight-beat records reach about 560 beats per 1,000 cycles from two
-  partitions on (557.6 at four, against the log master's 969.7), because the
-  log master sends one record at a time and a long record's W beats follow
-  its ring's flush reads. Ingest opens one transaction in four cycles, which
-  holds one-record transactions of one or two beats to 250 or 500. Thirteen
-  rate cases stand in `signoff/pending` (rows `rates_*`).
-- Hold at FF is met by an estimated 2.0 ps on the base (sign-off of commit
-  30f6e59, a path into a ring macro's write data) and was met by 1.4 ps on
-  the short in release 1.0. A top that times the block flat may read these
-  paths a few ps worse; no such run has been made (integration notes, Port
-  budgets).
-- The netlist has 131,228 cells, above the 110,000 that one ASAP7 level of
+- Neither revision's layout of commit 7af4bac has had a whole sign-off.
+  `make signoff VARIANT=base` and `make signoff VARIANT=short` must each run
+  whole, about six and a half hours apiece. The last whole run, of the base
+  on commit 30f6e59 before the throughput repairs, was SIGNOFF OPEN with only
+  the size check open (run record "Sign-off of the repaired base revision").
+- The block has 110 scan chains, two more than before, because the repairs
+  brought the core_clk flip-flops to 52,572 and a chain holds at most 500.
+  The four new scan pins sit at the west end of the south edge's register
+  pins, and every earlier pin keeps its place and layer. A top that wired
+  108 chains must wire the two new ones.
+- The block misses its planned size: 134,075 logic cells against the bar of
+  126,000 (1.5 times the planned 84,000), 8,075 over. Most of the cells hold
+  the 64 buffer entries of 512 bits, and the throughput repairs added about
+  3,300. The row `lce:size:cells` stands in `signoff/pending`.
+- Eight-beat records at two and three partitions reach 636 to 825 beats per
+  1,000 cycles against 666.7 to 969.7: a long record's second burst waits
+  for its ring's flush reads, one in three cycles, and too few other
+  partitions' bursts fill the W channel meanwhile. Four rate cases stand in
+  `signoff/pending` (rows `rates_*`).
+- The rate bench measures over windows of a few thousand cycles, and reads
+  some rates up to 1.9% above their bound, which is more than its 1% margin,
+  so a rate slightly below its bar could pass.
+- Four mutants survive (run record "Throughput repairs"): the two argued in
+  the run record "Mutation survivors", one that the lookups run's full-set
+  case no longer kills since inserts go ahead of releases, and one that
+  leaves a slot's count of first halves high, which no run exercises in
+  every slot. The last two need better bench cases.
+- The short revision's routed hold is +1.3 ps in the flow (a scan shift hop
+  timed with the flow's 23 ps of hold uncertainty, against sign-off's 8 ps),
+  and the ECO's hold rounds were taken back. The base's last sign-off read
+  hold at +2.0 ps, on a path into a ring macro. A top that times the block
+  flat may read these paths a few ps worse; no such run has been made
+  (integration notes, Port budgets).
+- The netlist has 134,562 cells, above the 110,000 that one ASAP7 level of
   the sign-off command fits on this machine. A whole sign-off runs at this
   size in about six hours, most of it in timing runs and the constraint
   audit, which the command takes one at a time.
-- The sign-off command's RTL check of the repaired base left 308 of
+- The sign-off command's RTL check of the base on commit 30f6e59 left 308 of
   164,340 compare points to random cycles rather than a proof.
 - The clock gates sit early in the core_clk tree; setup is met there, and they
   were not moved.
-- Two mutants survive (run record "Mutation survivors"): one equivalent under
-  legal stimulus, and one that only reorders two releases within the time
-  where the specification allows either answer.
 - A register write accepted at cfg_clk edge f + 3 or f + 4 of a core reset
   is argued, not seen, to land before the reset: its response can still be
   taken, but the slave accepts no further access until the reset has ended,
   and the reset clears every register that the write could reach, so no port
   shows it.
+- The specification gives no upper edge for STATUS.OPEN counting a slot free
+  after its last install while releases wait for the scoreboard, so no test
+  can check that edge.
 - The applier reads two arrays with an index that can pass their end (its
   three-entry read queue and the round-robin request), which no state
   reached from reset does. The equivalence reference holds x there, so the
