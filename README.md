@@ -200,8 +200,8 @@ routed netlists equal to the RTL. On the short revision it runs the floorplan
 check, the SLVT share, the routed slack, the routing check and the feed
 points, and then compares the pins of the two. Each of the project's own
 checks is also run on a bad input from `tests/cases/` and must fail. CI
-passed on commit 30f6e59 from a clean checkout with an empty build folder in
-47 minutes (2,834 s).
+passed on commit 7965d6d from a clean checkout with an empty build folder in
+46 minutes (2,741 s).
 
 `make signoff VARIANT=base` (or `short`) is the sign-off and release run: it
 rebuilds the revision to GDS with its ECO stage (for `short`, first the base
