@@ -76,3 +76,48 @@ A scratch bench outside the project that forced an error response for slot
 2 on an idle engine saw the mutant set ``ERROR.LOG_WRITE`` and the design
 not. That response breaks the interface, so the bench does not send it, and
 the survivor stays listed.
+
+Throughput repairs
+------------------
+
+On the RTL and bench of commit 44752f7 the check caught 27 of 30 and 19 of
+20 control mutants. Besides the two survivors above (now numbered 18 and
+25), two were new:
+
+==========  ===========================================================  ==============================
+Survivor    Change                                                       Outcome
+==========  ===========================================================  ==============================
+24          ``rtl/lce_scoreboard.v``: the release's bank stuck at 0 in   killed by a reworked case in
+            the test of which in-flight inserts it waits for              the lookups run
+109         ``rtl/lce_flush.v``: a slot's count of unmatched first       killed by a new case in the
+            halves never falls after a dropped response                   aborts run
+==========  ===========================================================  ==============================
+
+Survivor 24 is survivor 23 above. Since a waiting insert now goes ahead of a
+release of its bank, the release overtakes an in-flight insert only when the
+release queue is full, so the case fills it: the key's first install and
+seven installs of other bank-1 sets of the same partition are answered in
+eight consecutive cycles after the key's second record, and the bench leaves
+out one lookup for each waiting insert so that bank 1 is free for a cycle
+while the queue is full. The design lands the insert first and the set
+overflows; the mutant releases first. The mutated comparison covered one
+in-flight entry only, so the case runs four times, with zero to three other
+bank-1 inserts ahead of the key's, to place it in each entry. It fails on
+the mutant with ``STATUS.OVERFLOW reads 0`` and a key answered clear that
+must answer blocked, on seeds 2 to 6 too. The case rests on timing: moved by
+hand, the free cycle catches the mutant from m + 14 to m + 17 after the
+second record's last beat at m, and the bench uses m + 16. The four passes
+reach the four entries only because entries are taken lowest first, which
+no document states.
+
+Survivor 109 hit one slot (55) of 64, and no run wrote a two-burst record in
+every slot. The aborts run now sends 66 one-record transactions of five to
+eight beats with their completions held until all 64 slots are open, checks
+at the log AWIDs that every slot wrote a record in two bursts and that
+``STATUS.OPEN`` reads 64, and then lets them complete. On the mutant slot 55
+never resolves and the run fails with "engine not drained after 3000
+cycles", as it does for copies that break slot 37 or 63.
+
+With both cases in, the check caught 28 of 30 and all 20 control mutants,
+with survivors 18 and 25 as argued above; coverage was 99.87% of lines and
+99.86% of branches.

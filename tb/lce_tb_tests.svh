@@ -590,7 +590,9 @@
         b_latency_min[1] = 2;
         b_latency_max[1] = 20;
 
-        release_behind_insert();
+        // Second insert of a key behind zero to three others
+        for (int ahead = 0; ahead < 4; ahead++)
+            release_behind_insert(ahead);
 
         // Aliases block
         note("alias of a held key");
@@ -607,43 +609,52 @@
         settle("lookups");
     endtask
 
-    // Four keys fill a set of bank 1, their installs held back. A second record of the
-    // last key then waits in flight behind two older inserts while lookups take bank 1
-    // in every cycle, and the install of the key's first record answers eight edges
-    // after the second record's last beat. The first record's release must wait for
-    // that insert, so the insert finds the set full and every lookup answers blocked
-    // until the second record is installed.
-    task automatic release_behind_insert();
+    // Four keys fill a set of bank 1, the key last, and seven records of other sets of
+    // bank 1 follow it in partition 3, all with their installs held back. A second
+    // record of the key then waits in flight behind lookups of bank 1 and behind ahead
+    // inserts of other keys, while the eight releases fill the release queue. Cycles
+    // without a lookup then offer the bank to the full queue, whose oldest release is
+    // the key's. That release must still wait for the insert, which finds the set full
+    // and counts overflow.
+    task automatic release_behind_insert(int ahead);
         int index;
         int g;
         int t;
-        int gens [4];
-        int held [4];
-        int second;
+        int gens [11];
+        int held [11];
         int i;
         int waited;
         bit written;
         longint last_beat;
+        longint gap;
         longint install;
         logic [63:0] key;
+        logic [63:0] other;
+        logic [63:0] probe;
 
-        note("release queued behind a second insert of its key, in a full set");
+        note($sformatf("full release queue offered bank 1 ahead of a second insert of its oldest release's key, %0d other inserts ahead of it",
+            ahead));
         index = 256 + urange(RNG_TEST, 0, 255);
         key = steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'd3, index);
         b_latency_min[1] = 1500;
         b_latency_max[1] = 1500;
 
-        // Fill the set, the key last
-        for (int k = 0; k < 3; k++)
-            gens[k] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1,
-                steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'(k), index));
-        gens[3] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1, key);
+        // Fill the set, the key last, then queue seven records of other sets behind it
+        for (int k = 0; k < 11; k++) begin
+            if (k < 3)
+                other = steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'(k), index);
+            else if (k == 3)
+                other = key;
+            else
+                other = steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'd3, 256 + (index + k - 2) % 256);
+            gens[k] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1, other);
+        end
         foreach (gens[k]) begin
             wait_model(gens[k], t);
             held[k] = txns[txn_index(t)].rec_base;
         end
 
-        // Wait for the four home writes
+        // Wait for the eleven home writes
         waited = 0;
         do begin
             cycles(1);
@@ -656,40 +667,55 @@
             end
         end while (!written && waited < 2000);
         if (!written)
-            fail("home writes of the four keys in one set never arrived");
+            fail("home writes of the eleven held records never arrived");
 
-        // Lookups of another key of bank 1
-        probe_add(steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'd0, 256 + (index + 1) % 256), cycle + 1, cycle + 120, -1, 0);
+        // Look up another key of bank 1 in every cycle
+        probe = steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'd0, 256 + (index + 1) % 256);
+        probe_add(probe, cycle + 1, NEVER, -1, 0);
         cycles(4);
 
-        // Two inserts of bank 1 ahead of the second record of the key
-        g = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1,
-            steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'd0, 256 + (index + 2) % 256));
-        g = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1,
-            steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'd1, 256 + (index + 3) % 256));
+        // Send the other inserts, then the key's second record
+        for (int k = 0; k < ahead; k++)
+            g = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1,
+                steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'(k), 256 + (index + 9 + k) % 256));
         g = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1, key);
         wait_model(g, t);
-        second = txns[txn_index(t)].rec_base;
-        last_beat = recs[rec_index(second)].hold_start;
+        last_beat = recs[rec_index(txns[txn_index(t)].rec_base)].hold_start;
+        if (cycle >= last_beat + 3)
+            fail($sformatf("bench saw the last beat at edge %0d too late to time the installs", last_beat));
 
-        // First install answered at last_beat + 8
-        if (cycle >= last_beat + 7)
-            fail($sformatf("bench saw the last beat at edge %0d too late to time the install", last_beat));
-        home_answer_at(held[3], last_beat + 7);
+        // Answer the key's install at m + 4 and the other seven at m + 5 to m + 11. The
+        // key's release reaches the queue at m + 7 at the earliest, when lookups from m + 4
+        // already answer blocked, so the insert is in flight by then.
+        for (int k = 3; k < 11; k++)
+            home_answer_at(held[k], last_beat + k);
+
+        // Leave out one lookup for each waiting insert, the last at m + 16. The queue is
+        // full from m + 14 at the earliest, and a free cycle before that lands the oldest
+        // insert, so the key's insert still waits when the full queue first gets the bank.
+        gap = last_beat + 16 - ahead;
+        foreach (probe_key[k])
+            if (probe_key[k] == probe && probe_rec[k] < 0 && probe_to[k] == NEVER)
+                probe_to[k] = gap - 1;
+        probe_add(probe, last_beat + 17, last_beat + 136, -1, 0);
+
+        // Wait for the eight installs
         waited = 0;
-        while (!recs[rec_index(held[3])].installed && waited < 200) begin
+        while (!recs[rec_index(held[10])].installed && waited < 200) begin
             cycles(1);
             waited++;
         end
-        if (!recs[rec_index(held[3])].installed) begin
-            fail("first install of the key was never answered");
-            return;
-        end
+        for (int k = 3; k < 11; k++)
+            if (!recs[rec_index(held[k])].installed || recs[rec_index(held[k])].hold_release != last_beat + k + 1) begin
+                fail($sformatf("install %0d of the eight answered at edge %0d, not at %0d", k - 3,
+                    recs[rec_index(held[k])].installed ? recs[rec_index(held[k])].hold_release : -1, last_beat + k + 1));
+                return;
+            end
         install = recs[rec_index(held[3])].hold_release;
-        note($sformatf("second record's last beat at edge %0d, first record's install answered at edge %0d", last_beat, install));
+        note($sformatf("second record's last beat at edge %0d, installs answered at edges %0d to %0d, no lookup at edges %0d to %0d",
+            last_beat, install, install + 7, gap, last_beat + 16));
 
-        // Known blocked from install + 64. The second record's install answers 1500
-        // cycles after its home write, well after the window closes.
+        // Known blocked from install + 64 until the held installs answer
         overflow_known_from = install + 64;
         overflow_known_to = install + 200;
         while (cycle < install + 64)
@@ -701,6 +727,11 @@
         if (cycle >= overflow_known_to)
             fail("checks of the overflow outlasted their window");
 
+        // Answer the held installs
+        overflow_known_to = cycle;
+        for (int k = 0; k < b_q[1].size(); k++)
+            if (b_q[1][k].ready_at > cycle)
+                b_q[1][k].ready_at = cycle;
         b_latency_min[1] = 2;
         b_latency_max[1] = 20;
         settle("release behind an insert");
@@ -735,6 +766,7 @@
         cpl_ready_pct = 100;
         settle("70 aborted");
         clear_errors();
+        split_records_in_every_slot();
 
         // Aborts of every kind, failing at later records
         note("80 aborted transactions failing at later records");
@@ -770,6 +802,61 @@
         auto_budget = 250;
         wait_budget(20000);
         settle("late responses");
+    endtask
+
+    // Hold the completions back until all 64 slots are taken by transactions of one
+    // record of five to eight beats, so that every slot has a record written in two
+    // bursts and must pass the barrier one response for it before it can resolve
+    task automatic split_records_in_every_slot();
+        int gens [66];
+        int t;
+        int r;
+        int waited;
+        int logged;
+        int slots;
+        bit split_slot [64];
+
+        note("66 transactions of one record of five to eight beats, completions held back");
+        cpl_ready_pct = 0;
+        foreach (gens[k])
+            gens[k] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 5, 8, -1, 1'b0, 64'h0);
+
+        // Wait until the first 64 records have both log responses
+        waited = 0;
+        do begin
+            cycles(1);
+            waited++;
+            logged = 0;
+            for (int k = 0; k < 64; k++) begin
+                t = model_txn(gens[k]);
+                if (t >= 0 && txns[txn_index(t)].rec_n > 0 && recs[rec_index(txns[txn_index(t)].rec_base)].log_resp != 0)
+                    logged++;
+            end
+        end while (logged < 64 && waited < 3000);
+
+        // Count the slots that hold a record written in two bursts
+        split_slot = '{default: 1'b0};
+        slots = 0;
+        foreach (gens[k]) begin
+            t = model_txn(gens[k]);
+            if (t < 0 || txns[txn_index(t)].slot < 0 || txns[txn_index(t)].rec_n == 0)
+                continue;
+            r = rec_index(txns[txn_index(t)].rec_base);
+            if (recs[r].log_parts == 2 && !split_slot[txns[txn_index(t)].slot]) begin
+                split_slot[txns[txn_index(t)].slot] = 1'b1;
+                slots++;
+            end
+        end
+        note($sformatf("%0d records logged in %0d cycles, %0d slots hold a record written in two bursts, %0d transactions open",
+            logged, waited, slots, open_txns));
+        if (slots != 64)
+            fail($sformatf("records of five to eight beats reached %0d of the 64 slots", slots));
+        csr_expect(REG_STATUS, 32'h4000, 32'h7F00);
+        csr_sync();
+
+        // Release the completions
+        cpl_ready_pct = 100;
+        settle("records of five to eight beats in every slot", 3000);
     endtask
 
     //------------------------------------------------------------------
