@@ -148,15 +148,16 @@ Ports                  Clock      Input arrives by      Output is valid within
 
 The sign-off runs met these budgets at SS, TT and FF in both modes, with
 these worst margins: for the base, the whole sign-off run of commit 30f6e59
-on the layout of commit b96f6b4, and for the short revision, its release 1.0
-run. Neither has been repeated on the layouts of commit 7af4bac.
+on the layout of commit b96f6b4, not yet repeated on the layout of commit
+7af4bac, and for the short revision, the sign-off command's slack check
+alone on the layout of commit 7af4bac.
 
 =================================  ===============================  ==========================
 Worst port margin, estimate        ``base``                         ``short``
 =================================  ===============================  ==========================
-Input setup at SS                  +17.9 ps (``ing_tdata[72]``)     +12.9 ps (``cpl_ready``)
-Output setup at SS                 +105.1 ps                        +105.4 ps
-Output hold at FF                  +53.2 ps                         +51.3 ps
+Input setup at SS                  +17.9 ps (``ing_tdata[72]``)     +5.1 ps (``ing_tdata[243]``)
+Output setup at SS                 +105.1 ps                        +95.3 ps
+Output hold at FF                  +53.2 ps                         +55.6 ps
 =================================  ===============================  ==========================
 
 In shift every port has 2 ns either way at 10 ns. The scan inputs carry the
@@ -164,8 +165,9 @@ layout's port hold margin since commit 951ab08, after the layout of commit
 398d124 missed hold there by an estimated 5.1 ps at most.
 
 Hold inside the block is met at FF with little to spare, by an estimated
-+2.0 ps on the base (into a ring macro's write data) and +1.4 ps on the
-short revision (release 1.0), on register-to-register paths, in both modes. A
++2.0 ps on the base (into a ring macro's write data, commit 30f6e59) and
++2.5 ps on the short revision (a scan hop in a staging buffer, commit
+7af4bac), on register-to-register paths, in both modes. A
 top that times the block flat, from its routed netlist and SPEF, reads these paths with its own
 tools and settings and may find them a few ps worse than the block's
 sign-off does; no such flat run has been made here. The per-corner Liberty

@@ -101,10 +101,12 @@ branches (689 of 690), and 27 of 30 and 19 of 20 mutants caught.
 
 Survivors 18 and 25 are the two argued in the run record "Mutation
 survivors". Survivor 24 is the one that the lookups run's full-set case
-killed there; with inserts now ahead of releases that case no longer tells
-the two apart. Survivor 109 leaves one slot's count of first halves high
-after a dropped response, which no run shows because no run writes a long
-record in every slot. Both need better cases.
+killed there; with inserts now ahead of releases that case no longer told
+the two apart. Survivor 109 left one slot's count of first halves high after
+a dropped response, which no run showed because no run wrote a long record
+in every slot. A reworked lookups case and a new aborts case now kill both,
+and the check then caught 28 of 30 and 20 of 20 (run record "Mutation
+survivors").
 
 Synthesis and scan
 ------------------
@@ -155,3 +157,22 @@ The short's worst hold in the flow is a scan shift hop timed with the
 flow's 23 ps of hold uncertainty, against sign-off's 8 ps; its ECO rounds
 that aimed at 6 ps were taken back because their cells did not route or won
 too little.
+
+Slack check of the short revision
+---------------------------------
+
+``signoff run signoff/lce.toml -D variant=short --only slack -j 8`` on the
+short layout of commit 7af4bac took 4,560 s and passed all 36 items:
+
+.. code-block:: text
+
+   setup/func/SS | 0.005059 ns (at least 0), ing_tdata[243] to u_ingest.m_low_term[125]$_DFF_P_/D
+   output_setup/func/SS | 0.095302 ns (at least 0), u_flush.aw_line[12]$_DFFE_PP_/QN to log_awaddr[18]
+   hold/func/FF | 0.002469 ns (at least 0), gen_part[3].u_partition.gen_stage[2].data[476]$_DFF_P_/QN to gen_part[3].u_partition.gen_stage[3].data[508]$_DFF_P_/SI
+   output_hold/func/FF | 0.055617 ns (at least 0), u_flush.log_wdata[99]$_DFF_P_/QN to log_wdata[99]
+
+Setup is +5.1 ps at SS, 0.7 ps below the flow's +5.8 ps, on the path that
+the ECO's setup margin was set for; with the margin at 0 the flow had read
++0.4 ps. Hold is +2.5 ps at FF in both modes, on a scan shift hop that the
+flow read at +1.3 ps with its larger hold uncertainty. The other checks of a
+whole sign-off were not run on this layout, nor any on the base's.

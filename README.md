@@ -22,13 +22,14 @@ congestion (`lce_base_congestion.png`, `lce_short_congestion.png`).
 The RTL was repaired after release 1.0 (run records "RTL repairs after
 release 1.0" and "Throughput repairs"), and both revisions were laid out
 again under the same limits and die, every earlier pin in its place. The
-figures below come from the RTL and bench of commit 44752f7 (the sign-off
-command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, `make
-bench-rates`, synthesis) and the layouts of commit 7af4bac (the project's own
-checks). Neither layout has had a whole sign-off, so the rows that only the
-sign-off command measures give the last such runs, of the RTL before the
-throughput repairs: the base's on commit 30f6e59 and the short's in release
-1.0, and say so. Timing is in `func` with 5% OCV. Setup, hold, IR drop and
+figures below come from the RTL of commit 44752f7, unchanged since
+(synthesis, `make bench-rates`), the bench of commit 883b6ac (the sign-off
+command's `lock`, `design`, `bench`, `coverage` and `mutants` checks), and
+the layouts of commit 7af4bac (the project's own checks, and on the short
+revision the sign-off command's slack check alone). Neither layout has had a
+whole sign-off, so the other rows that only the sign-off command measures
+give the last such runs, of the RTL before the throughput repairs: the
+base's on commit 30f6e59 and the short's in release 1.0, and say so. Timing is in `func` with 5% OCV. Setup, hold, IR drop and
 power figures are estimates, because the SRAM macros are timed from their
 typical view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner,
 and drop and power rest on the SRAM models and the macro powers that the
@@ -37,17 +38,17 @@ kit's models state.
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | not run on this layout; 30f6e59: SIGNOFF OPEN, 27 checks passed, size open on its pending row | not run on this layout | run record "Sign-off of the repaired base revision", 30f6e59 |
-| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, 44752f7 |
+| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, 883b6ac |
 | Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 29 of 33 cases; 4 misses listed with figure and cause (eight-beat records at two and three partitions) | same RTL | `make bench-rates`, 44752f7 |
-| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, 44752f7 |
-| Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, 44752f7 |
-| Coverage | 90% of lines and branches | 99.87% of lines, 99.86% of branches | same RTL | sign-off coverage, 44752f7 |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 19 of 20; 4 survivors listed | same RTL | sign-off mutants, run record "Throughput repairs" |
+| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, 883b6ac |
+| Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, 883b6ac |
+| Coverage | 90% of lines and branches | 99.87% of lines, 99.86% of branches | same RTL | sign-off coverage, 883b6ac |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; 2 survivors listed | same RTL | sign-off mutants, 883b6ac, run record "Mutation survivors" |
 | Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 134,075 (134,562 in all): missed by 8,075 | same netlist | sign-off size, 44752f7 |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
 | Placed utilization | 53% base, 58% short, within 1 point | 53.5% | 58.3% | `make check-floorplan`, 7af4bac |
-| Setup, SS, estimate | met | flow +10.5 ps; 30f6e59 sign-off +17.9 ps | flow +5.8 ps; release 1.0 sign-off +12.9 ps | ECO stage, 7af4bac; sign-off slack, 30f6e59; release 1.0 |
-| Hold, estimate | met | flow +6.0 ps; 30f6e59 sign-off +2.0 ps at FF | flow +1.3 ps; release 1.0 sign-off +1.4 ps at FF | ECO stage, 7af4bac; sign-off slack, 30f6e59; release 1.0 |
+| Setup, SS, estimate | met | flow +10.5 ps; 30f6e59 sign-off +17.9 ps | +5.1 ps (`ing_tdata[243]`; flow +5.8 ps) | ECO stage and, for the short, the sign-off command's slack check alone, 7af4bac; sign-off slack, 30f6e59 |
+| Hold, estimate | met | flow +6.0 ps; 30f6e59 sign-off +2.0 ps at FF | +2.5 ps at FF, both modes (a scan hop in a staging buffer; flow +1.3 ps) | ECO stage and, for the short, the sign-off command's slack check alone, 7af4bac; sign-off slack, 30f6e59 |
 | Hold cells | a few thousand | 14,589 (8.4% of 173,407 cells) | 16,688 (9.5% of 175,928) | `make hold-cells`, 7af4bac |
 | core_clk insertion, SS | about 300 ps | 304 ps mean, 56 ps spread at the registers | 304 ps mean, 59 ps spread | `make clock-report`, 7af4bac |
 | Global-route overflow | none | 0 | 0 | global-route stage, 7af4bac |
@@ -108,17 +109,17 @@ Open:
 - The rate bench measures over windows of a few thousand cycles, and reads
   some rates up to 1.9% above their bound, which is more than its 1% margin,
   so a rate slightly below its bar could pass.
-- Four mutants survive (run record "Throughput repairs"): the two argued in
-  the run record "Mutation survivors", one that the lookups run's full-set
-  case no longer kills since inserts go ahead of releases, and one that
-  leaves a slot's count of first halves high, which no run exercises in
-  every slot. The last two need better bench cases.
-- The short revision's routed hold is +1.3 ps in the flow (a scan shift hop
-  timed with the flow's 23 ps of hold uncertainty, against sign-off's 8 ps),
-  and the ECO's hold rounds were taken back. The base's last sign-off read
-  hold at +2.0 ps, on a path into a ring macro. A top that times the block
-  flat may read these paths a few ps worse; no such run has been made
-  (integration notes, Port budgets).
+- Two mutants survive (run record "Mutation survivors"): one equivalent under
+  legal stimulus, and one that only reorders two releases within the time
+  where the specification allows either answer. The lookups run's case that
+  kills a third rests on cycle timing and on in-flight entries being taken
+  lowest first, which no document states.
+- Setup and hold are met with little to spare. The sign-off command's slack
+  check alone, on the short layout of commit 7af4bac, read setup +5.1 ps (an
+  ingest port's CRC term) and hold +2.5 ps at FF (a scan hop). The base's
+  last sign-off (commit 30f6e59) read hold +2.0 ps, into a ring macro. A top
+  that times the block flat may read these paths a few ps worse; no such run
+  has been made (integration notes, Port budgets).
 - The netlist has 134,562 cells, above the 110,000 that one ASAP7 level of
   the sign-off command fits on this machine. A whole sign-off runs at this
   size in about six hours, most of it in timing runs and the constraint
