@@ -147,27 +147,26 @@ Ports                  Clock      Input arrives by      Output is valid within
 =====================  =========  ====================  ======================
 
 The sign-off runs met these budgets at SS, TT and FF in both modes, with
-these worst margins: for the base, the whole sign-off run of commit 30f6e59
-on the layout of commit b96f6b4, not yet repeated on the layout of commit
-7af4bac, and for the short revision, the sign-off command's slack check
-alone on the layout of commit 7af4bac.
+these worst margins, from the sign-off command's slack check alone on the
+layouts of commit 7af4bac. The whole sign-off has not been run on them.
 
 =================================  ===============================  ==========================
 Worst port margin, estimate        ``base``                         ``short``
 =================================  ===============================  ==========================
-Input setup at SS                  +17.9 ps (``ing_tdata[72]``)     +5.1 ps (``ing_tdata[243]``)
-Output setup at SS                 +105.1 ps                        +95.3 ps
-Output hold at FF                  +53.2 ps                         +55.6 ps
+Input setup at SS                  +15.2 ps (``ing_tdata[140]``)    +5.1 ps (``ing_tdata[243]``)
+Output setup at SS                 +83.3 ps                         +95.3 ps
+Output hold at FF                  +53.8 ps                         +55.6 ps
 =================================  ===============================  ==========================
 
 In shift every port has 2 ns either way at 10 ns. The scan inputs carry the
 layout's port hold margin since commit 951ab08, after the layout of commit
 398d124 missed hold there by an estimated 5.1 ps at most.
 
-Hold inside the block is met at FF with little to spare, by an estimated
-+2.0 ps on the base (into a ring macro's write data, commit 30f6e59) and
-+2.5 ps on the short revision (a scan hop in a staging buffer, commit
-7af4bac), on register-to-register paths, in both modes. A
+Hold inside the block is met at FF with little to spare on the short
+revision, by an estimated +2.5 ps (a scan hop in a staging buffer), and
+missed on the base by 0.9 ps on one endpoint, both on the layouts of commit
+7af4bac in both modes. The base's miss stands in ``signoff/pending`` until an
+ECO on its routed layout pads the path. A
 top that times the block flat, from its routed netlist and SPEF, reads these paths with its own
 tools and settings and may find them a few ps worse than the block's
 sign-off does; no such flat run has been made here. The per-corner Liberty

@@ -176,3 +176,19 @@ the ECO's setup margin was set for; with the margin at 0 the flow had read
 +0.4 ps. Hold is +2.5 ps at FF in both modes, on a scan shift hop that the
 flow read at +1.3 ps with its larger hold uncertainty. The other checks of a
 whole sign-off were not run on this layout, nor any on the base's.
+
+The same check on the base layout of commit 7af4bac took 3,627 s and failed
+two items of 36:
+
+.. code-block:: text
+
+   setup/func/SS | 0.015213 ns (at least 0), ing_tdata[140] to u_ingest.m_low_term[88]$_DFF_P_/D
+   fail hold/func/FF: -0.000909 ns (at least 0), u_apply.gen_part[3].read_home[0]$_DFF_P_/QN to u_apply.gen_part[3].disp_home[0]$_DFF_P_/D; 1 of 110688 endpoints miss, by 0.000909 ns in all
+   fail hold/shift/FF: -0.000909 ns (at least 0), u_apply.gen_part[3].read_home[0]$_DFF_P_/QN to u_apply.gen_part[3].disp_home[0]$_DFF_P_/D; 1 of 110798 endpoints miss, by 0.000909 ns in all
+
+The capture register sits behind its own clock gate and its clock arrives
+66 ps after the launch register's (0.236 against 0.169 ns at FF), and the
+data path is two cells. The flow's ECO read every hold path at +6.0 ps or
+more and so left this one unpadded. The two items stand in
+``signoff/pending`` with the figure; an ECO on the routed base that pads
+this endpoint is the next step, before the base's whole sign-off.

@@ -25,8 +25,8 @@ again under the same limits and die, every earlier pin in its place. The
 figures below come from the RTL of commit 44752f7, unchanged since
 (synthesis, `make bench-rates`), the bench of commit 883b6ac (the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` checks), and
-the layouts of commit 7af4bac (the project's own checks, and on the short
-revision the sign-off command's slack check alone). Neither layout has had a
+the layouts of commit 7af4bac (the project's own checks, and the sign-off
+command's slack check alone on each). Neither layout has had a
 whole sign-off, so the other rows that only the sign-off command measures
 give the last such runs, of the RTL before the throughput repairs: the
 base's on commit 30f6e59 and the short's in release 1.0, and say so. Timing is in `func` with 5% OCV. Setup, hold, IR drop and
@@ -47,8 +47,8 @@ kit's models state.
 | Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 134,075 (134,562 in all): missed by 8,075 | same netlist | sign-off size, 44752f7 |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
 | Placed utilization | 53% base, 58% short, within 1 point | 53.5% | 58.3% | `make check-floorplan`, 7af4bac |
-| Setup, SS, estimate | met | flow +10.5 ps; 30f6e59 sign-off +17.9 ps | +5.1 ps (`ing_tdata[243]`; flow +5.8 ps) | ECO stage and, for the short, the sign-off command's slack check alone, 7af4bac; sign-off slack, 30f6e59 |
-| Hold, estimate | met | flow +6.0 ps; 30f6e59 sign-off +2.0 ps at FF | +2.5 ps at FF, both modes (a scan hop in a staging buffer; flow +1.3 ps) | ECO stage and, for the short, the sign-off command's slack check alone, 7af4bac; sign-off slack, 30f6e59 |
+| Setup, SS, estimate | met | +15.2 ps (`ing_tdata[140]`; flow +10.5 ps) | +5.1 ps (`ing_tdata[243]`; flow +5.8 ps) | the sign-off command's slack check alone and the ECO stage, 7af4bac |
+| Hold, estimate | met | missed: -0.9 ps at FF on one endpoint, both modes (flow +6.0 ps); listed in `signoff/pending` | +2.5 ps at FF, both modes (a scan hop in a staging buffer; flow +1.3 ps) | the sign-off command's slack check alone and the ECO stage, 7af4bac |
 | Hold cells | a few thousand | 14,589 (8.4% of 173,407 cells) | 16,688 (9.5% of 175,928) | `make hold-cells`, 7af4bac |
 | core_clk insertion, SS | about 300 ps | 304 ps mean, 56 ps spread at the registers | 304 ps mean, 59 ps spread | `make clock-report`, 7af4bac |
 | Global-route overflow | none | 0 | 0 | global-route stage, 7af4bac |
@@ -114,12 +114,16 @@ Open:
   where the specification allows either answer. The lookups run's case that
   kills a third rests on cycle timing and on in-flight entries being taken
   lowest first, which no document states.
-- Setup and hold are met with little to spare. The sign-off command's slack
-  check alone, on the short layout of commit 7af4bac, read setup +5.1 ps (an
-  ingest port's CRC term) and hold +2.5 ps at FF (a scan hop). The base's
-  last sign-off (commit 30f6e59) read hold +2.0 ps, into a ring macro. A top
-  that times the block flat may read these paths a few ps worse; no such run
-  has been made (integration notes, Port budgets).
+- The sign-off command's slack check alone, on the base layout of commit
+  7af4bac, misses hold by 0.9 ps at FF on one of 110,688 endpoints
+  (`u_apply.gen_part[3].read_home[0]` to `disp_home[0]`, whose capture clock
+  comes through its own gate 66 ps after the launch clock), in both modes.
+  The flow read that path at +6 ps or more, so its ECO did not pad it. The
+  miss stands in `signoff/pending` (rows `lce:slack:hold/*`) until an ECO on
+  the routed base pads it. On the short layout the same check passed, with
+  setup +5.1 ps (an ingest port's CRC term) and hold +2.5 ps at FF (a scan
+  hop). A top that times the block flat may read these paths a few ps
+  worse; no such run has been made (integration notes, Port budgets).
 - The netlist has 134,562 cells, above the 110,000 that one ASAP7 level of
   the sign-off command fits on this machine. A whole sign-off runs at this
   size in about six hours, most of it in timing runs and the constraint
