@@ -46,10 +46,11 @@ set before [cell_masters]
 remove_fillers
 
 # Size cells first, then let buffers in, for setup, hold, slew and load
-# Sign-off read hold at FF up to 4.4 ps worse than this extraction on shift
-# paths between registers (run record "Sign-off of the base revision"), so
-# the ECO pads every end below 6 ps.
-set eco_hold_margin 6
+# Sign-off read hold at FF up to 7.7 ps worse than this stage's extraction,
+# on the capture clock's leaf wire of a register behind a clock gate, and up
+# to 5.6 ps worse at every other end of 112,475 (run record "Hold
+# correlation of the ECO"), so the ECO pads every end below 9 ps.
+set eco_hold_margin 9
 # Sign-off read the short revision's setup 0.4 ps worse than this stage at
 # release 1.0, and its worst paths are the ingest ports' CRC terms, so the
 # ECO keeps 5 ps of setup in hand.
