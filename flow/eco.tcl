@@ -46,9 +46,9 @@ set before [cell_masters]
 remove_fillers
 
 # Size cells first, then let buffers in, for setup, hold, slew and load
-# Sign-off read hold at FF up to 7.7 ps worse than this stage's extraction,
-# on the capture clock's leaf wire of a register behind a clock gate, and up
-# to 5.6 ps worse at every other end of 112,475 (run record "Hold
+# Sign-off read hold at FF 7.7 ps worse than this stage's extraction at one
+# end, whose capture clock comes from a clock gate over a long leaf wire, and
+# at most 5.6 ps worse at the other 110,687 ends (run record "Hold
 # correlation of the ECO"), so the ECO pads every end below 9 ps.
 set eco_hold_margin 9
 # Sign-off read the short revision's setup 0.4 ps worse than this stage at

@@ -6,7 +6,7 @@ CLOCK_CORNERS ?= SS TT FF
 CLOCK_JOBS ?= 3
 CLOCK_THREADS ?= 1
 
-.PHONY: hold-cells hold-cells-case clock-report clock-report-case check-routing check-routing-case
+.PHONY: hold-correlation hold-correlation-case hold-cells hold-cells-case clock-report clock-report-case check-routing check-routing-case
 
 # Hold cells by the class of their sinks, after the clock trees and routed
 hold-cells:
@@ -111,3 +111,24 @@ check-routing-case:
 	    cat $(REPORT_DIR)/check_routing_bad.log; echo "check-routing-case: the check failed for another reason"; exit 1; \
 	else echo "check-routing-case: the check failed the unrouted and the open net, as it must"; fi
 	@rm -f $(REPORT_DIR)/routing_bad.def
+
+# Hold at FF as the ECO reads it, against a sign-off run's reading of the
+# same layout: a study for the ECO's hold margin, outside sign-off and CI
+HOLD_SIGNOFF_TABLE ?= $(BUILD)/signoff/lce-$(VARIANT)/timing/func/FF/sta.tsv
+hold-correlation:
+	@mkdir -p $(REPORT_DIR)
+	@test -s $(HOLD_SIGNOFF_TABLE) || { echo "hold-correlation: no sign-off timing table $(HOLD_SIGNOFF_TABLE)"; exit 1; }
+	@NETLIST=$(abspath $(NETLIST)) FLOW_DIR=$(abspath $(FLOW_DIR)) FLOW_SDC=$(FUNC_SDC) VARIANT=$(VARIANT) \
+	    HOLD_ENDS=$(abspath $(REPORT_DIR))/hold_ends.txt $(LAYOUT) flow/hold_ends.tcl \
+	    > $(REPORT_DIR)/hold_ends.log 2>&1 || { tail -n 20 $(REPORT_DIR)/hold_ends.log; exit 1; }
+	@$(PYTHON) scripts/hold_correlation $(REPORT_DIR)/hold_ends.txt $(HOLD_SIGNOFF_TABLE) | tee $(REPORT_DIR)/hold_correlation.txt
+
+# The comparison must fail on an end report with a line that it can't parse
+hold-correlation-case:
+	@mkdir -p $(REPORT_DIR)
+	@if $(PYTHON) scripts/hold_correlation tests/cases/hold_ends_bad.txt tests/cases/hold_signoff_table.tsv \
+	    > $(REPORT_DIR)/hold_correlation_bad.log 2>&1; then \
+	    echo "hold-correlation-case: the comparison passed an end report with a stray line"; exit 1; \
+	elif ! grep -q "can't parse" $(REPORT_DIR)/hold_correlation_bad.log; then \
+	    cat $(REPORT_DIR)/hold_correlation_bad.log; echo "hold-correlation-case: the comparison failed for another reason"; exit 1; \
+	else echo "hold-correlation-case: the comparison failed the stray line, as it must"; fi

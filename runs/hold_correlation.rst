@@ -1,0 +1,81 @@
+Hold correlation of the ECO
+===========================
+
+The ECO stage (``flow/eco.tcl``) pads hold to a margin on its own extraction
+of the routed layout. The sign-off command's slack check of the base layout
+of commit 7af4bac read hold at FF 0.9 ps short on one end, where the ECO had
+read +6.8 ps (README, "Open"). This record compares the two readings of that
+layout end by end, and sets the ECO's margin from the comparison.
+
+Run ``corr-7af4bac``
+--------------------
+
+``make hold-correlation VARIANT=base THREADS=4`` with ``HOLD_SIGNOFF_TABLE``
+set to the timing table of functional mode at FF of the sign-off command's
+slack check of the same layout (``signoff run --only slack``, the run behind
+the README's figures for commit 7af4bac). ``flow/hold_ends.tcl`` opens the
+ECO's saved database with the ECO's three corners, constraints and
+extraction, and writes the worst hold slack of every end at FF;
+``scripts/hold_correlation`` subtracts sign-off's slack of each end from it:
+
+.. code-block:: text
+
+   ends: 112695 in the ECO's reading, 110688 in sign-off's, 110688 in both
+   sign-off's worst hold: -0.91 ps at u_apply.gen_part[3].disp_home[0]$_DFF_P_/D
+   ends below 12 ps in the ECO's reading: 8992
+   gap (ECO less sign-off, ps) by whole ps: -25:1 -23:9 -22:24 -21:61 -20:86
+     -19:9 -18:1 -17:4 -16:17 -15:499 -14:80 -13:27 -12:35 -11:7 -10:2 -8:1
+     -7:11 -6:32 -5:40 -4:50 -3:29 -2:130 -1:1327 0:4335 1:1837 2:298 3:33
+     4:5 5:1 7:1
+   largest 12 gaps:
+       ...
+       4.10  ECO    6.52  sign-off    2.42  u_ingest.a_data[414]$_DFF_P_/SI
+       4.16  ECO    7.95  sign-off    3.79  u_apply.gen_part[3].disp_home[9]$_DFF_P_/SI
+       4.21  ECO   11.61  sign-off    7.40  gen_part[2].u_partition.gen_lane[5].u_ram.u_macro/addr_in[6]
+       4.44  ECO    7.76  sign-off    3.32  gen_part[0].u_partition.gen_stage[2].data[12]$_DFF_P_/SI
+       5.60  ECO    9.52  sign-off    3.92  gen_part[0].u_partition.gen_stage[2].data[32]$_DFF_P_/SI
+       7.70  ECO    6.79  sign-off   -0.91  u_apply.gen_part[3].disp_home[0]$_DFF_P_/D
+
+Of the 8,992 ends that the ECO reads below 12 ps, sign-off reads all but two
+at most 4.44 ps lower; one scan hop reads 5.60 ps lower and the failing end
+7.70 ps lower. The gaps of -10 to -25 ps are registers behind the inputs, to
+which the flow adds its 15 ps port hold margin and sign-off does not.
+
+At the failing end sign-off sees a slower capture clock and a faster data
+path: the last leaf wire of the gated clock (from ``clkbuf_leaf_3__056186_``,
+nine loads behind ``u_apply.gen_part[3].u_disp_gate``) carries 9.7 ps of
+wire delay and 34.4 ps of slew at the register in sign-off's reading, against
+8.5 ps and 31.4 ps in the ECO's, and the data net from ``remap40636`` loads
+14.1 fF against 15.7 fF. In a one-off session outside the tree, the ECO's
+timer with sign-off's FF parasitics read in place of its own extraction gave
+-0.89 ps on this end, sign-off's figure; the difference therefore lies in
+the extraction, not in the constraints or the timer.
+
+Margin
+------
+
+The ECO's hold margin rose from 6 to 9 ps (commit d7e010d): on this
+comparison every end that the ECO pads to 9 ps or more reads at least
++1.3 ps in sign-off. The port margin of 15 ps stays. The comparison covers
+one layout, functional mode and FF; shift mode at FF reads the same failing
+end, and the margin's reach on a new layout is judged only by the sign-off
+command's slack check of that layout.
+
+Layouts of commit d7e010d
+-------------------------
+
+A clean checkout of commit d7e010d with an empty build folder ran ``make
+gds VARIANT=base THREADS=8``. The routed database of the base equals that of
+commit 7af4bac byte for byte; only the ECO differs:
+
+=========  ===============  ==================  ======================  ======
+Revision   Before the ECO   After the ECO       Changes                 Router
+           (setup SS /      (setup SS /
+           hold FF)         hold FF)
+=========  ===============  ==================  ======================  ======
+base       +10.7 / +3.0 ps  +10.4 / +9.0 ps     7,110 added (HB1xp67),  0
+                                                29 resized
+=========  ===============  ==================  ======================  ======
+
+The figures are the ECO's own extraction (``eco.log``); the base's design
+area is 58,093 um2, 55.6% of the core by the flow's count.
