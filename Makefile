@@ -152,11 +152,18 @@ check-slack-case:
 	    echo "check-slack-case: the check passed a negative slack"; exit 1; \
 	else echo "check-slack-case: the check failed the negative slack, as it must"; fi
 
-# The rate check must fail on a log with an unlisted miss and a lost completion
+# The rate check must fail on a log with an unlisted miss and a lost completion,
+# and on one whose rates read above their bounds
 bench-rates-case:
+	@mkdir -p $(BUILD)
 	@if $(PYTHON) scripts/check_rates tests/cases/rates_bad.log signoff/pending; then \
 	    echo "bench-rates-case: the check passed an unlisted miss"; exit 1; \
 	else echo "bench-rates-case: the check failed the unlisted miss, as it must"; fi
+	@if $(PYTHON) scripts/check_rates tests/cases/rates_high.log signoff/pending > $(BUILD)/rates_high.log 2>&1; then \
+	    echo "bench-rates-case: the check passed rates above their bounds"; exit 1; \
+	elif ! grep -q "more than 0.5% above its bound" $(BUILD)/rates_high.log; then \
+	    cat $(BUILD)/rates_high.log; echo "bench-rates-case: the check failed the high rates for another reason"; exit 1; \
+	else echo "bench-rates-case: the check failed the rates above their bounds, as it must"; fi
 
 # Continuous integration: sources, bench, mutants and coverage, the rates at
 # one to four partitions, both revisions through placement with their checks

@@ -217,8 +217,10 @@ any order between IDs, error responses and a core reset between the halves.
      - The rate bench's window error (figures up to 1.9% over their bound)
        exceeds its 1% pass margin, so a rate truly at 97% could pass.
      - low
-     - Not fixed; listed as open in the README.
-     - none
+     - Fixed: the bench counts installed beats over a fixed window of
+       16,000 cycles after a settling time, reads every case within 0.1%,
+       and fails a reading more than 0.5% above its bound.
+     - ``make bench-rates``, ``make bench-rates-case``
    * - 22
      - The clear bound after a backlog rested on a measured rate.
      - low

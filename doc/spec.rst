@@ -542,10 +542,10 @@ Partitions  Four 4-beat       Four 4-beat       Four 8-beat       Bound, 4-beat
             records, at once  records, after    records, at once  / 8-beat
                               200 cycles
 ==========  ================  ================  ================  ============
-1           333.3             333.3             333.3             333.3 / 333.3
-2           666.7             666.7             635.6             666.7 / 666.7
-3           941.1             941.1             825.2             941.2 / 969.7
-4           941.0             941.1             969.6             941.2 / 969.7
+1           333.4             333.2             333.3             333.3 / 333.3
+2           666.8             666.8             627.7             666.7 / 666.7
+3           941.2             941.2             825.7             941.2 / 969.7
+4           941.1             941.1             969.7             941.2 / 969.7
 ==========  ================  ================  ================  ============
 
 Transactions of a single record, responses at once:
@@ -553,17 +553,23 @@ Transactions of a single record, responses at once:
 ==========  ===========  ===========  ===========  ===========  ===============================
 Partitions  One beat     Two beats    Four beats   Eight beats  Bound, 1 / 2 / 4 / 8 beats
 ==========  ===========  ===========  ===========  ===========  ===============================
-1           333.3        333.3        333.3        333.3        333.3 / 333.3 / 333.3 / 333.3
-2           509.5        666.9        666.9        636.3        500.0 / 666.7 / 666.7 / 666.7
-3           506.2        666.4        800.0        799.7        500.0 / 666.7 / 800.0 / 888.9
-4           508.2        666.4        800.3        888.3        500.0 / 666.7 / 800.0 / 888.9
+1           333.3        333.4        333.4        333.3        333.3 / 333.3 / 333.3 / 333.3
+2           500.0        666.7        666.6        640.0        500.0 / 666.7 / 666.7 / 666.7
+3           499.9        666.6        799.9        799.9        500.0 / 666.7 / 800.0 / 888.9
+4           500.0        666.6        800.1        888.9        500.0 / 666.7 / 800.0 / 888.9
 ==========  ===========  ===========  ===========  ===========  ===============================
 
 At four partitions, transactions of four records of five, six and seven
-beats reach 952.4, 960.1 and 965.7 against 952.4, 960.0 and 965.5, and
-transactions of eight one-beat records with random keys 888.7 against 888.9
-(the lowest of four key seeds). A figure can sit a little above its bound,
-because the bench measures over a window of a few thousand cycles.
+beats reach 952.4, 960.1 and 965.5 against 952.4, 960.0 and 965.5, and
+transactions of eight one-beat records with random keys 888.9 against 888.9
+with each of four key seeds.
+
+The bench counts the beats installed at the home port over a fixed window of
+16,000 cycles, which opens 2,000 cycles after each case's warm-up because
+one-beat transactions install up to 33 beats behind their steady rate for
+about 1,600 cycles after ingest starts. At any start after that, the window
+reads every case within 0.1% of its long-run rate. A reading more than 0.5%
+above its bound fails the case, since no engine can reach it.
 
 Eight-beat records at two and three partitions fall short of the bound, and
 each such case stands in ``signoff/pending``. A long record goes to the log in two

@@ -75,7 +75,11 @@ endmodule
 
 // One engine with PARTITIONS rings, its transport, completion consumer and write slaves
 module lce_rates_lane #(
-    parameter int PARTITIONS = 1
+    parameter int PARTITIONS = 1,
+    // A window of 16,000 cycles, at any phase after the settling time, reads every case
+    // within 0.1% of its long-run rate
+    parameter int SETTLE = 2000,
+    parameter int WINDOW = 16000
 ) (
     input  logic core_clk,
     input  logic cfg_clk,
@@ -258,22 +262,14 @@ module lce_rates_lane #(
     // Transport
     logic [511:0] beat_data [$];
     bit beat_last [$];
-    bit beat_head [$];
     bit generating = 1'b0;
     int shape_records = 1;
     int shape_beats = 1;
     int next_ring = 0;
     int tag_counter = 0;
     bit outstanding [int];
-    longint cycle = 0;
     longint beats_taken = 0;
-    int txn_started = 0;
-    longint start_edge [int];
-    longint start_beats [int];
     longint home_beats = 0;
-    int home_records = 0;
-    longint end_edge [int];
-    longint end_beats [int];
 
     function automatic void make_transaction();
         logic [15:0] tag;
@@ -305,7 +301,6 @@ module lce_rates_lane #(
             for (int b = 0; b < shape_beats; b++) begin
                 beat_data.push_back(beats[b]);
                 beat_last.push_back(r == shape_records - 1 && b == shape_beats - 1);
-                beat_head.push_back(r == 0 && b == 0);
             end
         end
     endfunction
@@ -314,20 +309,13 @@ module lce_rates_lane #(
         if (!core_rst_n) begin
             beat_data.delete();
             beat_last.delete();
-            beat_head.delete();
             outstanding.delete();
             ing_tvalid <= 1'b0;
         end else begin
             if (ing_tvalid && ing_tready === 1'b1) begin
-                if (beat_head[0]) begin
-                    start_edge[txn_started] = cycle;
-                    start_beats[txn_started] = beats_taken;
-                    txn_started++;
-                end
                 beats_taken++;
                 beat_data.delete(0);
                 beat_last.delete(0);
-                beat_head.delete(0);
             end
             if (generating && beat_data.size() < 24)
                 make_transaction();
@@ -338,15 +326,9 @@ module lce_rates_lane #(
             end
         end
 
-        // Home beats up to the end of each record
-        if (core_rst_n && home_wvalid === 1'b1 && home_wready === 1'b1) begin
+        // Count installed beats
+        if (core_rst_n && home_wvalid === 1'b1 && home_wready === 1'b1)
             home_beats++;
-            if (home_wlast === 1'b1) begin
-                end_edge[home_records] = cycle;
-                end_beats[home_records] = home_beats;
-                home_records++;
-            end
-        end
 
         // Completions: each one outstanding, each committed
         if (core_rst_n && cpl_valid === 1'b1) begin
@@ -359,7 +341,6 @@ module lce_rates_lane #(
             end
             outstanding.delete(int'(cpl_tag));
         end
-        cycle++;
     end
 
     task automatic cycles(int n);
@@ -381,12 +362,11 @@ module lce_rates_lane #(
     // port, past every stage, because ingest runs ahead while the rings fill.
     task automatic measure_case(string name, int records, int beats, int response_latency, int warmup,
                                 int key_seed, output real measured, output real ingested, output bit valid);
-        int first;
-        int last;
-        int first_home;
-        int last_home;
+        longint taken_from;
+        longint installed_from;
+        longint taken;
+        longint installed;
         int waited;
-        longint window_start;
 
         valid = 1'b0;
         core_reset();
@@ -397,32 +377,25 @@ module lce_rates_lane #(
         generating = 1'b1;
         cycles(warmup);
 
-        // Whole transactions at ingest and whole records at the home port
-        first = txn_started;
-        first_home = home_records;
-        waited = 0;
-        while ((txn_started <= first || home_records <= first_home) && waited < 5000) begin
-            cycles(1);
-            waited++;
-        end
-        window_start = cycle;
-        while (cycle < window_start + 3000)
-            cycles(1);
-        last = txn_started;
-        last_home = home_records;
-        waited = 0;
-        while ((txn_started <= last || home_records <= last_home) && waited < 5000) begin
-            cycles(1);
-            waited++;
-        end
+        // Wait past the warm-up before the window opens. One-beat transactions at two to four
+        // partitions install up to 33 beats behind their steady rate until about 1,600 cycles
+        // after ingest starts, and a window that spans the catch-up reads above the bound.
+        cycles(SETTLE);
+
+        // Count beats over a fixed window; both ends fall on a falling edge
+        taken_from = beats_taken;
+        installed_from = home_beats;
+        cycles(WINDOW);
+        taken = beats_taken - taken_from;
+        installed = home_beats - installed_from;
         generating = 1'b0;
-        if (txn_started <= last || home_records <= last_home) begin
-            $display("BENCH FAIL: %s: no transaction taken or no record installed for 5000 cycles", name);
+        if (taken == 0 || installed == 0) begin
+            $display("BENCH FAIL: %s: no beat taken or none installed in %0d cycles", name, WINDOW);
             misses++;
             return;
         end
-        ingested = real'(start_beats[last] - start_beats[first]) * 1000.0 / real'(start_edge[last] - start_edge[first]);
-        measured = real'(end_beats[last_home] - end_beats[first_home]) * 1000.0 / real'(end_edge[last_home] - end_edge[first_home]);
+        ingested = real'(taken) * 1000.0 / real'(WINDOW);
+        measured = real'(installed) * 1000.0 / real'(WINDOW);
         valid = 1'b1;
 
         // Every transaction offered completes
@@ -437,8 +410,9 @@ module lce_rates_lane #(
         end
     endtask
 
-    // Print the row that the rate check reads, and judge it
-    task automatic judge_case(string name, int records, int beats, real measured, real ingested);
+    // Print the row that the rate check reads, and judge it. A seeded case is held to the upper
+    // bar by its highest reading, so that one misread seed fails the row too.
+    task automatic judge_case(string name, int records, int beats, real measured, real ingested, real highest);
         real expected;
         real per_transaction;
 
@@ -451,6 +425,13 @@ module lce_rates_lane #(
             name, measured, ingested, expected, 0.99 * expected);
         if (measured < 0.99 * expected) begin
             $display("BENCH FAIL: %s: %0.1f beats per 1000 cycles, below 99%% of %0.1f", name, measured, expected);
+            misses++;
+        end
+
+        // Fail a reading above the bound, which no engine can reach
+        if (highest > 1.005 * expected) begin
+            $display("BENCH FAIL: %s: %0.1f beats per 1000 cycles, more than 0.5%% above the bound of %0.1f; the bench's measurement is at fault, not the design",
+                name, highest, expected);
             misses++;
         end
     endtask
@@ -468,7 +449,7 @@ module lce_rates_lane #(
         name = case_name(records, beats, response_latency);
         measure_case(name, records, beats, response_latency, warmup, 0, measured, ingested, valid);
         if (valid)
-            judge_case(name, records, beats, measured, ingested);
+            judge_case(name, records, beats, measured, ingested, measured);
     endtask
 
     // One shape with keys from seeds 1 to seeds. The rate check keys its rows by shape and
@@ -480,6 +461,7 @@ module lce_rates_lane #(
         real ingested;
         real lowest;
         real lowest_ingested;
+        real highest;
         bit valid;
         bit any;
 
@@ -496,10 +478,12 @@ module lce_rates_lane #(
                 lowest = measured;
                 lowest_ingested = ingested;
             end
+            if (!any || measured > highest)
+                highest = measured;
             any = 1'b1;
         end
         if (any)
-            judge_case(name, records, beats, lowest, lowest_ingested);
+            judge_case(name, records, beats, lowest, lowest_ingested, highest);
     endtask
 
     initial begin
@@ -574,13 +558,14 @@ module lce_rates_tb;
             dma_clk = ~dma_clk;
         end
 
+    // The four-partition engine needs about 265,000 cycles
     initial begin
         fork
             wait (finished === 4'b1111);
-            #(0.851 * 80000);
+            #(0.851 * 400000);
         join_any
         if (finished !== 4'b1111)
-            $display("BENCH FAIL: watchdog after 80000 core_clk cycles");
+            $display("BENCH FAIL: watchdog after 400000 core_clk cycles");
         else if (misses[0] + misses[1] + misses[2] + misses[3] > 0)
             $display("BENCH FAIL: %0d rates or completions missed", misses[0] + misses[1] + misses[2] + misses[3]);
         else

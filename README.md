@@ -39,7 +39,7 @@ kit's models state.
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | not run on this layout; 30f6e59: SIGNOFF OPEN, 27 checks passed, size open on its pending row | not run on this layout | run record "Sign-off of the repaired base revision", 30f6e59 |
 | Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, 883b6ac |
-| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 29 of 33 cases; 4 misses listed with figure and cause (eight-beat records at two and three partitions) | same RTL | `make bench-rates`, 44752f7 |
+| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 29 of 33 cases, each within 0.1% of its bound; 4 misses listed with figure and cause (eight-beat records at two and three partitions) | same RTL | `make bench-rates`, RTL of 44752f7, bench of this commit |
 | Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, 883b6ac |
 | Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, 883b6ac |
 | Coverage | 90% of lines and branches | 99.87% of lines, 99.86% of branches | same RTL | sign-off coverage, 883b6ac |
@@ -65,9 +65,9 @@ kit's models state.
 Closed at commit 7af4bac:
 
 - Three throughput faults: one-beat records with random keys held by the
-  scoreboard's insert credit (841.1 of 888.9, now 888.7), records of six to
+  scoreboard's insert credit (841.1 of 888.9, now 888.9), records of six to
   eight beats holding the log master (557.6 of 969.7 for eight beats at four
-  partitions, now 969.6), and ingest opening one transaction in four cycles
+  partitions, now 969.7), and ingest opening one transaction in four cycles
   (250 of 500, now at the bound). Each case is a row of the rate bench that
   failed on the RTL before and passes now (run record "Throughput repairs").
   The log master writes a record of five to eight beats as two bursts, which
@@ -101,14 +101,19 @@ Open:
   126,000 (1.5 times the planned 84,000), 8,075 over. Most of the cells hold
   the 64 buffer entries of 512 bits, and the throughput repairs added about
   3,300. The row `lce:size:cells` stands in `signoff/pending`.
-- Eight-beat records at two and three partitions reach 636 to 825 beats per
+- Eight-beat records at two and three partitions reach 628 to 826 beats per
   1,000 cycles against 666.7 to 969.7: a long record's second burst waits
   for its ring's flush reads, one in three cycles, and too few other
   partitions' bursts fill the W channel meanwhile. Four rate cases stand in
-  `signoff/pending` (rows `rates_*`).
-- The rate bench measures over windows of a few thousand cycles, and reads
-  some rates up to 1.9% above their bound, which is more than its 1% margin,
-  so a rate slightly below its bar could pass.
+  `signoff/pending` (rows `rates_*`). At two partitions their figures also
+  depend on the ring turn that the case before leaves (640.0 or 634.9, and
+  634.7 or 627.7, with the first turn forced either way in a copy of the
+  bench); the other rows moved by at most 0.3.
+- The rate bench's settling time of 2,000 cycles rests on the present RTL's
+  traces. A change with a longer start-up would show only if its reading
+  left the band from 99% to 100.5% of the bound. The ingest ("taken")
+  figures of some cases are not yet in steady state in the window, and no
+  bar applies to them.
 - Two mutants survive (run record "Mutation survivors"): one equivalent under
   legal stimulus, and one that only reorders two releases within the time
   where the specification allows either answer. The lookups run's case that
