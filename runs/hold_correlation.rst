@@ -65,8 +65,10 @@ Layouts of commit d7e010d
 -------------------------
 
 A clean checkout of commit d7e010d with an empty build folder ran ``make
-gds VARIANT=base THREADS=8``. The routed database of the base equals that of
-commit 7af4bac byte for byte; only the ECO differs:
+gds VARIANT=base THREADS=8`` and ``make gds VARIANT=short THREADS=8`` side by
+side. The routed databases of both revisions equal those of commit 7af4bac
+byte for byte (the short's earlier stages had run at 6 threads, which gave
+the same result); only the ECO differs:
 
 =========  ===============  ==================  ======================  ======
 Revision   Before the ECO   After the ECO       Changes                 Router
@@ -75,7 +77,32 @@ Revision   Before the ECO   After the ECO       Changes                 Router
 =========  ===============  ==================  ======================  ======
 base       +10.7 / +3.0 ps  +10.4 / +9.0 ps     7,110 added (HB1xp67),  0
                                                 29 resized
+short      -7.6 / +1.3 ps   +5.8 / +1.5 ps      7,300 added, 275        0
+                                                resized
 =========  ===============  ==================  ======================  ======
 
-The figures are the ECO's own extraction (``eco.log``); the base's design
-area is 58,093 um2, 55.6% of the core by the flow's count.
+The figures are the ECO's own extraction (``eco.log``). The short's worst
+hold end at FF, +1.5 ps, is a scan hop into ``u_apply.home_wdata[397]``
+that carries the 15 ps port margin, which two rounds did not raise; without
+that margin it reads about +16 ps. The design area is 58,093 um2 on the base
+and 58,427 um2 on the short revision, 55.6% and 60.9% of their cores by the
+flow's count. ``make hold-cells`` counts 21,162 hold cells on the short
+revision (11.7% of 180,402 cells), 15,862 of them on scan shift paths,
+against 16,688 at commit 7af4bac.
+
+Whole sign-off stopped
+----------------------
+
+``make signoff VARIANT=base THREADS=8 SIGNOFF_JOBS=6`` on the same checkout
+ran from 16:37 and was stopped after 4,734 s, at the grid check. The slack
+check failed 2 of 38 items, and only because hold now passes: the two rows
+``lce:slack:hold/func/FF`` and ``lce:slack:hold/shift/FF`` excused nothing,
+and the command fails a pending row that excuses nothing. Its timing
+reports read setup +16.3 ps at SS and hold +3.9 ps at FF (the scan hop into
+``gen_part[0].u_partition.gen_stage[2].data[32]``, which the ECO had padded
+to 9 ps) in functional mode. Every other check that had ended passed: lock,
+structure, design, bench, coverage, placement, equiv, gatesim, mutants
+(survivors 18 and 25), rtl (311 of 166,137 compare points on random cycles),
+power, electrical, parasitics, corners and grid, with size open on its
+pending row. The two rows were removed and the whole sign-off started again
+(run record "Sign-off of the base revision after the throughput repairs").
