@@ -6,11 +6,13 @@ revisions with the same netlist, constraints and limits. This page gives what
 the chip top needs to place, connect, clock, power and time it. Ports and
 registers are in the interface description ("Log commit engine interface").
 Figures name the run and the commit that made them. The layouts are those of
-commit 7af4bac, whose RTL was repaired twice after release 1.0 (run records
-"RTL repairs after release 1.0" and "Throughput repairs"). They keep the die,
-power grid, port budgets and every earlier pin, and add the pins of two scan
+commit d7e010d, whose RTL was repaired twice after release 1.0 (run records
+"RTL repairs after release 1.0" and "Throughput repairs"). Their placement
+and routing equal those of commit 7af4bac, and their ECO stage pads hold to
+9 ps (run record "Hold correlation of the ECO"). They keep the die, power
+grid, port budgets and every earlier pin, and add the pins of two scan
 chains. Utilization, cell counts and clock latencies come from these layouts.
-Neither has had a whole sign-off yet. Port margins, hold, power and IR drop
+Neither has finished a whole sign-off yet. Port margins, hold, power and IR drop
 therefore come from the last whole runs, of the RTL before the throughput
 repairs: the base's on commit 30f6e59 (run record "Sign-off of the repaired
 base revision", SIGNOFF OPEN with only the size row open), and the short
@@ -34,9 +36,9 @@ Die (um)               462.24 x 233.28       462.24 x 223.92
 Core (um)              457.92 x 228.96 at    440.64 x 218.16 at
                        (2.16, 2.16)          (10.80, 2.16)
 Placed utilization     53.5%                 58.3%
-Cells, fill and taps   173,407               175,928
+Cells, fill and taps   177,607               180,402
 left out
-Hold cells             14,589                16,688
+Hold cells             18,789                21,162
 =====================  ====================  ====================
 
 What differs between them:
@@ -162,18 +164,19 @@ In shift every port has 2 ns either way at 10 ns. The scan inputs carry the
 layout's port hold margin since commit 951ab08, after the layout of commit
 398d124 missed hold there by an estimated 5.1 ps at most.
 
-Hold inside the block is met at FF with little to spare on the short
-revision, by an estimated +2.5 ps (a scan hop in a staging buffer), and
-missed on the base by 0.9 ps on one endpoint, both on the layouts of commit
-7af4bac in both modes. The base's miss stands in ``signoff/pending`` until an
-ECO on its routed layout pads the path. A
+Hold inside the block is met at FF with little to spare. On the base
+layout of commit d7e010d sign-off's timing reads +3.9 ps (a scan hop in a
+staging buffer) in both modes, after that layout of commit 7af4bac had
+missed by 0.9 ps on one endpoint; the ECO stage now pads every end to 9 ps
+of its own extraction. The short revision read +2.5 ps at commit 7af4bac
+and has not been timed by sign-off at d7e010d. A
 top that times the block flat, from its routed netlist and SPEF, reads these paths with its own
 tools and settings and may find them a few ps worse than the block's
 sign-off does; no such flat run has been made here. The per-corner Liberty
 models carry the block's boundary timing only. A hold miss inside the
 block found by flat timing is real: it needs a new ECO stage of the block
 with a larger hold margin (``eco_hold_margin`` in the ECO stage's script,
-now 6 ps of the layout's extraction), and a new sign-off of the revision.
+now 9 ps of the layout's extraction), and a new sign-off of the revision.
 
 Resets
 ------

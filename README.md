@@ -23,13 +23,16 @@ The RTL was repaired after release 1.0 (run records "RTL repairs after
 release 1.0" and "Throughput repairs"), and both revisions were laid out
 again under the same limits and die, every earlier pin in its place. The
 figures below come from the RTL of commit 44752f7, unchanged since
-(synthesis, `make bench-rates`), the bench of commit 883b6ac (the sign-off
-command's `lock`, `design`, `bench`, `coverage` and `mutants` checks), and
-the layouts of commit 7af4bac (the project's own checks, and the sign-off
-command's slack check alone on each). Neither layout has had a
-whole sign-off, so the other rows that only the sign-off command measures
-give the last such runs, of the RTL before the throughput repairs: the
-base's on commit 30f6e59 and the short's in release 1.0, and say so. Timing is in `func` with 5% OCV. Setup, hold, IR drop and
+(synthesis), the rate bench of commit 5d25246, the bench of commit 883b6ac
+(the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
+checks), and the layouts of commit d7e010d, whose placement and routing
+equal those of commit 7af4bac and whose ECO stage pads hold to 9 ps (run
+record "Hold correlation of the ECO"). The project's own checks ran on these
+layouts. Neither has finished a whole sign-off yet: a whole run of the base
+was stopped after 4,734 s, with every check that had ended passed but for
+two stale pending rows, and the rows that only the sign-off command measures
+otherwise give the last such runs, of the RTL before the throughput repairs:
+the base's on commit 30f6e59 and the short's in release 1.0, and say so. Timing is in `func` with 5% OCV. Setup, hold, IR drop and
 power figures are estimates, because the SRAM macros are timed from their
 typical view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner,
 and drop and power rest on the SRAM models and the macro powers that the
@@ -37,9 +40,9 @@ kit's models state.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not run on this layout; 30f6e59: SIGNOFF OPEN, 27 checks passed, size open on its pending row | not run on this layout | run record "Sign-off of the repaired base revision", 30f6e59 |
+| Sign-off verdict | SIGNOFF PASS | not finished on this layout: a whole run of d7e010d, stopped after 4,734 s, passed 15 checks and failed slack only on two pending rows that excused nothing, which are gone; 30f6e59: SIGNOFF OPEN, 27 checks passed, size open on its pending row | not run on this layout | run records "Hold correlation of the ECO" (d7e010d) and "Sign-off of the repaired base revision" (30f6e59) |
 | Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, 883b6ac |
-| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 29 of 33 cases, each within 0.1% of its bound; 4 misses listed with figure and cause (eight-beat records at two and three partitions) | same RTL | `make bench-rates`, RTL of 44752f7, bench of this commit |
+| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 29 of 33 cases, each within 0.1% of its bound; 4 misses listed with figure and cause (eight-beat records at two and three partitions) | same RTL | `make bench-rates`, RTL of 44752f7, bench of 5d25246 |
 | Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, 883b6ac |
 | Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, 883b6ac |
 | Coverage | 90% of lines and branches | 99.87% of lines, 99.86% of branches | same RTL | sign-off coverage, 883b6ac |
@@ -47,9 +50,9 @@ kit's models state.
 | Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 134,075 (134,562 in all): missed by 8,075 | same netlist | sign-off size, 44752f7 |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
 | Placed utilization | 53% base, 58% short, within 1 point | 53.5% | 58.3% | `make check-floorplan`, 7af4bac |
-| Setup, SS, estimate | met | +15.2 ps (`ing_tdata[140]`; flow +10.5 ps) | +5.1 ps (`ing_tdata[243]`; flow +5.8 ps) | the sign-off command's slack check alone and the ECO stage, 7af4bac |
-| Hold, estimate | met | missed: -0.9 ps at FF on one endpoint, both modes (flow +6.0 ps); listed in `signoff/pending` | +2.5 ps at FF, both modes (a scan hop in a staging buffer; flow +1.3 ps) | the sign-off command's slack check alone and the ECO stage, 7af4bac |
-| Hold cells | a few thousand | 14,589 (8.4% of 173,407 cells) | 16,688 (9.5% of 175,928) | `make hold-cells`, 7af4bac |
+| Setup, SS, estimate | met | +16.3 ps (flow +10.4 ps) | 7af4bac: +5.1 ps (`ing_tdata[243]`; flow +5.8 ps, the same at d7e010d) | base: the stopped whole sign-off's timing reports, d7e010d; short: the slack check alone, 7af4bac |
+| Hold, estimate | met | +3.9 ps at FF, both modes (a scan hop in a staging buffer; flow +9.0 ps); at 7af4bac it missed by 0.9 ps | 7af4bac: +2.5 ps at FF (a scan hop; flow +1.3 ps); d7e010d not yet timed by sign-off | base: the stopped whole sign-off's timing reports, d7e010d; short: the slack check alone, 7af4bac |
+| Hold cells | a few thousand | 18,789 (10.6% of 177,607 cells) | 21,162 (11.7% of 180,402) | `make hold-cells`, d7e010d |
 | core_clk insertion, SS | about 300 ps | 304 ps mean, 56 ps spread at the registers | 304 ps mean, 59 ps spread | `make clock-report`, 7af4bac |
 | Global-route overflow | none | 0 | 0 | global-route stage, 7af4bac |
 | Router violations and open nets | none | 0 and 0 of 177,050 nets | 0 and 0 of 179,571 nets | `make check-routing`, 7af4bac |
@@ -87,11 +90,12 @@ Closed at commit 7af4bac:
 
 Open:
 
-- Neither revision's layout of commit 7af4bac has had a whole sign-off.
+- Neither revision's layout of commit d7e010d has finished a whole sign-off.
   `make signoff VARIANT=base` and `make signoff VARIANT=short` must each run
-  whole, about six and a half hours apiece. The last whole run, of the base
-  on commit 30f6e59 before the throughput repairs, was SIGNOFF OPEN with only
-  the size check open (run record "Sign-off of the repaired base revision").
+  whole, four to six hours apiece. The last whole run that finished, of the
+  base on commit 30f6e59 before the throughput repairs, was SIGNOFF OPEN with
+  only the size check open (run record "Sign-off of the repaired base
+  revision").
 - The block has 110 scan chains, two more than before, because the repairs
   brought the core_clk flip-flops to 52,572 and a chain holds at most 500.
   The four new scan pins sit at the west end of the south edge's register
@@ -119,16 +123,14 @@ Open:
   where the specification allows either answer. The lookups run's case that
   kills a third rests on cycle timing and on in-flight entries being taken
   lowest first, which no document states.
-- The sign-off command's slack check alone, on the base layout of commit
-  7af4bac, misses hold by 0.9 ps at FF on one of 110,688 endpoints
-  (`u_apply.gen_part[3].read_home[0]` to `disp_home[0]`, whose capture clock
-  comes through its own gate 66 ps after the launch clock), in both modes.
-  The flow read that path at +6 ps or more, so its ECO did not pad it. The
-  miss stands in `signoff/pending` (rows `lce:slack:hold/*`) until an ECO on
-  the routed base pads it. On the short layout the same check passed, with
-  setup +5.1 ps (an ingest port's CRC term) and hold +2.5 ps at FF (a scan
-  hop). A top that times the block flat may read these paths a few ps
-  worse; no such run has been made (integration notes, Port budgets).
+- Sign-off reads hold at FF up to 7.7 ps worse than the ECO stage's own
+  extraction (run record "Hold correlation of the ECO", on the base layout
+  of commit 7af4bac, where one end missed by 0.9 ps). The ECO now pads every
+  end to 9 ps, which brought the base to +3.9 ps in sign-off's timing and
+  added about 4,200 and 4,500 hold cells to the two revisions. The margin rests on one
+  layout's comparison. A top that times the block flat may read these paths
+  a few ps worse; no such run has been made (integration notes, Port
+  budgets).
 - The netlist has 134,562 cells, above the 110,000 that one ASAP7 level of
   the sign-off command fits on this machine. A whole sign-off runs at this
   size in about six hours, most of it in timing runs and the constraint
