@@ -168,8 +168,9 @@ Hold inside the block is met at FF with little to spare. On the base
 layout of commit d7e010d sign-off's timing reads +3.9 ps (a scan hop in a
 staging buffer) in both modes, after that layout of commit 7af4bac had
 missed by 0.9 ps on one endpoint; the ECO stage now pads every end to 9 ps
-of its own extraction. The short revision read +2.5 ps at commit 7af4bac
-and has not been timed by sign-off at d7e010d. A
+of its own extraction. The short revision's layout of commit d7e010d reads
++4.2 ps (a scan hop into an apply buffer), from the sign-off command's slack
+check alone. A
 top that times the block flat, from its routed netlist and SPEF, reads these paths with its own
 tools and settings and may find them a few ps worse than the block's
 sign-off does; no such flat run has been made here. The per-corner Liberty

@@ -90,6 +90,31 @@ flow's count. ``make hold-cells`` counts 21,162 hold cells on the short
 revision (11.7% of 180,402 cells), 15,862 of them on scan shift paths,
 against 16,688 at commit 7af4bac.
 
+Run ``corr-short-d7e010d``
+--------------------------
+
+The sign-off command's slack check alone on the short layout of commit
+d7e010d (``signoff run --only slack -j 1``, with the two hold rows still in
+the pending list, so that it failed those two items and passed all 36
+timing items) read setup +5.1 ps at SS (``ing_tdata[243]`` to a CRC term)
+and hold +4.2 ps at FF. ``make hold-correlation VARIANT=short`` on that run:
+
+.. code-block:: text
+
+   ends: 112695 in the ECO's reading, 110688 in sign-off's, 110688 in both
+   sign-off's worst hold: 4.23 ps at gen_part[0].u_partition.ap_fill_data[358]$_DFF_P_/SI
+   ends below 12 ps in the ECO's reading: 4731
+   gap (ECO less sign-off, ps) by whole ps: -24:1 -23:7 -22:14 -21:66 -20:21
+     -18:2 -17:48 -16:71 -15:285 -14:62 -13:3 -7:2 -6:4 -5:3 -4:14 -3:41
+     -2:114 -1:763 0:2062 1:953 2:154 3:27 4:6 5:7 6:1
+   largest 12 gaps:
+       ...
+       5.83  ECO   11.94  sign-off    6.11  gen_part[0].u_partition.ap_fill_data[356]$_DFF_P_/SI
+       6.02  ECO   10.25  sign-off    4.23  gen_part[0].u_partition.ap_fill_data[358]$_DFF_P_/SI
+
+On the second layout the largest gap is 6.0 ps, again on scan hops, within
+the 7.7 ps that set the margin.
+
 Whole sign-off stopped
 ----------------------
 

@@ -50,8 +50,8 @@ kit's models state.
 | Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 134,075 (134,562 in all): missed by 8,075 | same netlist | sign-off size, 44752f7 |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
 | Placed utilization | 53% base, 58% short, within 1 point | 53.5% | 58.3% | `make check-floorplan`, 7af4bac |
-| Setup, SS, estimate | met | +16.3 ps (flow +10.4 ps) | 7af4bac: +5.1 ps (`ing_tdata[243]`; flow +5.8 ps, the same at d7e010d) | base: the stopped whole sign-off's timing reports, d7e010d; short: the slack check alone, 7af4bac |
-| Hold, estimate | met | +3.9 ps at FF, both modes (a scan hop in a staging buffer; flow +9.0 ps); at 7af4bac it missed by 0.9 ps | 7af4bac: +2.5 ps at FF (a scan hop; flow +1.3 ps); d7e010d not yet timed by sign-off | base: the stopped whole sign-off's timing reports, d7e010d; short: the slack check alone, 7af4bac |
+| Setup, SS, estimate | met | +16.3 ps (flow +10.4 ps) | +5.1 ps (`ing_tdata[243]` to a CRC term; flow +5.8 ps) | base: the stopped whole sign-off's timing reports; short: the slack check alone; d7e010d |
+| Hold, estimate | met | +3.9 ps at FF, both modes (a scan hop in a staging buffer; flow +9.0 ps); at 7af4bac it missed by 0.9 ps | +4.2 ps at FF, both modes (a scan hop into an apply buffer) | base: the stopped whole sign-off's timing reports; short: the slack check alone; d7e010d |
 | Hold cells | a few thousand | 18,789 (10.6% of 177,607 cells) | 21,162 (11.7% of 180,402) | `make hold-cells`, d7e010d |
 | core_clk insertion, SS | about 300 ps | 304 ps mean, 56 ps spread at the registers | 304 ps mean, 59 ps spread | `make clock-report`, 7af4bac |
 | Global-route overflow | none | 0 | 0 | global-route stage, 7af4bac |
