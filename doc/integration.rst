@@ -12,12 +12,13 @@ and routing equal those of commit 7af4bac, and their ECO stage pads hold to
 9 ps (run record "Hold correlation of the ECO"). They keep the die, power
 grid, port budgets and every earlier pin, and add the pins of two scan
 chains. Utilization, cell counts and clock latencies come from these layouts.
-Neither has finished a whole sign-off yet. Port margins, hold, power and IR drop
-therefore come from the last whole runs, of the RTL before the throughput
-repairs: the base's on commit 30f6e59 (run record "Sign-off of the repaired
-base revision", SIGNOFF OPEN with only the size row open), and the short
-revision's in release 1.0 on the layout of commit 951ab08 (run record
-"Sign-off of the short revision", commit b5a58ac, SIGNOFF PASS). Setup, hold, power and IR drop
+The base's whole sign-off of its layout gave SIGNOFF OPEN with only the size
+row open (run record "Sign-off of the base revision after the throughput
+repairs"), and its figures come from that run. The short revision's layout
+has had the sign-off command's slack check alone, which gives its port
+margins and hold; its power and IR drop come from release 1.0, on the
+layout of commit 951ab08 (run record "Sign-off of the short revision",
+commit b5a58ac, SIGNOFF PASS). Setup, hold, power and IR drop
 figures are estimates, because the SRAM macros are timed from their typical
 view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner, and power
 and drop rest on the SRAM models and the macro powers that the kit's models
@@ -149,15 +150,15 @@ Ports                  Clock      Input arrives by      Output is valid within
 =====================  =========  ====================  ======================
 
 The sign-off runs met these budgets at SS, TT and FF in both modes, with
-these worst margins, from the sign-off command's slack check alone on the
-layouts of commit 7af4bac. The whole sign-off has not been run on them.
+these worst margins, on the layouts of commit d7e010d: the base's from its
+whole sign-off, the short revision's from the slack check alone.
 
 =================================  ===============================  ==========================
 Worst port margin, estimate        ``base``                         ``short``
 =================================  ===============================  ==========================
-Input setup at SS                  +15.2 ps (``ing_tdata[140]``)    +5.1 ps (``ing_tdata[243]``)
-Output setup at SS                 +83.3 ps                         +95.3 ps
-Output hold at FF                  +53.8 ps                         +55.6 ps
+Input setup at SS                  +16.3 ps (``ing_tdata[140]``)    +5.1 ps (``ing_tdata[243]``)
+Output setup at SS                 +82.1 ps                         +95.1 ps
+Output hold at FF                  +54.5 ps                         +56.9 ps
 =================================  ===============================  ==========================
 
 In shift every port has 2 ns either way at 10 ns. The scan inputs carry the
@@ -165,7 +166,7 @@ layout's port hold margin since commit 951ab08, after the layout of commit
 398d124 missed hold there by an estimated 5.1 ps at most.
 
 Hold inside the block is met at FF with little to spare. On the base
-layout of commit d7e010d sign-off's timing reads +3.9 ps (a scan hop in a
+layout of commit d7e010d the whole sign-off reads +3.9 ps (a scan hop in a
 staging buffer) in both modes, after that layout of commit 7af4bac had
 missed by 0.9 ps on one endpoint; the ECO stage now pads every end to 9 ps
 of its own extraction. The short revision's layout of commit d7e010d reads
@@ -261,14 +262,15 @@ straps as its feed points: a VDD and VSS pair every 20 um, VDD 5 um and VSS
 straps at that pitch over the block, and the drop inside the block adds to the
 top's own. The transaction table, which has few supply pins, gets its own
 M5 straps every 0.9 um. Sign-off read these figures, the drop against its
-3% limit with the workload's power at TT: for the base, the whole run of
-commit 30f6e59, and for the short revision, its release 1.0 run.
+3% limit with the workload's power at TT: for the base, its whole run on
+the layout of commit d7e010d, and for the short revision, its release 1.0
+run.
 
 ==============================  ==============  ==============
 Estimate                        ``base``        ``short``
 ==============================  ==============  ==============
-Static drop, VDD / VSS          2.62% / 2.75%   2.07% / 2.44%
-Power, workload at TT           298.7 mW        298.6 mW
+Static drop, VDD / VSS          2.61% / 2.75%   2.07% / 2.44%
+Power, workload at TT           298.3 mW        298.6 mW
 ==============================  ==============  ==============
 
 Views and rebuild

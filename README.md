@@ -28,11 +28,11 @@ figures below come from the RTL of commit 44752f7, unchanged since
 checks), and the layouts of commit d7e010d, whose placement and routing
 equal those of commit 7af4bac and whose ECO stage pads hold to 9 ps (run
 record "Hold correlation of the ECO"). The project's own checks ran on these
-layouts. Neither has finished a whole sign-off yet: a whole run of the base
-was stopped after 4,734 s, with every check that had ended passed but for
-two stale pending rows, and the rows that only the sign-off command measures
-otherwise give the last such runs, of the RTL before the throughput repairs:
-the base's on commit 30f6e59 and the short's in release 1.0, and say so. Timing is in `func` with 5% OCV. Setup, hold, IR drop and
+layouts. The base's whole sign-off of this layout gave SIGNOFF OPEN with
+only the size check open (run record "Sign-off of the base revision after
+the throughput repairs"). The short's layout has had the sign-off command's
+slack check alone, so its rows that only the sign-off command measures give
+release 1.0's run, and say so. Timing is in `func` with 5% OCV. Setup, hold, IR drop and
 power figures are estimates, because the SRAM macros are timed from their
 typical view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner,
 and drop and power rest on the SRAM models and the macro powers that the
@@ -40,7 +40,7 @@ kit's models state.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not finished on this layout: a whole run of d7e010d, stopped after 4,734 s, passed 15 checks and failed slack only on two pending rows that excused nothing, which are gone; 30f6e59: SIGNOFF OPEN, 27 checks passed, size open on its pending row | not run on this layout | run records "Hold correlation of the ECO" (d7e010d) and "Sign-off of the repaired base revision" (30f6e59) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, size open on its pending row | not run on this layout | `make signoff VARIANT=base`, layout of d7e010d, pending list of d14ed9a, run record "Sign-off of the base revision after the throughput repairs" |
 | Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, 883b6ac |
 | Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 29 of 33 cases, each within 0.1% of its bound; 4 misses listed with figure and cause (eight-beat records at two and three partitions) | same RTL | `make bench-rates`, RTL of 44752f7, bench of 5d25246 |
 | Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, 883b6ac |
@@ -50,8 +50,8 @@ kit's models state.
 | Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 134,075 (134,562 in all): missed by 8,075 | same netlist | sign-off size, 44752f7 |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
 | Placed utilization | 53% base, 58% short, within 1 point | 53.5% | 58.3% | `make check-floorplan`, 7af4bac |
-| Setup, SS, estimate | met | +16.3 ps (flow +10.4 ps) | +5.1 ps (`ing_tdata[243]` to a CRC term; flow +5.8 ps) | base: the stopped whole sign-off's timing reports; short: the slack check alone; d7e010d |
-| Hold, estimate | met | +3.9 ps at FF, both modes (a scan hop in a staging buffer; flow +9.0 ps); at 7af4bac it missed by 0.9 ps | +4.2 ps at FF, both modes (a scan hop into an apply buffer) | base: the stopped whole sign-off's timing reports; short: the slack check alone; d7e010d |
+| Setup, SS, estimate | met | +16.3 ps (`ing_tdata[140]` to a CRC term; flow +10.4 ps) | +5.1 ps (`ing_tdata[243]` to a CRC term; flow +5.8 ps) | base: whole sign-off; short: the slack check alone; d7e010d |
+| Hold, estimate | met | +3.9 ps at FF, both modes (a scan hop in a staging buffer; flow +9.0 ps); at 7af4bac it missed by 0.9 ps | +4.2 ps at FF, both modes (a scan hop into an apply buffer) | base: whole sign-off; short: the slack check alone; d7e010d |
 | Hold cells | a few thousand | 18,789 (10.6% of 177,607 cells) | 21,162 (11.7% of 180,402) | `make hold-cells`, d7e010d |
 | core_clk insertion, SS | about 300 ps | 304 ps mean, 56 ps spread at the registers | 304 ps mean, 59 ps spread | `make clock-report`, 7af4bac |
 | Global-route overflow | none | 0 | 0 | global-route stage, 7af4bac |
@@ -59,9 +59,9 @@ kit's models state.
 | SLVT share | at most 28% | 8.3% placed | 7.4% placed | `make slvt-share`, 7af4bac |
 | Pins of the two revisions | west, east, south equal; north x equal | 3,272 pins agree | the same comparison | `make compare-pins`, 7af4bac |
 | Scan chains | at most 500 flops, one domain each | 110 chains, 53,817 flops, every chain shifts | the same | `make check-floorplan`, `make scan-sim`, 7af4bac |
-| DRC, LVS, equivalence, RTL check, crossings, gatesim, power, grid, macros, electrical | sign-off checks pass | not run on this layout; 30f6e59: all passed (298.7 mW at TT); the project's equivalence of both netlists to the RTL passed at 7af4bac | not run on this layout; release 1.0: all passed (298.6 mW) | sign-off run of 30f6e59; release 1.0; `make equiv`, `make equiv-routed` |
-| Static IR drop, estimate | at most 3% | not run; 30f6e59: 2.62% VDD, 2.75% VSS | not run; release 1.0: 2.07% VDD, 2.44% VSS | sign-off run of 30f6e59; release 1.0 |
-| Constraint audit, clocks, routing, goals | sign-off checks pass | not run; 30f6e59: all passed | not run; release 1.0: passed | sign-off run of 30f6e59; release 1.0 |
+| DRC, LVS, equivalence, RTL check, crossings, gatesim, power, grid, macros, electrical | sign-off checks pass | all passed (298.3 mW at TT) | not run on this layout; release 1.0: all passed (298.6 mW) | base: whole sign-off, d7e010d; short: release 1.0 |
+| Static IR drop, estimate | at most 3% | 2.61% VDD, 2.75% VSS | not run; release 1.0: 2.07% VDD, 2.44% VSS | base: whole sign-off, d7e010d; short: release 1.0 |
+| Constraint audit, clocks, routing, goals | sign-off checks pass | all passed; 0 opens of 181,296 signal nets | not run; release 1.0: passed | base: whole sign-off, d7e010d; short: release 1.0 |
 
 ## What is closed and what is open
 
@@ -90,12 +90,11 @@ Closed at commit 7af4bac:
 
 Open:
 
-- Neither revision's layout of commit d7e010d has finished a whole sign-off.
-  `make signoff VARIANT=base` and `make signoff VARIANT=short` must each run
-  whole, four to six hours apiece. The last whole run that finished, of the
-  base on commit 30f6e59 before the throughput repairs, was SIGNOFF OPEN with
-  only the size check open (run record "Sign-off of the repaired base
-  revision").
+- The short revision's layout of commit d7e010d has not had a whole
+  sign-off; `make signoff VARIANT=short` takes about four hours. Its slack
+  check alone passes all 36 timing items. The project's own checks that
+  `make signoff VARIANT=base` runs after the sign-off command had not ended
+  when its run record was written.
 - The block has 110 scan chains, two more than before, because the repairs
   brought the core_clk flip-flops to 52,572 and a chain holds at most 500.
   The four new scan pins sit at the west end of the south edge's register
