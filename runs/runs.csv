@@ -44,4 +44,6 @@ repaired_short,b96f6b4,eco,10.3,0,5.9,0,0,57933,
 signoff_repaired_base,30f6e59,signoff,17.9,,2.0,0,0,,
 throughput_base,7af4bac,eco,10.5,0,6.0,0,0,57849,
 throughput_short,7af4bac,eco,5.8,0,1.3,0,0,58166,
+hold9_base,d7e010d,eco,10.4,0,9.0,0,0,58093,
+hold9_short,d7e010d,eco,5.8,0,1.5,0,0,58427,
 signoff_throughput_base,d7e010d,signoff,16.3,,3.9,0,0,,
