@@ -84,12 +84,18 @@ The routing check tiled the die, and re-checked the markers that its first
 tiles showed along their cut edges with shifted tiles, which took from
 about 18:16 to 22:51 in all. It found no violation.
 
-Not run or not ended
---------------------
+Project checks
+--------------
 
-``make signoff`` runs the project's own checks after the sign-off command.
-They were still running when this record was written and have no result
-here. Of them only ``make hold-cells`` had run on its own on this layout;
-the short revision's list passed on its own layout (run record "Hold
-correlation of the ECO"). The short revision has not had a whole sign-off
-of its layout of commit d7e010d.
+``make signoff`` then ran the project's own checks, each followed by its bad
+case, until 23:08. All passed, and each bad case failed as it must: the
+floorplan check (53.5% of 104,845 um2), the routing check (0 unrouted and
+0 open of 181,250 signal nets), the rate bench (33 rates, 29 passed, the
+four listed misses), the SLVT share, the four-state bench runs, the scan
+shift of every chain, the hold cells (18,789) and the clock report (core_clk
+303.7 ps mean at SS, 55.6 ps spread at the registers). The target exited 1
+with ``signoff: base failed: sign-off``, because it passes only on SIGNOFF
+PASS and the command's verdict is SIGNOFF OPEN on the size row.
+
+The short revision has not had a whole sign-off of its layout of commit
+d7e010d.

@@ -92,9 +92,9 @@ Open:
 
 - The short revision's layout of commit d7e010d has not had a whole
   sign-off; `make signoff VARIANT=short` takes about four hours. Its slack
-  check alone passes all 36 timing items. The project's own checks that
-  `make signoff VARIANT=base` runs after the sign-off command had not ended
-  when its run record was written.
+  check alone passes all 36 timing items. On the base, `make signoff`
+  exits 1 because it passes only on SIGNOFF PASS, and the verdict is
+  SIGNOFF OPEN on the size row; every project check that it runs passed.
 - The block has 110 scan chains, two more than before, because the repairs
   brought the core_clk flip-flops to 52,572 and a chain holds at most 500.
   The four new scan pins sit at the west end of the south edge's register
