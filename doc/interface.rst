@@ -61,7 +61,7 @@ at times between two first beats (specification, Transaction slots), and while
 the record's partition, descriptor table or scoreboard in-flight buffer is
 full. It can be low in any cycle, and it does
 not depend on ``ing_tvalid`` or ``ing_tdata`` in the same cycle. With nothing
-freed, ingest takes for one partition 66 one-beat records, two beyond its 64
+freed, ingest takes for one partition 67 one-beat records, three beyond its 64
 descriptors, or 263 beats of eight-beat records, seven beyond its 256 ring
 beats, before ``ing_tready`` stays low.
 

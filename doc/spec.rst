@@ -152,11 +152,13 @@ with no record in the log (status 1)
 ================================================================  ======
 
 A completion is offered later while completions queued ahead of it wait for
-``cpl_ready``, while the barrier reads the transaction table for a marker, and,
-for status 1, while its last beat waits in ingest behind a record ahead. With
-``cpl_ready`` always high a scratch bench measured up to 8, 14 and 15 edges for
-the three rows. Completions can therefore leave the order of these events by
-the difference between the rows.
+``cpl_ready``, while the barrier reads the transaction table for a marker,
+while marker responses arrive at consecutive edges (no slot resolves at an edge
+with a marker response), and, for status 1, while its last beat waits in ingest
+behind a record ahead. With ``cpl_ready`` always high a scratch bench measured
+up to 8, 14 and 15 edges for the three rows. Completions can therefore leave
+the order of these events by the difference between the rows plus the length
+of such a run, at most 64 edges.
 
 Write responses
 ~~~~~~~~~~~~~~~
