@@ -153,8 +153,9 @@ check-slack-case:
 	else echo "check-slack-case: the check failed the negative slack, as it must"; fi
 
 # The rate check must fail on a log with an unlisted miss and a lost completion,
-# and on one whose rates read above their bounds
-bench-rates-case:
+# and on one whose rates read above their bounds, and the rate bench on a log beat
+# that differs from the record's
+bench-rates-case: $(RATES_PROGRAM)
 	@mkdir -p $(BUILD)
 	@if $(PYTHON) scripts/check_rates tests/cases/rates_bad.log signoff/pending; then \
 	    echo "bench-rates-case: the check passed an unlisted miss"; exit 1; \
@@ -164,6 +165,12 @@ bench-rates-case:
 	elif ! grep -q "more than 0.5% above its bound" $(BUILD)/rates_high.log; then \
 	    cat $(BUILD)/rates_high.log; echo "bench-rates-case: the check failed the high rates for another reason"; exit 1; \
 	else echo "bench-rates-case: the check failed the rates above their bounds, as it must"; fi
+	@$(RATES_PROGRAM) +log_fault=3000 > $(BUILD)/rates_log_fault.log 2>&1; \
+	if grep -q '^BENCH PASS' $(BUILD)/rates_log_fault.log; then \
+	    echo "bench-rates-case: the bench passed a wrong log beat"; exit 1; \
+	elif ! grep -q "differs from partition" $(BUILD)/rates_log_fault.log; then \
+	    tail -5 $(BUILD)/rates_log_fault.log; echo "bench-rates-case: the bench failed the wrong log beat for another reason"; exit 1; \
+	else echo "bench-rates-case: the bench failed the wrong log beat, as it must"; fi
 
 # Continuous integration: sources, bench, mutants and coverage, the rates at
 # one to four partitions, both revisions through placement with their checks

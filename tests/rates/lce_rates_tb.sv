@@ -230,15 +230,13 @@ module lce_rates_lane #(
     longint unsigned rng = 64'h2545_F491_4F6C_DD1D ^ 64'(PARTITIONS);
     longint unsigned key_rng = 0;
 
-    function automatic logic [31:0] xorshift(inout longint unsigned state);
-        state = state ^ (state << 13);
-        state = state ^ (state >> 7);
-        state = state ^ (state << 17);
-        return state[63:32] ^ state[31:0];
-    endfunction
-
+    // Xorshift steps on the module's own state, since Verilator returned zero from a
+    // function that stepped a state passed to it as inout
     function automatic logic [31:0] rnd();
-        return xorshift(rng);
+        rng = rng ^ (rng << 13);
+        rng = rng ^ (rng >> 7);
+        rng = rng ^ (rng << 17);
+        return rng[63:32] ^ rng[31:0];
     endfunction
 
     // Keys come from their own stream while a case has a key seed, so the seed moves
@@ -246,14 +244,18 @@ module lce_rates_lane #(
     function automatic logic [31:0] key_rnd();
         if (key_rng == 0)
             return rnd();
-        return xorshift(key_rng);
+        key_rng = key_rng ^ (key_rng << 13);
+        key_rng = key_rng ^ (key_rng >> 7);
+        key_rng = key_rng ^ (key_rng << 17);
+        return key_rng[63:32] ^ key_rng[31:0];
     endfunction
 
     // Key whose hash names ring part; hash values below PARTITIONS name their own ring
     function automatic logic [63:0] steer_key(int part);
         logic [63:0] key;
         logic [31:0] f;
-        key = {key_rnd(), key_rnd()};
+        key[63:32] = key_rnd();
+        key[31:0] = key_rnd();
         f = key[31:0] ^ key[63:32];
         key[1:0] = key[1:0] ^ f[1:0] ^ f[9:8] ^ f[17:16] ^ f[25:24] ^ 2'(part);
         return key;
@@ -271,18 +273,45 @@ module lce_rates_lane #(
     longint beats_taken = 0;
     longint home_beats = 0;
 
+    // Log contents: each partition's record beats in the order they were made, which is the
+    // order its ring writes them to the log, in a circular list of LOG_EXPECT entries per
+    // partition. +log_fault=N flips a bit of the N-th record beat expected, to show that a
+    // wrong log beat fails the bench.
+    localparam int LOG_EXPECT = 2048;
+    logic [511:0] log_expect [PARTITIONS][LOG_EXPECT];
+    int log_expect_head [PARTITIONS];
+    int log_expect_count [PARTITIONS];
+    int log_fault = 0;
+    int log_made = 0;
+    int log_errors = 0;
+
+    // Print the first few wrong log beats; each one is a miss
+    function automatic void log_fail(string what);
+        log_errors++;
+        misses++;
+        if (log_errors <= 3)
+            $display("BENCH FAIL: P=%0d %s", PARTITIONS, what);
+        else if (log_errors == 4)
+            $display("BENCH FAIL: P=%0d more wrong log beats, not printed", PARTITIONS);
+    endfunction
+    initial
+        if (!$value$plusargs("log_fault=%d", log_fault))
+            log_fault = 0;
+
     function automatic void make_transaction();
         logic [15:0] tag;
         logic [511:0] beats [8];
         logic [31:0] crc;
         logic [63:0] home;
+        int part;
 
         tag_counter = (tag_counter + 1) % 32768;
         tag = 16'(tag_counter);
         outstanding[int'(tag)] = 1'b1;
         for (int r = 0; r < shape_records; r++) begin
             for (int b = 0; b < shape_beats; b++)
-                beats[b] = {16{rnd()}};
+                for (int w = 0; w < 16; w++)
+                    beats[b][32*w +: 32] = rnd();
             beats[0][15:0] = tag;
             beats[0][16] = (r == 0);
             beats[0][17] = (r == shape_records - 1);
@@ -290,9 +319,11 @@ module lce_rates_lane #(
             beats[0][31:21] = '0;
             beats[0][63:32] = '0;
             beats[0][127:64] = steer_key(next_ring);
-            home = {rnd(), rnd()};
+            home[63:32] = rnd();
+            home[31:0] = rnd();
             home[8:0] = 9'h0;
             beats[0][191:128] = home;
+            part = next_ring;
             next_ring = (next_ring + 1) % PARTITIONS;
             crc = 32'hFFFF_FFFF;
             for (int b = 0; b < shape_beats; b++)
@@ -301,6 +332,14 @@ module lce_rates_lane #(
             for (int b = 0; b < shape_beats; b++) begin
                 beat_data.push_back(beats[b]);
                 beat_last.push_back(r == shape_records - 1 && b == shape_beats - 1);
+                log_made++;
+                if (log_expect_count[part] == LOG_EXPECT)
+                    log_fail($sformatf("more than %0d record beats of partition %0d wait for the log", LOG_EXPECT, part));
+                else begin
+                    log_expect[part][(log_expect_head[part] + log_expect_count[part]) % LOG_EXPECT] =
+                        (log_made == log_fault) ? beats[b] ^ 512'h1 << 300 : beats[b];
+                    log_expect_count[part]++;
+                end
             end
         end
     endfunction
@@ -310,6 +349,10 @@ module lce_rates_lane #(
             beat_data.delete();
             beat_last.delete();
             outstanding.delete();
+            for (int q = 0; q < PARTITIONS; q++) begin
+                log_expect_head[q] = 0;
+                log_expect_count[q] = 0;
+            end
             ing_tvalid <= 1'b0;
         end else begin
             if (ing_tvalid && ing_tready === 1'b1) begin
@@ -342,6 +385,62 @@ module lce_rates_lane #(
             outstanding.delete(int'(cpl_tag));
         end
     end
+
+    // Log bursts, sampled between edges where the log master's outputs are settled. W bursts
+    // come in the order of their AWs, and W may lead its AW, so each finished W burst waits for
+    // its AW. A marker burst (AWID bit 6) is one beat; a record burst's first beat names its
+    // partition, as the head of that partition's expected beats, and every later beat of the
+    // burst is that partition's next.
+    logic [511:0] log_burst [$];
+    bit log_aw_marker [$];
+    logic [511:0] log_w_bursts [$][$];
+
+    always @(negedge core_clk) begin
+        if (!core_rst_n) begin
+            log_burst.delete();
+            log_aw_marker.delete();
+            log_w_bursts.delete();
+        end else begin
+            if (log_awvalid === 1'b1 && log_awready === 1'b1)
+                log_aw_marker.push_back(log_awid[6]);
+            if (log_wvalid === 1'b1 && log_wready === 1'b1) begin
+                log_burst.push_back(log_wdata);
+                if (log_wlast === 1'b1) begin
+                    log_w_bursts.push_back(log_burst);
+                    log_burst.delete();
+                end
+            end
+            while (log_aw_marker.size() > 0 && log_w_bursts.size() > 0)
+                check_log_burst(log_aw_marker.pop_front(), log_w_bursts.pop_front());
+        end
+    end
+
+    function automatic void check_log_burst(bit marker, logic [511:0] burst [$]);
+        int part;
+        if (marker) begin
+            if (burst.size() != 1)
+                log_fail($sformatf("marker burst of %0d beats", burst.size()));
+            return;
+        end
+        part = -1;
+        for (int q = 0; q < PARTITIONS; q++)
+            if (part < 0 && log_expect_count[q] > 0 && log_expect[q][log_expect_head[q]] == burst[0])
+                part = q;
+        if (part < 0) begin
+            log_fail("log burst starts with a beat that is no partition's next record beat");
+            return;
+        end
+        foreach (burst[b]) begin
+            if (log_expect_count[part] == 0) begin
+                log_fail($sformatf("beat %0d of a log burst is beyond partition %0d's record beats", b, part));
+                return;
+            end
+            if (log_expect[part][log_expect_head[part]] != burst[b])
+                log_fail($sformatf("beat %0d of a log burst differs from partition %0d's next record beat", b, part));
+            log_expect_head[part] = (log_expect_head[part] + 1) % LOG_EXPECT;
+            log_expect_count[part]--;
+        end
+    endfunction
 
     task automatic cycles(int n);
         repeat (n) @(negedge core_clk);
@@ -408,6 +507,11 @@ module lce_rates_lane #(
             $display("BENCH FAIL: %s: %0d transactions without a completion 6000 cycles after the last was offered", name, outstanding.size());
             misses++;
         end
+        for (int q = 0; q < PARTITIONS; q++)
+            if (log_expect_count[q] > 0) begin
+                $display("BENCH FAIL: %s: %0d record beats of partition %0d never written to the log", name, log_expect_count[q], q);
+                misses++;
+            end
     endtask
 
     // Print the row that the rate check reads, and judge it. A seeded case is held to the upper
@@ -494,33 +598,38 @@ module lce_rates_lane #(
         cfg_rst_n = 1'b1;
         cycles(4);
 
-        // Responses at once, every shape
-        run_case(1, 1, 0, 400);
-        run_case(1, 2, 0, 400);
-        run_case(1, 4, 0, 400);
-        run_case(1, 8, 0, 400);
-        run_case(4, 4, 0, 400);
-        run_case(4, 8, 0, 400);
+        // With a planted log fault, one case is enough to fail
+        if (log_fault > 0)
+            run_case(1, 2, 0, 400);
+        else begin
+            // Responses at once, every shape
+            run_case(1, 1, 0, 400);
+            run_case(1, 2, 0, 400);
+            run_case(1, 4, 0, 400);
+            run_case(1, 8, 0, 400);
+            run_case(4, 4, 0, 400);
+            run_case(4, 8, 0, 400);
 
-        // Responses after 200 cycles, where 64 slots and 64 ring records cover about 650 cycles of traffic
-        if (PARTITIONS == 1)
-            run_case(1, 8, 200, 1500);
-        run_case(4, 4, 200, 1500);
+            // Responses after 200 cycles, where 64 slots and 64 ring records cover about 650 cycles of traffic
+            if (PARTITIONS == 1)
+                run_case(1, 8, 200, 1500);
+            run_case(4, 4, 200, 1500);
 
-        // Four partitions, every transaction from partition 0
-        if (PARTITIONS == 4) begin
-            // Restart the turn here, and whole transactions of four or eight records keep it.
-            // The cases above keep the turn they inherit, because a ring's place in the
-            // three-cycle rotation moves their figures.
-            next_ring = 0;
+            // Four partitions, every transaction from partition 0
+            if (PARTITIONS == 4) begin
+                // Restart the turn here, and whole transactions of four or eight records keep it.
+                // The cases above keep the turn they inherit, because a ring's place in the
+                // three-cycle rotation moves their figures.
+                next_ring = 0;
 
-            // Eight one-beat records, the banks left to the keys
-            run_seeded_case(8, 1, 0, 400, 4);
+                // Eight one-beat records, the banks left to the keys
+                run_seeded_case(8, 1, 0, 400, 4);
 
-            // Four records of five to seven beats
-            run_case(4, 5, 0, 400);
-            run_case(4, 6, 0, 400);
-            run_case(4, 7, 0, 400);
+                // Four records of five to seven beats
+                run_case(4, 5, 0, 400);
+                run_case(4, 6, 0, 400);
+                run_case(4, 7, 0, 400);
+            end
         end
         finished = 1'b1;
     end
