@@ -261,9 +261,10 @@ Release and insert on one way in the same cycle                    Cannot happen
 Release of a key whose insert is still in flight                   The release waits for the insert
 Two inserts of one key                                             Two ways (or overflow counts) are held, one release each
 Append, flush and apply on one ring                                Apply reads in its own cycle of the three-cycle
-                                                                   rotation, and append takes unused flush and apply
-                                                                   turns as the specification's Ring and schedule
-                                                                   section gives
+                                                                   rotation, append takes unused flush and apply
+                                                                   turns, and below four partitions flush takes
+                                                                   unused append and apply turns, as the
+                                                                   specification's Ring and schedule section gives
 Flush and apply of one record                                      Apply reads a record only after its slot resolves, which
                                                                    needs the record's log response
 Two log responses for one slot in one cycle                        Cannot happen: one B channel

@@ -294,6 +294,12 @@ appended, but they can be the last beats of an older record, whose second
 burst then waits a few turns. Flush keeps its turn whenever it trails by
 four beats or more, and apply reads only in its own turn.
 
+Below four partitions the rings give min(P/3, 1) beats a cycle only if no
+turn goes unused while a beat waits, so there flush also takes an append turn
+that append leaves unused, and an apply turn that both apply and append leave
+unused. At four partitions the rings have a third of their turns to spare,
+and flush reads only in its own turn.
+
 An apply read's beat reaches the applier's buffer two cycles after the
 read, in the cycle where (c + p) mod 3 = 1. The applier counts c from core
 reset too, so it knows each cycle which partition's beat arrives without a
@@ -312,14 +318,16 @@ Buffer              Beats  Sizing
 ==================  =====  =========================================================
 staging             4      The workload's four-beat record arrives in four cycles
                            and drains at one beat in three, so at most three wait
-flush               4      A record of up to four beats goes to the log as one
+flush               4, 8   A record of up to four beats goes to the log as one
                            burst, and a longer one as two, its first four beats
                            and the rest. A burst is offered once all its beats are
                            read from the ring, and a first half only once the
                            record's last beat is in the ring too, so no burst
                            waits for ring space, which only the applier frees, or
                            for a flush read. Other partitions' bursts go out
-                           between the two halves.
+                           between the two halves. Four beats at four partitions;
+                           below four, eight, so that flush reads on while a
+                           burst waits for the W channel.
 apply               8      The whole record is re-checked before any of it is
                            written to its home. Below four partitions each
                            partition also has a hold of three beats that empties
@@ -536,17 +544,18 @@ The workload run measures 941.1 beats per 1,000 cycles. The rate bench
 (``make bench-rates``) runs one engine at each partition count, with a beat
 offered in every cycle, records taken by the rings in turn and every port
 ready. Each rate must reach 99% of the lower of the rings' P/3 and the log
-master's bound, or stand as a listed miss in ``signoff/pending``. It measures,
-in beats per 1,000 cycles installed:
+master's bound, or stand as a listed miss in ``signoff/pending``; no rate
+stands there. It also checks every log burst's beats against the records'.
+It measures, in beats per 1,000 cycles installed:
 
 ==========  ================  ================  ================  ============
 Partitions  Four 4-beat       Four 4-beat       Four 8-beat       Bound, 4-beat
             records, at once  records, after    records, at once  / 8-beat
                               200 cycles
 ==========  ================  ================  ================  ============
-1           333.4             333.2             333.3             333.3 / 333.3
-2           666.8             666.8             627.7             666.7 / 666.7
-3           941.2             941.2             825.7             941.2 / 969.7
+1           333.4             333.3             333.3             333.3 / 333.3
+2           666.5             666.8             666.6             666.7 / 666.7
+3           941.1             941.1             969.6             941.2 / 969.7
 4           941.1             941.1             969.7             941.2 / 969.7
 ==========  ================  ================  ================  ============
 
@@ -556,15 +565,26 @@ Transactions of a single record, responses at once:
 Partitions  One beat     Two beats    Four beats   Eight beats  Bound, 1 / 2 / 4 / 8 beats
 ==========  ===========  ===========  ===========  ===========  ===============================
 1           333.3        333.4        333.4        333.3        333.3 / 333.3 / 333.3 / 333.3
-2           500.0        666.7        666.6        640.0        500.0 / 666.7 / 666.7 / 666.7
-3           499.9        666.6        799.9        799.9        500.0 / 666.7 / 800.0 / 888.9
+2           500.0        666.6        666.5        666.6        500.0 / 666.7 / 666.7 / 666.7
+3           500.0        666.6        800.0        889.0        500.0 / 666.7 / 800.0 / 888.9
 4           500.0        666.6        800.1        888.9        500.0 / 666.7 / 800.0 / 888.9
 ==========  ===========  ===========  ===========  ===========  ===============================
 
-At four partitions, transactions of four records of five, six and seven
-beats reach 952.4, 960.1 and 965.5 against 952.4, 960.0 and 965.5, and
-transactions of eight one-beat records with random keys 888.9 against 888.9
-with each of four key seeds.
+Transactions of four records of five to seven beats, the k-th record of the
+case in partition k mod P, responses at once:
+
+==========  ===========  ===========  ===========  =====================
+Partitions  Five beats   Six beats    Seven beats  Bound, 5 / 6 / 7
+==========  ===========  ===========  ===========  =====================
+1           333.4        333.4        333.4        333.3 / 333.3 / 333.3
+2           666.8        666.6        666.8        666.7 / 666.7 / 666.7
+3           952.4        959.9        965.6        952.4 / 960.0 / 965.5
+4           952.4        960.1        965.5        952.4 / 960.0 / 965.5
+==========  ===========  ===========  ===========  =====================
+
+At four partitions, transactions of eight one-beat records with random keys
+reach 888.9 against 888.9 with each of four key seeds. A single record of
+eight beats at one partition, responses after 200 cycles, reaches 333.4.
 
 The bench counts the beats installed at the home port over a fixed window of
 16,000 cycles, which opens 2,000 cycles after each case's warm-up because
@@ -572,12 +592,6 @@ one-beat transactions install up to 33 beats behind their steady rate for
 about 1,600 cycles after ingest starts. At any start after that, the window
 reads every case within 0.1% of its long-run rate. A reading more than 0.5%
 above its bound fails the case, since no engine can reach it.
-
-Eight-beat records at two and three partitions fall short of the bound, and
-each such case stands in ``signoff/pending``. A long record goes to the log in two
-bursts, and its second half waits for flush reads, one in three cycles. At
-four partitions the other partitions' bursts fill the W channel meanwhile,
-but at two and three too few of them do.
 
 Clocks, resets and modes
 ------------------------

@@ -302,7 +302,8 @@ module lce #(
     generate
         for (p = 0; p < P; p = p + 1) begin : gen_part
             lce_partition #(
-                .PART_INDEX(p)
+                .PART_INDEX(p),
+                .NUM_PARTITIONS(P)
             ) u_partition (
                 .clk           (core_clk),
                 .rst           (core_rst),

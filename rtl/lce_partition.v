@@ -1,7 +1,8 @@
 // Partition ring and buffers
 
 module lce_partition #(
-    parameter PART_INDEX = 0
+    parameter PART_INDEX = 0,
+    parameter NUM_PARTITIONS = 4
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -42,6 +43,17 @@ module lce_partition #(
 );
 
     localparam [1:0] PHASE_AT_RESET = PART_INDEX % 3;
+
+    // Below four partitions every ring cycle counts: the rings give
+    // min(P/3, 1) beats a cycle only if no cycle goes unused while a beat
+    // waits. There, flush also takes an append or apply cycle that its
+    // owner leaves unused, and the flush buffer holds eight beats, so that
+    // flush reads on while a burst waits for the W channel. At four
+    // partitions the rings have a third of their cycles to spare, and flush
+    // keeps to its own cycle and a buffer of four beats.
+    localparam SHARE_FLUSH = NUM_PARTITIONS < 4;
+    localparam FB_BITS = SHARE_FLUSH ? 3 : 2;
+    localparam FB_DEPTH = 1 << FB_BITS;
 
     genvar entry;
     genvar lane;
@@ -163,11 +175,11 @@ module lce_partition #(
     // flush slot, with a cycle to spare for a marker taken first. A
     // one-beat record, whose burst would then wait for that beat, is
     // offered once fb_one shows its beat in the buffer or landing there.
-    reg  [1:0] fb_head;
-    reg  [1:0] fb_tail;
-    reg  [2:0] fb_count;
-    reg  [2:0] fb_level;
-    reg        fb_one;
+    reg  [FB_BITS-1:0] fb_head;
+    reg  [FB_BITS-1:0] fb_tail;
+    reg  [FB_BITS:0]   fb_count;
+    reg  [FB_BITS:0]   fb_level;
+    reg                fb_one;
 
     // Track the apply reader: the record being read, with the beats it has
     // left after this one, and one record whose read was asked for meanwhile
@@ -189,15 +201,33 @@ module lce_partition #(
     wire       append_first = (stage_count > 3'd2) & !ring_full & (flush_behind < 9'd4);
 
     // Choose the next access
-    wire flush_next = (phase == 2'd0) & (flush_behind != 9'd0) & ((fb_count != 3'd4) | fl_pop) & !append_first;
-    // The applier holds the reads while a filled record waits to be taken
+    wire flush_next;
+    // The applier holds the reads while a filled record waits to be taken.
+    // Its reads keep to their own cycle at every partition count, because
+    // partitions that share a check engine fill in different cycles.
     wire apply_next = (phase == 2'd1) & ap_reading & !ap_hold & (ab_count + {3'd0, ap_fill_valid} < 4'd8);
     wire apply_done = apply_next & (ap_left == 3'd0);
 
     // Append also takes a flush or apply cycle that its owner leaves unused.
     // A beat whose write is under way still counts in stage_count.
     wire stage_waiting = stage_count > {2'd0, ring_we};
-    wire append_next = stage_waiting & !ring_full & !flush_next & !apply_next;
+    wire append_want = stage_waiting & !ring_full;
+    wire append_next = append_want & !flush_next & !apply_next;
+
+    // Flush reads while the buffer has room for a beat not yet read. Below
+    // four partitions a read may come in any cycle, and fb_level, which
+    // counts the beats under way too, measures the room; in its own cycle
+    // alone, every earlier read has landed.
+    generate
+        if (SHARE_FLUSH) begin : gen_flush_shared
+            wire flush_ready = (flush_behind != 9'd0) & ((fb_level != FB_DEPTH) | fl_pop);
+            assign flush_next = flush_ready & (((phase == 2'd0) & !append_first)
+                                               | ((phase == 2'd1) & !apply_next & !append_want)
+                                               | ((phase == 2'd2) & !append_want));
+        end else begin : gen_flush_own
+            assign flush_next = (phase == 2'd0) & (flush_behind != 9'd0) & ((fb_count != 3'd4) | fl_pop) & !append_first;
+        end
+    endgenerate
 
     reg access_flush;
     reg access_apply;
@@ -211,7 +241,7 @@ module lce_partition #(
     always @(posedge clk) begin
         if (append_next)
             ring_addr <= append_ptr[7:0];
-        else if (phase == 2'd0)
+        else if (SHARE_FLUSH ? flush_next : (phase == 2'd0))
             ring_addr <= flush_ptr[7:0];
         else
             ring_addr <= apply_ptr[7:0];
@@ -260,10 +290,10 @@ module lce_partition #(
         ap_fill_data <= ring_rdata;
 
     // Fill the flush buffer from the ring
-    wire [2047:0] fb_flat;
+    wire [FB_DEPTH*512-1:0] fb_flat;
 
     generate
-        for (entry = 0; entry < 4; entry = entry + 1) begin : gen_flush
+        for (entry = 0; entry < FB_DEPTH; entry = entry + 1) begin : gen_flush
             wire        gated_clk;
             reg [511:0] data;
 
@@ -285,25 +315,25 @@ module lce_partition #(
 
     always @(posedge clk) begin
         if (rst) begin
-            fb_head <= 2'd0;
-            fb_tail <= 2'd0;
-            fb_count <= 3'd0;
-            fb_level <= 3'd0;
+            fb_head <= {FB_BITS{1'b0}};
+            fb_tail <= {FB_BITS{1'b0}};
+            fb_count <= {(FB_BITS+1){1'b0}};
+            fb_level <= {(FB_BITS+1){1'b0}};
             fb_one <= 1'b0;
         end else begin
             if (return_flush)
-                fb_tail <= fb_tail + 2'd1;
+                fb_tail <= fb_tail + 1'b1;
             if (fl_pop)
-                fb_head <= fb_head + 2'd1;
+                fb_head <= fb_head + 1'b1;
             if (return_flush & !fl_pop)
-                fb_count <= fb_count + 3'd1;
+                fb_count <= fb_count + 1'b1;
             else if (!return_flush & fl_pop)
-                fb_count <= fb_count - 3'd1;
+                fb_count <= fb_count - 1'b1;
             if (flush_next & !fl_pop)
-                fb_level <= fb_level + 3'd1;
+                fb_level <= fb_level + 1'b1;
             else if (!flush_next & fl_pop)
-                fb_level <= fb_level - 3'd1;
-            fb_one <= (fb_level > 3'd1) | ((fb_level == 3'd1) & !fl_pop);
+                fb_level <= fb_level - 1'b1;
+            fb_one <= (fb_level > 1) | ((fb_level == 1) & !fl_pop);
         end
     end
 
@@ -339,7 +369,7 @@ module lce_partition #(
     assign fl_slot = fl_desc[5:0];
     assign fl_beats = fl_desc[8:6];
     assign fl_valid = fl_known & !fl_started & fl_enough & (fl_whole | !fl_desc[8] | fl_second);
-    assign fl_data_valid = fl_started & (fb_count != 3'd0);
+    assign fl_data_valid = fl_started & (fb_count != 0);
 
     always @(posedge clk) begin
         fl_desc <= desc_flat[flush_index[5:0]*10 +: 9];

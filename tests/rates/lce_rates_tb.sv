@@ -615,21 +615,19 @@ module lce_rates_lane #(
                 run_case(1, 8, 200, 1500);
             run_case(4, 4, 200, 1500);
 
-            // Four partitions, every transaction from partition 0
-            if (PARTITIONS == 4) begin
-                // Restart the turn here, and whole transactions of four or eight records keep it.
-                // The cases above keep the turn they inherit, because a ring's place in the
-                // three-cycle rotation moves their figures.
-                next_ring = 0;
+            // Restart the turn here: the k-th record from here on goes to partition k mod P.
+            // The cases above keep the turn they inherit, because a ring's place in the
+            // three-cycle rotation moves their figures.
+            next_ring = 0;
 
-                // Eight one-beat records, the banks left to the keys
+            // Four partitions: eight one-beat records, the banks left to the keys
+            if (PARTITIONS == 4)
                 run_seeded_case(8, 1, 0, 400, 4);
 
-                // Four records of five to seven beats
-                run_case(4, 5, 0, 400);
-                run_case(4, 6, 0, 400);
-                run_case(4, 7, 0, 400);
-            end
+            // Four records of five to seven beats
+            run_case(4, 5, 0, 400);
+            run_case(4, 6, 0, 400);
+            run_case(4, 7, 0, 400);
         end
         finished = 1'b1;
     end
