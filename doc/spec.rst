@@ -58,6 +58,10 @@ set            ``index[7:0]``
 partial tag    ``{key[47:32] ^ key[15:0], key[63:48] ^ key[31:16]} ^ 32'h9E37_79B9``
 =============  =====================================================================
 
+Below four partitions the partition value is folded onto the rings that
+exist. At three partitions value 3 goes to partition 0, at two bit 0 names
+the partition, and at one every record goes to partition 0.
+
 Two keys that agree in bank, set and partial tag alias. An alias can block a
 lookup, never clear one.
 
