@@ -63,7 +63,8 @@ full. It can be low in any cycle, and it does
 not depend on ``ing_tvalid`` or ``ing_tdata`` in the same cycle. With nothing
 freed, ingest takes for one partition 67 one-beat records, three beyond its 64
 descriptors, or 263 beats of eight-beat records, seven beyond its 256 ring
-beats, before ``ing_tready`` stays low.
+beats (267 below four partitions, where the staging buffer holds eight),
+before ``ing_tready`` stays low.
 
 Beats leave ingest in the order accepted. A beat waits while a record ahead of
 it waits for room in its partition, whatever its own partition.

@@ -301,8 +301,9 @@ four beats or more, and apply reads only in its own turn.
 Below four partitions the rings give min(P/3, 1) beats a cycle only if no
 turn goes unused while a beat waits, so there flush also takes an append turn
 that append leaves unused, and an apply turn that both apply and append leave
-unused. At four partitions the rings have a third of their turns to spare,
-and flush reads only in its own turn.
+unused, and the staging and flush buffers hold eight beats (Buffers). At four
+partitions the rings have a third of their turns to spare, and flush reads
+only in its own turn.
 
 An apply read's beat reaches the applier's buffer two cycles after the
 read, in the cycle where (c + p) mod 3 = 1. The applier counts c from core
@@ -320,8 +321,11 @@ Buffers
 ==================  =====  =========================================================
 Buffer              Beats  Sizing
 ==================  =====  =========================================================
-staging             4      The workload's four-beat record arrives in four cycles
-                           and drains at one beat in three, so at most three wait
+staging             4, 8   The workload's four-beat record arrives in four cycles
+                           and drains at one beat in three, so at most three wait.
+                           Below four partitions it holds eight, so that an
+                           eight-beat record arriving at one beat a cycle never
+                           holds ingest while its ring has turns to give.
 flush               4, 8   A record of up to four beats goes to the log as one
                            burst, and a longer one as two, its first four beats
                            and the rest. A burst is offered once all its beats are
@@ -559,7 +563,7 @@ Partitions  Four 4-beat       Four 4-beat       Four 8-beat       Bound, 4-beat
 ==========  ================  ================  ================  ============
 1           333.4             333.3             333.3             333.3 / 333.3
 2           666.5             666.8             666.6             666.7 / 666.7
-3           941.1             941.1             969.6             941.2 / 969.7
+3           941.1             941.2             969.8             941.2 / 969.7
 4           941.1             941.1             969.7             941.2 / 969.7
 ==========  ================  ================  ================  ============
 
@@ -588,7 +592,10 @@ Partitions  Five beats   Six beats    Seven beats  Bound, 5 / 6 / 7
 
 At four partitions, transactions of eight one-beat records with random keys
 reach 888.9 against 888.9 with each of four key seeds. A single record of
-eight beats at one partition, responses after 200 cycles, reaches 333.4.
+eight beats at one partition, responses after 200 cycles, reaches 333.4. At
+three partitions, transactions of four records whose lengths alternate
+between one and eight beats reach 947.3 against 947.4, and between seven and
+eight beats 967.8 against 967.7, each ring taking both lengths in turn.
 
 The bench counts the beats installed at the home port over a fixed window of
 16,000 cycles, which opens 2,000 cycles after each case's warm-up because

@@ -47,13 +47,16 @@ module lce_partition #(
     // Below four partitions every ring cycle counts: the rings give
     // min(P/3, 1) beats a cycle only if no cycle goes unused while a beat
     // waits. There, flush also takes an append or apply cycle that its
-    // owner leaves unused, and the flush buffer holds eight beats, so that
-    // flush reads on while a burst waits for the W channel. At four
+    // owner leaves unused, the flush buffer holds eight beats, so that flush
+    // reads on while a burst waits for the W channel, and the staging buffer
+    // holds eight, so that an eight-beat record never holds ingest. At four
     // partitions the rings have a third of their cycles to spare, and flush
-    // keeps to its own cycle and a buffer of four beats.
+    // keeps to its own cycle, with buffers of four beats.
     localparam SHARE_FLUSH = NUM_PARTITIONS < 4;
     localparam FB_BITS = SHARE_FLUSH ? 3 : 2;
     localparam FB_DEPTH = 1 << FB_BITS;
+    localparam STAGE_BITS = SHARE_FLUSH ? 3 : 2;
+    localparam STAGE_DEPTH = 1 << STAGE_BITS;
 
     genvar entry;
     genvar lane;
@@ -91,17 +94,17 @@ module lce_partition #(
     endgenerate
 
     // Stage appended beats
-    reg  [1:0]    stage_head;
-    reg  [1:0]    stage_tail;
-    reg  [2:0]    stage_count;
-    wire [2047:0] stage_flat;
+    reg  [STAGE_BITS-1:0]  stage_head;
+    reg  [STAGE_BITS-1:0]  stage_tail;
+    reg  [STAGE_BITS:0]    stage_count;
+    wire [STAGE_DEPTH*512-1:0] stage_flat;
     wire          stage_push = app_valid & app_ready;
 
     // Take a beat into a full buffer in the cycle its head goes to the ring
-    assign app_ready = (stage_count != 3'd4) | ring_we;
+    assign app_ready = (stage_count != STAGE_DEPTH) | ring_we;
 
     generate
-        for (entry = 0; entry < 4; entry = entry + 1) begin : gen_stage
+        for (entry = 0; entry < STAGE_DEPTH; entry = entry + 1) begin : gen_stage
             wire        gated_clk;
             reg [511:0] data;
 
@@ -123,18 +126,18 @@ module lce_partition #(
 
     always @(posedge clk) begin
         if (rst) begin
-            stage_head <= 2'd0;
-            stage_tail <= 2'd0;
-            stage_count <= 3'd0;
+            stage_head <= {STAGE_BITS{1'b0}};
+            stage_tail <= {STAGE_BITS{1'b0}};
+            stage_count <= {(STAGE_BITS+1){1'b0}};
         end else begin
             if (stage_push)
-                stage_tail <= stage_tail + 2'd1;
+                stage_tail <= stage_tail + 1'b1;
             if (ring_we)
-                stage_head <= stage_head + 2'd1;
+                stage_head <= stage_head + 1'b1;
             if (stage_push & !ring_we)
-                stage_count <= stage_count + 3'd1;
+                stage_count <= stage_count + 1'b1;
             else if (!stage_push & ring_we)
-                stage_count <= stage_count - 3'd1;
+                stage_count <= stage_count - 1'b1;
         end
     end
 
@@ -198,7 +201,7 @@ module lce_partition #(
     // beat is appended, and a five- to eight-beat record would otherwise
     // hold ingest. Flush keeps its cycle whenever it trails by four or more.
     wire [8:0] flush_behind = append_ptr - flush_ptr;
-    wire       append_first = (stage_count > 3'd2) & !ring_full & (flush_behind < 9'd4);
+    wire       append_first = (stage_count > 2) & !ring_full & (flush_behind < 9'd4);
 
     // Choose the next access
     wire flush_next;
@@ -210,7 +213,7 @@ module lce_partition #(
 
     // Append also takes a flush or apply cycle that its owner leaves unused.
     // A beat whose write is under way still counts in stage_count.
-    wire stage_waiting = stage_count > {2'd0, ring_we};
+    wire stage_waiting = stage_count > ring_we;
     wire append_want = stage_waiting & !ring_full;
     wire append_next = append_want & !flush_next & !apply_next;
 

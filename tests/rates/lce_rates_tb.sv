@@ -267,6 +267,8 @@ module lce_rates_lane #(
     bit generating = 1'b0;
     int shape_records = 1;
     int shape_beats = 1;
+    // Records 0, 2, ... of a transaction have this many beats instead, where it is not zero
+    int shape_first_beats = 0;
     int next_ring = 0;
     int tag_counter = 0;
     bit outstanding [int];
@@ -309,13 +311,15 @@ module lce_rates_lane #(
         tag = 16'(tag_counter);
         outstanding[int'(tag)] = 1'b1;
         for (int r = 0; r < shape_records; r++) begin
-            for (int b = 0; b < shape_beats; b++)
+            int length;
+            length = (shape_first_beats > 0 && r % 2 == 0) ? shape_first_beats : shape_beats;
+            for (int b = 0; b < length; b++)
                 for (int w = 0; w < 16; w++)
                     beats[b][32*w +: 32] = rnd();
             beats[0][15:0] = tag;
             beats[0][16] = (r == 0);
             beats[0][17] = (r == shape_records - 1);
-            beats[0][20:18] = 3'(shape_beats - 1);
+            beats[0][20:18] = 3'(length - 1);
             beats[0][31:21] = '0;
             beats[0][63:32] = '0;
             beats[0][127:64] = steer_key(next_ring);
@@ -326,12 +330,12 @@ module lce_rates_lane #(
             part = next_ring;
             next_ring = (next_ring + 1) % PARTITIONS;
             crc = 32'hFFFF_FFFF;
-            for (int b = 0; b < shape_beats; b++)
+            for (int b = 0; b < length; b++)
                 crc = crc_beat(crc, beats[b]);
             beats[0][63:32] = ~crc;
-            for (int b = 0; b < shape_beats; b++) begin
+            for (int b = 0; b < length; b++) begin
                 beat_data.push_back(beats[b]);
-                beat_last.push_back(r == shape_records - 1 && b == shape_beats - 1);
+                beat_last.push_back(r == shape_records - 1 && b == length - 1);
                 log_made++;
                 if (log_expect_count[part] == LOG_EXPECT)
                     log_fail($sformatf("more than %0d record beats of partition %0d wait for the log", LOG_EXPECT, part));
@@ -516,12 +520,12 @@ module lce_rates_lane #(
 
     // Print the row that the rate check reads, and judge it. A seeded case is held to the upper
     // bar by its highest reading, so that one misread seed fails the row too.
-    task automatic judge_case(string name, int records, int beats, real measured, real ingested, real highest);
+    task automatic judge_case(string name, int transaction_beats, real measured, real ingested, real highest);
         real expected;
         real per_transaction;
 
         // The ring gives appends one cycle in three, and the log carries one marker beat per transaction
-        per_transaction = real'(records * beats);
+        per_transaction = real'(transaction_beats);
         expected = 1000.0 * real'(PARTITIONS) / 3.0;
         if (expected > 1000.0 * per_transaction / (per_transaction + 1.0))
             expected = 1000.0 * per_transaction / (per_transaction + 1.0);
@@ -553,7 +557,24 @@ module lce_rates_lane #(
         name = case_name(records, beats, response_latency);
         measure_case(name, records, beats, response_latency, warmup, 0, measured, ingested, valid);
         if (valid)
-            judge_case(name, records, beats, measured, ingested, measured);
+            judge_case(name, records * beats, measured, ingested, measured);
+    endtask
+
+    // Records of two lengths in turn, first then beats, over an even number of records a
+    // transaction. At three partitions each ring then takes both lengths equally.
+    task automatic run_mixed_case(int records, int first, int beats, int response_latency, int warmup);
+        string name;
+        real measured;
+        real ingested;
+        bit valid;
+
+        name = $sformatf("P=%0d %0d x %0d/%0d-beat records, responses after %0d", PARTITIONS, records, first, beats,
+            response_latency);
+        shape_first_beats = first;
+        measure_case(name, records, beats, response_latency, warmup, 0, measured, ingested, valid);
+        shape_first_beats = 0;
+        if (valid)
+            judge_case(name, records / 2 * (first + beats), measured, ingested, measured);
     endtask
 
     // One shape with keys from seeds 1 to seeds. The rate check keys its rows by shape and
@@ -587,7 +608,7 @@ module lce_rates_lane #(
             any = 1'b1;
         end
         if (any)
-            judge_case(name, records, beats, lowest, lowest_ingested, highest);
+            judge_case(name, records * beats, lowest, lowest_ingested, highest);
     endtask
 
     initial begin
@@ -628,6 +649,12 @@ module lce_rates_lane #(
             run_case(4, 5, 0, 400);
             run_case(4, 6, 0, 400);
             run_case(4, 7, 0, 400);
+
+            // Three partitions: eight-beat records between records of one and seven beats
+            if (PARTITIONS == 3) begin
+                run_mixed_case(4, 1, 8, 0, 400);
+                run_mixed_case(4, 7, 8, 0, 400);
+            end
         end
         finished = 1'b1;
     end
