@@ -242,3 +242,58 @@ any order between IDs, error responses and a core reset between the halves.
        accepted, as the RTL does.
      - ``+test=errors`` and the log checker's marker rule; the mutant that
        passes every response fails 8 runs
+
+Review of the ring schedule below four partitions
+-------------------------------------------------
+
+The changes that let flush take unused append and apply turns below four
+partitions, with eight-beat flush and staging buffers there, were reviewed
+the same way, and the cases were run from the ports at one to three
+partitions. No case lost, doubled or reordered a log or home beat, or hung:
+every uniform shape of 1 to 8 records of 1 to 8 beats in turn, W and AW
+ready at random, responses shuffled between IDs, log responses held for
+6,000 cycles and home responses for 9,000, SLVERR on every fifth or seventh
+log response, and core resets in mid-traffic. A scratch copy of the
+testbench, built at two and three partitions with the fold in its model,
+passed all 12 runs with seeds 1 and 2 at both counts. Over 15 to 30 seeds,
+``axi`` failed a few on every RTL tried, with log W more than the
+testbench's limit of eight beats ahead of AW while AW was slow, and
+``csr_passthru`` failed a few on the RTL before the staging change, with
+STATUS.OPEN counting a new slot later than the testbench expects (README,
+Open).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - At three partitions, records alternating between one and eight beats
+       read 900.0 of 947.4, and between seven and eight 937.5 of 967.7: each
+       eight-beat record met its ring at the same turn, and ingest stopped
+       for a cycle at every one.
+     - medium
+     - The staging buffer holds eight beats below four partitions. Records
+       alternating between four and eight beats are limited by the applier
+       at 923.0 of 960.0 and are listed as open in the README.
+     - ``make bench-rates``: ``rates_p3_4x1-8_0``, ``rates_p3_4x7-8_0``
+   * - 26
+     - Records sent in pairs to one partition (partitions 0, 0, 1, 1, ...)
+       read 553.3 of 666.7 at two partitions and 581.8 of 969.7 at three.
+     - medium
+     - With the eight-beat staging buffer 666.7 and 859.0. Not fixed
+       further: the rates are specified for records spread over the
+       partitions, and the Throughput section states that order lowers them.
+       Listed as open in the README.
+     - scratch bench only
+   * - 27
+     - At three partitions the fold sends partition values 0 and 3 to ring
+       0, so half of all random keys use one ring, and random four-beat
+       records read 640.3.
+     - medium
+     - Not fixed; listed as open in the README.
+     - scratch bench only

@@ -48,3 +48,6 @@ hold9_base,d7e010d,eco,10.4,0,9.0,0,0,58093,
 hold9_short,d7e010d,eco,5.8,0,1.5,0,0,58427,
 signoff_throughput_base,d7e010d,signoff,16.3,,3.9,0,0,,
 signoff_throughput_short,d7e010d,signoff,5.1,,4.2,0,0,,
+synth_below_four,dc40eef,synthesis,,,,,,,
+rtl_checks_below_four_base,dc40eef,signoff-function-logic-partial,,,,,,,
+rtl_checks_below_four_short,dc40eef,signoff-function-logic-partial,,,,,,,

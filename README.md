@@ -20,18 +20,19 @@ congestion (`lce_base_congestion.png`, `lce_short_congestion.png`).
 ## Targets and results
 
 The RTL was repaired after release 1.0 (run records "RTL repairs after
-release 1.0" and "Throughput repairs"), and both revisions were laid out
-again under the same limits and die, every earlier pin in its place. The
-figures below come from the RTL of commit 44752f7, unchanged since
-(synthesis), the rate bench of commit 5d25246, the bench of commit 883b6ac
-(the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
-checks), and the layouts of commit d7e010d, whose placement and routing
+release 1.0", "Throughput repairs" and "Throughput below four partitions"),
+and both revisions were laid out again under the same limits and die, every
+earlier pin in its place. The figures below come from the RTL of commit
+dc40eef, whose netlist at four partitions is byte for byte that of commit
+44752f7 (synthesis), the rate bench of commit dc40eef, the bench of commit
+883b6ac, and the layouts of commit d7e010d, whose placement and routing
 equal those of commit 7af4bac and whose ECO stage pads hold to 9 ps (run
 record "Hold correlation of the ECO"). The project's own checks ran on these
 layouts. The whole sign-off of each revision's layout gave SIGNOFF OPEN
 with only the size check open (run records "Sign-off of the base revision
 after the throughput repairs" and "Sign-off of the short revision after the
-throughput repairs"). Timing is in `func` with 5% OCV. Setup, hold, IR drop and
+throughput repairs"), and the command's function and logic checks gave the
+same at commit dc40eef (run record "Throughput below four partitions"). Timing is in `func` with 5% OCV. Setup, hold, IR drop and
 power figures are estimates, because the SRAM macros are timed from their
 typical view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner,
 and drop and power rest on the SRAM models and the macro powers that the
@@ -41,7 +42,7 @@ kit's models state.
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, size open on its pending row | SIGNOFF OPEN: 27 checks passed, size open on its pending row | `make signoff`, layouts of d7e010d; base: pending list of d14ed9a; short: checkout of 9fdc5a5; run records "Sign-off of the base revision after the throughput repairs" and "Sign-off of the short revision after the throughput repairs" |
 | Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, 883b6ac |
-| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 29 of 33 cases, each within 0.1% of its bound; 4 misses listed with figure and cause (eight-beat records at two and three partitions) | same RTL | `make bench-rates`, RTL of 44752f7, bench of 5d25246 |
+| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 44 of 44 cases, each within 0.1% of its bound, none listed; every log burst matches its records | same RTL | `make bench-rates`, dc40eef |
 | Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, 883b6ac |
 | Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, 883b6ac |
 | Coverage | 90% of lines and branches | 99.87% of lines, 99.86% of branches | same RTL | sign-off coverage, 883b6ac |
@@ -63,6 +64,14 @@ kit's models state.
 | Constraint audit, clocks, routing, goals | sign-off checks pass | all passed; 0 opens of 181,296 signal nets | all passed; 0 opens of 184,091 signal nets | whole sign-off of each, d7e010d |
 
 ## What is closed and what is open
+
+Closed at commit dc40eef: below four partitions, records of five to eight
+beats reach their rates (for example 969.8 of 969.7 for four eight-beat
+records at three partitions, 825.7 before, and 947.3 of 947.4 for records
+of one and eight beats in turn), and the rate bench lists no miss. The
+netlist at four partitions is unchanged, so the layouts of commit d7e010d
+and their whole sign-offs stand (run record "Throughput below four
+partitions").
 
 Closed at commit d7e010d: the whole sign-off of each revision's layout gives
 SIGNOFF OPEN with only the size row open (run records "Sign-off of the base
@@ -112,19 +121,35 @@ Open:
   126,000 (1.5 times the planned 84,000), 8,075 over. Most of the cells hold
   the 64 buffer entries of 512 bits, and the throughput repairs added about
   3,300. The row `lce:size:cells` stands in `signoff/pending`.
-- Eight-beat records at two and three partitions reach 628 to 826 beats per
-  1,000 cycles against 666.7 to 969.7: a long record's second burst waits
-  for its ring's flush reads, one in three cycles, and too few other
-  partitions' bursts fill the W channel meanwhile. Four rate cases stand in
-  `signoff/pending` (rows `rates_*`). At two partitions their figures also
-  depend on the ring turn that the case before leaves (640.0 or 634.9, and
-  634.7 or 627.7, with the first turn forced either way in a copy of the
-  bench); the other rows moved by at most 0.3.
+- No build below four partitions has been synthesized or timed. There,
+  flush may take any ring turn, which lengthens the path to the ring's
+  address register, and each partition has eight more 512-bit buffer
+  entries.
+- No whole sign-off has run at commit dc40eef. Its layout checks stand from
+  the whole sign-offs of commit d7e010d, which read the same netlist, DEF
+  and constraints.
+- The testbench runs at four partitions only; below four, the rate bench
+  checks rates, completions and log contents for its shapes, but not the
+  home writes, error responses or resets. A scratch copy of the testbench
+  built at two and three partitions failed a few seeds of `axi` on every RTL
+  tried, with log W more than its eight beats ahead of AW while AW was slow,
+  and before the staging change a few of `csr_passthru`, with STATUS.OPEN
+  counting a new slot later than it expects (run record "Throughput below
+  four partitions"). Neither was looked into further.
+- Rates fall short where the load is not spread evenly in time or over the
+  rings (design review, items 26 and 27; scratch benches): records sent in
+  pairs to one partition read 859.0 of 969.7 at three partitions; at three
+  partitions the fold sends half of all random keys to ring 0, so random
+  four-beat records read 640 to 652; records alternating between four and
+  eight beats at three partitions read 923.0 of 960.0, limited by the
+  applier; and at four partitions, where those records put every eight-beat
+  record on rings 1 and 3, 730.8 of 960.0.
 - The rate bench's settling time of 2,000 cycles rests on the present RTL's
-  traces. A change with a longer start-up would show only if its reading
-  left the band from 99% to 100.5% of the bound. The ingest ("taken")
-  figures of some cases are not yet in steady state in the window, and no
-  bar applies to them.
+  traces; a copy with 6,000 cycles of settling and a window of 48,000 read
+  every row within 0.03% at commit 0997a96. A change with a longer start-up
+  would show only if its reading left the band from 99% to 100.5% of the
+  bound. The ingest ("taken") figures of some cases are not yet in steady
+  state in the window, and no bar applies to them.
 - Two mutants survive (run record "Mutation survivors"): one equivalent under
   legal stimulus, and one that only reorders two releases within the time
   where the specification allows either answer. The lookups run's case that
@@ -223,9 +248,10 @@ netlist, breaks the hold cells down by class, and proves the synthesized and
 routed netlists equal to the RTL. On the short revision it runs the floorplan
 check, the SLVT share, the routed slack, the routing check and the feed
 points, and then compares the pins of the two. Each of the project's own
-checks is also run on a bad input from `tests/cases/` and must fail. CI
-passed on commit 9fdc5a5 from a clean checkout with an empty build folder in
-42 minutes (2,522 s).
+checks is also run on a bad input from `tests/cases/` and must fail, and
+the rate bench must fail on a log beat changed in its model. CI passed on
+commit 5509624 from a clean checkout with an empty build folder in 41
+minutes (2,461 s).
 
 `make signoff VARIANT=base` (or `short`) is the sign-off and release run: it
 rebuilds the revision to GDS with its ECO stage (for `short`, first the base
