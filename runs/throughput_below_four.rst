@@ -128,7 +128,13 @@ The change was reviewed from the requirements and the specification, with
 cases run from the ports (design review, items 25 to 27). Besides the mixed
 lengths above, records sent in pairs to one partition and random keys at
 three partitions fall short, and both stay open in the README. No case lost,
-doubled or reordered a beat or hung.
+doubled or reordered a beat or hung. The review's bench checks every log and
+home beat and every completion; on the RTL of commit dc40eef ten of its
+cases at one to three partitions passed those checks again: AW and W ready
+50 to 70% of the time with responses shuffled, log responses held for 6,000
+cycles, home responses for 9,000, SLVERR on every fifth or seventh log and
+ninth home response, a core reset in mid-traffic at two and three
+partitions, and six records of one to eight beats with gaps in the stream.
 
 A scratch copy of the testbench was built at two and three partitions with
 the fold in its model and its four-partition expectations scaled. On the
