@@ -251,7 +251,8 @@ points, and then compares the pins of the two. Each of the project's own
 checks is also run on a bad input from `tests/cases/` and must fail, and
 the rate bench must fail on a log beat changed in its model. CI passed on
 commit 5509624 from a clean checkout with an empty build folder in 41
-minutes (2,461 s).
+minutes (2,461 s), and `make ci` of commit 6393ea4 passed the same way, with
+an empty home folder, in 46 minutes (2,733 s).
 
 `make signoff VARIANT=base` (or `short`) is the sign-off and release run: it
 rebuilds the revision to GDS with its ECO stage (for `short`, first the base
