@@ -152,14 +152,16 @@ check-slack-case:
 	    echo "check-slack-case: the check passed a negative slack"; exit 1; \
 	else echo "check-slack-case: the check failed the negative slack, as it must"; fi
 
-# The rate check must fail on a log with an unlisted miss and a lost completion,
-# and on one whose rates read above their bounds, and the rate bench on a log beat
-# that differs from the record's
+# The rate check must fail on a log with unlisted misses, one of them of transactions
+# in turn, and a lost completion, and on one whose rates read above their bounds, and
+# the rate bench on a log beat that differs from the record's
 bench-rates-case: $(RATES_PROGRAM)
 	@mkdir -p $(BUILD)
-	@if $(PYTHON) scripts/check_rates tests/cases/rates_bad.log signoff/pending; then \
-	    echo "bench-rates-case: the check passed an unlisted miss"; exit 1; \
-	else echo "bench-rates-case: the check failed the unlisted miss, as it must"; fi
+	@if $(PYTHON) scripts/check_rates tests/cases/rates_bad.log signoff/pending > $(BUILD)/rates_bad.log 2>&1; then \
+	    cat $(BUILD)/rates_bad.log; echo "bench-rates-case: the check passed an unlisted miss"; exit 1; \
+	elif ! grep -q "rates_p4_4x4t8_0 .* not in signoff/pending" $(BUILD)/rates_bad.log; then \
+	    cat $(BUILD)/rates_bad.log; echo "bench-rates-case: the check did not fail the miss of transactions in turn"; exit 1; \
+	else cat $(BUILD)/rates_bad.log; echo "bench-rates-case: the check failed the unlisted misses, as it must"; fi
 	@if $(PYTHON) scripts/check_rates tests/cases/rates_high.log signoff/pending > $(BUILD)/rates_high.log 2>&1; then \
 	    echo "bench-rates-case: the check passed rates above their bounds"; exit 1; \
 	elif ! grep -q "more than 0.5% above its bound" $(BUILD)/rates_high.log; then \

@@ -84,6 +84,9 @@ module lce_rates_lane #(
     input  logic core_clk,
     input  logic cfg_clk,
     input  logic dma_clk,
+    input  bit   pairs,
+    input  int   pair_shard,
+    input  int   pair_shards,
     output logic finished,
     output int   misses
 );
@@ -269,6 +272,9 @@ module lce_rates_lane #(
     int shape_beats = 1;
     // Records 0, 2, ... of a transaction have this many beats instead, where it is not zero
     int shape_first_beats = 0;
+    // Transactions 0, 2, ... of a case have records of this many beats instead, where it is not zero
+    int shape_first_transaction_beats = 0;
+    int transactions_made = 0;
     int next_ring = 0;
     int tag_counter = 0;
     bit outstanding [int];
@@ -313,6 +319,8 @@ module lce_rates_lane #(
         for (int r = 0; r < shape_records; r++) begin
             int length;
             length = (shape_first_beats > 0 && r % 2 == 0) ? shape_first_beats : shape_beats;
+            if (shape_first_transaction_beats > 0 && transactions_made % 2 == 0)
+                length = shape_first_transaction_beats;
             for (int b = 0; b < length; b++)
                 for (int w = 0; w < 16; w++)
                     beats[b][32*w +: 32] = rnd();
@@ -346,6 +354,7 @@ module lce_rates_lane #(
                 end
             end
         end
+        transactions_made++;
     endfunction
 
     always @(posedge core_clk) begin
@@ -477,6 +486,7 @@ module lce_rates_lane #(
         shape_records = records;
         shape_beats = beats;
         key_rng = key_seed == 0 ? 64'h0 : 64'h9E37_79B9_7F4A_7C15 * 64'(key_seed);
+        transactions_made = 0;
         generating = 1'b1;
         cycles(warmup);
 
@@ -577,6 +587,33 @@ module lce_rates_lane #(
             judge_case(name, records / 2 * (first + beats), measured, ingested, measured);
     endtask
 
+    // Transactions of records of two lengths in turn, first then beats
+    task automatic run_alternating_case(int records, int first, int beats, int response_latency, int warmup);
+        string name;
+        real measured;
+        real ingested;
+        bit valid;
+
+        name = $sformatf("P=%0d %0d x %0d|%0d-beat records, responses after %0d", PARTITIONS, records, first, beats,
+            response_latency);
+        shape_first_transaction_beats = first;
+        measure_case(name, records, beats, response_latency, warmup, 0, measured, ingested, valid);
+        shape_first_transaction_beats = 0;
+        if (valid)
+            judge_case(name, records * (first + beats) / 2, measured, ingested, measured);
+    endtask
+
+    // Four-record transactions with two lengths spread evenly over the rings, from ring 0.
+    // Even partition counts alternate whole transactions, because alternating records there
+    // would put every second-length record on the odd rings.
+    task automatic run_pair_case(int first, int beats);
+        next_ring = 0;
+        if (PARTITIONS % 2 == 0)
+            run_alternating_case(4, first, beats, 0, 400);
+        else
+            run_mixed_case(4, first, beats, 0, 400);
+    endtask
+
     // One shape with keys from seeds 1 to seeds. The rate check keys its rows by shape and
     // latency alone, so each seed's figure is printed on a line of its own and the row
     // carries the lowest of them.
@@ -622,7 +659,17 @@ module lce_rates_lane #(
         // With a planted log fault, one case is enough to fail
         if (log_fault > 0)
             run_case(1, 2, 0, 400);
-        else begin
+        else if (pairs) begin
+            // Sweep this shard's pairs of lengths
+            int pair;
+            pair = 0;
+            for (int first = 1; first < 8; first++)
+                for (int beats = first + 1; beats <= 8; beats++) begin
+                    if (pair % pair_shards == pair_shard)
+                        run_pair_case(first, beats);
+                    pair++;
+                end
+        end else begin
             // Responses at once, every shape
             run_case(1, 1, 0, 400);
             run_case(1, 2, 0, 400);
@@ -655,6 +702,12 @@ module lce_rates_lane #(
                 run_mixed_case(4, 1, 8, 0, 400);
                 run_mixed_case(4, 7, 8, 0, 400);
             end
+
+            // Four- and eight-beat records on every ring, and seven- and eight-beat at four partitions
+            if (PARTITIONS >= 3)
+                run_pair_case(4, 8);
+            if (PARTITIONS == 4)
+                run_pair_case(7, 8);
         end
         finished = 1'b1;
     end
@@ -666,15 +719,20 @@ module lce_rates_tb;
     logic dma_clk = 1'b0;
     logic [3:0] finished;
     int misses [4];
+    bit pairs;
+    int pair_shard = 0;
+    int pair_shards = 1;
+    int shard_pairs = 0;
+    int watchdog = 400000;
 
     lce_rates_lane #(.PARTITIONS(1)) one (.core_clk(core_clk), .cfg_clk(cfg_clk), .dma_clk(dma_clk),
-        .finished(finished[0]), .misses(misses[0]));
+        .pairs(pairs), .pair_shard(pair_shard), .pair_shards(pair_shards), .finished(finished[0]), .misses(misses[0]));
     lce_rates_lane #(.PARTITIONS(2)) two (.core_clk(core_clk), .cfg_clk(cfg_clk), .dma_clk(dma_clk),
-        .finished(finished[1]), .misses(misses[1]));
+        .pairs(pairs), .pair_shard(pair_shard), .pair_shards(pair_shards), .finished(finished[1]), .misses(misses[1]));
     lce_rates_lane #(.PARTITIONS(3)) three (.core_clk(core_clk), .cfg_clk(cfg_clk), .dma_clk(dma_clk),
-        .finished(finished[2]), .misses(misses[2]));
+        .pairs(pairs), .pair_shard(pair_shard), .pair_shards(pair_shards), .finished(finished[2]), .misses(misses[2]));
     lce_rates_lane #(.PARTITIONS(4)) four (.core_clk(core_clk), .cfg_clk(cfg_clk), .dma_clk(dma_clk),
-        .finished(finished[3]), .misses(misses[3]));
+        .pairs(pairs), .pair_shard(pair_shard), .pair_shards(pair_shards), .finished(finished[3]), .misses(misses[3]));
 
     // core_clk 851 ps, cfg_clk divided by two with rising edges aligned, dma_clk 1 ns
     initial
@@ -692,14 +750,36 @@ module lce_rates_tb;
             dma_clk = ~dma_clk;
         end
 
-    // The four-partition engine needs about 265,000 cycles
+    // +pairs sweeps every pair of record lengths from 1 to 8 in place of the cases, and
+    // +pairs_shard=I +pairs_shards=N keeps the pairs whose index modulo N is I
     initial begin
+        pairs = $test$plusargs("pairs");
+        if (pairs) begin
+            void'($value$plusargs("pairs_shard=%d", pair_shard));
+            void'($value$plusargs("pairs_shards=%d", pair_shards));
+            if (pair_shards < 1 || pair_shard < 0 || pair_shard >= pair_shards) begin
+                $display("BENCH FAIL: shard %0d of %0d does not exist", pair_shard, pair_shards);
+                $finish;
+            end else begin
+                for (int pair = 0; pair < 28; pair++)
+                    if (pair % pair_shards == pair_shard)
+                        shard_pairs++;
+
+                // Allow 25,000 cycles a pair, above the 24,500 of a case that drains for the full 6,000
+                watchdog = 25000 * (shard_pairs + 1);
+                $display("Shard %0d of %0d: %0d pairs of record lengths at one to four partitions", pair_shard,
+                    pair_shards, shard_pairs);
+            end
+        end
+
+        // Wait for every lane, up to the watchdog. The cases take the four-partition engine
+        // about 301,000 cycles.
         fork
             wait (finished === 4'b1111);
-            #(0.851 * 400000);
+            #(0.851 * watchdog);
         join_any
         if (finished !== 4'b1111)
-            $display("BENCH FAIL: watchdog after 400000 core_clk cycles");
+            $display("BENCH FAIL: watchdog after %0d core_clk cycles", watchdog);
         else if (misses[0] + misses[1] + misses[2] + misses[3] > 0)
             $display("BENCH FAIL: %0d rates or completions missed", misses[0] + misses[1] + misses[2] + misses[3]);
         else
