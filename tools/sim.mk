@@ -86,7 +86,7 @@ RATES_TOP = lce_rates_tb
 RATES_PROGRAM = $(RATES_DIR)/obj/rates
 RATES_SOURCES = $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) tests/rates/lce_rates_tb.sv
 
-.PHONY: bench-rates
+.PHONY: bench-rates bench-rates-pairs
 
 $(RATES_PROGRAM): $(RATES_SOURCES) design.json
 	@mkdir -p $(RATES_DIR)
@@ -102,6 +102,31 @@ bench-rates: $(RATES_PROGRAM)
 	seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(RATES_DIR)/rates.log); \
 	echo "$${seconds:--} s, log in $(RATES_DIR)/rates.log"; \
 	python3 scripts/check_rates $(RATES_DIR)/rates.log signoff/pending
+
+# Every pair of record lengths from 1 to 8 at one to four partitions, in shards side by
+# side from the one program. Each shard's log is checked on its own, so a shard that
+# stopped short fails for want of its verdict.
+RATES_PAIR_SHARDS ?= 4
+
+bench-rates-pairs: $(RATES_PROGRAM)
+	@echo "bench-rates-pairs: $(RATES_PAIR_SHARDS) shards side by side, logs in $(RATES_DIR)/pairs*.log"; \
+	pids=""; \
+	for shard in $$(seq 0 $$(($(RATES_PAIR_SHARDS) - 1))); do \
+	    $(RATES_PROGRAM) +pairs +pairs_shard=$$shard +pairs_shards=$(RATES_PAIR_SHARDS) \
+	        > $(RATES_DIR)/pairs$$shard.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	failed=0; shard=0; \
+	for pid in $$pids; do \
+	    wait $$pid; code=$$?; \
+	    log=$(RATES_DIR)/pairs$$shard.log; \
+	    seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+	    echo "Shard $$shard: exit $$code, $${seconds:--} s"; \
+	    grep '^P=\|^BENCH ' $$log; \
+	    python3 scripts/check_rates $$log signoff/pending && [ $$code -eq 0 ] || failed=$$((failed + 1)); \
+	    shard=$$((shard + 1)); \
+	done; \
+	echo "bench-rates-pairs: $$failed of $(RATES_PAIR_SHARDS) shards failed"; [ $$failed -eq 0 ]
 
 # Scan shift simulation of the routed netlist, written anew on every run
 SCAN_DEF ?= $(BUILD)/flow/$(VARIANT)/final.def
