@@ -206,6 +206,7 @@ module lce #(
     wire [P-1:0]       ap_skip;
     wire [P-1:0]       ap_read;
     wire [P-1:0]       ap_hold;
+    wire [P-1:0]       ap_spare;
     wire [P-1:0]       ap_fill_valid;
     wire [P*512-1:0]   ap_fill_data;
     wire [P-1:0]       ap_fill_first;
@@ -330,6 +331,7 @@ module lce #(
                 .ap_skip       (ap_skip[p]),
                 .ap_read       (ap_read[p]),
                 .ap_hold       (ap_hold[p]),
+                .ap_spare      (ap_spare[p]),
                 .ap_fill_valid (ap_fill_valid[p]),
                 .ap_fill_data  (ap_fill_data[p*512 +: 512]),
                 .ap_fill_first (ap_fill_first[p]),
@@ -430,6 +432,7 @@ module lce #(
         .ap_skip       (ap_skip),
         .ap_read       (ap_read),
         .ap_hold       (ap_hold),
+        .ap_spare      (ap_spare),
         .ap_fill_valid (ap_fill_valid),
         .ap_fill_data  (ap_fill_data),
         .ap_fill_first (ap_fill_first),

@@ -14,6 +14,7 @@ module lce_apply #(
     output reg  [NUM_PARTITIONS-1:0]     ap_skip,
     output reg  [NUM_PARTITIONS-1:0]     ap_read,
     output wire [NUM_PARTITIONS-1:0]     ap_hold,
+    output reg  [NUM_PARTITIONS-1:0]     ap_spare,
     input  wire [NUM_PARTITIONS-1:0]     ap_fill_valid,
     input  wire [512*NUM_PARTITIONS-1:0] ap_fill_data,
     input  wire [NUM_PARTITIONS-1:0]     ap_fill_first,
@@ -153,16 +154,61 @@ module lce_apply #(
         end
     endgenerate
 
-    // Count the rotation of partition 0 from reset
-    reg [1:0] fill_phase;
+    // Count two rotations of partition 0 from reset
+    reg [2:0] fill_turn;
 
     always @(posedge clk) begin
         if (rst)
-            fill_phase <= 2'd0;
-        else if (fill_phase == 2'd2)
-            fill_phase <= 2'd0;
+            fill_turn <= 3'd0;
+        else if (fill_turn == 3'd5)
+            fill_turn <= 3'd0;
         else
-            fill_phase <= fill_phase + 2'd1;
+            fill_turn <= fill_turn + 3'd1;
+    end
+
+    // Partition q fills in its own turn where (c + q) mod 3 is 1, c
+    // counting cycles from reset. A check engine's third turn, where
+    // neither of its two partitions fills in its own, is spare: its low
+    // partition takes it in the first rotation of six cycles and its high
+    // partition in the second. A partition alone on its engine may take
+    // both turns that are not its own.
+    function automatic fills_in;
+        input integer q;
+        input integer turn;
+        integer partner;
+        integer own;
+        integer spare;
+        begin
+            partner = (q % 2 == 0) ? q + 1 : q - 1;
+            own = (4 - (q % 3)) % 3;
+            if (turn % 3 == own)
+                fills_in = 1'b1;
+            else if (partner >= P)
+                fills_in = 1'b1;
+            else begin
+                spare = 3 - own - (4 - (partner % 3)) % 3;
+                fills_in = (turn % 3 == spare) && ((turn < 3) == (q % 2 == 0));
+            end
+        end
+    endfunction
+
+    // Tell each partition, a cycle ahead, whether an apply read in the next
+    // cycle would fill in a turn that it may take beyond its own. The read's
+    // beat fills three cycles after the read.
+    function automatic [P-1:0] spare_turns;
+        input integer turn;
+        integer q;
+        begin
+            for (q = 0; q < P; q = q + 1)
+                spare_turns[q] = fills_in(q, (turn + 3) % 6) && ((turn % 3) != (4 - (q % 3)) % 3);
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst)
+            ap_spare <= spare_turns(0);
+        else
+            ap_spare <= spare_turns((fill_turn + 1) % 6);
     end
 
     // CRC engines, one for partitions 2e and 2e+1.
@@ -174,23 +220,20 @@ module lce_apply #(
         for (e = 0; e < ENGINES; e = e + 1) begin : gen_engine
             localparam LOW = 2 * e;
             localparam HIGH = (2 * e + 1 < P) ? 2 * e + 1 : 2 * e;
-            localparam [1:0] HIGH_PHASE = 2'((4 - (HIGH % 3)) % 3);
-            localparam [1:0] HIGH_PHASE_BEFORE = 2'((6 - (HIGH % 3)) % 3);
 
             wire fill_high = (HIGH != LOW) && ap_fill_valid[HIGH];
             wire fill_any = ap_fill_valid[LOW] || fill_high;
 
-            // Steer the beat by the fill phase, known a cycle ahead.
-            // Partition p fills its apply buffer only where (c + p) mod 3
-            // is 1, two cycles after its apply read, so ap_fill_valid is
-            // not needed here. One select copy per 16 bits keeps the fan-out low.
+            // Steer the beat by the fill turn, known a cycle ahead, so
+            // ap_fill_valid is not needed here. One select copy per 16 bits
+            // keeps the fan-out low.
             reg [31:0] segment_high;
 
             always @(posedge clk) begin
                 if (rst)
-                    segment_high <= {32{(HIGH != LOW) && (HIGH_PHASE == 2'd0)}};
+                    segment_high <= {32{(HIGH != LOW) && fills_in(HIGH, 0)}};
                 else
-                    segment_high <= {32{(HIGH != LOW) && (fill_phase == HIGH_PHASE_BEFORE)}};
+                    segment_high <= {32{(HIGH != LOW) && fills_in(HIGH, (fill_turn + 1) % 6)}};
             end
 
             wire [511:0] beat;
@@ -892,9 +935,10 @@ module lce_apply #(
     // Below four partitions, move up to three beats of each partition out
     // of its apply buffer ahead of their W job. An eight-beat record fills
     // that buffer, and its home write starts six cycles after its last beat
-    // lands, so without them the next record's reads would stop for three
-    // turns. At four partitions the log master leaves each partition those
-    // turns, and W takes the beats from the buffer itself.
+    // lands, so without them the next record's reads would stop, while the
+    // ring has hardly a cycle to spare to make them up. At four partitions
+    // the spare apply turns make them up, and W takes the beats from the
+    // buffer itself.
     genvar lane;
     generate
         if (P < 4) begin : gen_hold

@@ -33,6 +33,7 @@ module lce_partition #(
     input  wire         ap_skip,
     input  wire         ap_read,
     input  wire         ap_hold,
+    input  wire         ap_spare,
     output reg          ap_fill_valid,
     output reg  [511:0] ap_fill_data,
     output reg          ap_fill_first,
@@ -44,18 +45,16 @@ module lce_partition #(
 
     localparam [1:0] PHASE_AT_RESET = PART_INDEX % 3;
 
-    // Below four partitions every ring cycle counts: the rings give
-    // min(P/3, 1) beats a cycle only if no cycle goes unused while a beat
-    // waits. There, flush also takes an append or apply cycle that its
-    // owner leaves unused, the flush buffer holds eight beats, so that flush
-    // reads on while a burst waits for the W channel, and the staging buffer
-    // holds eight, so that an eight-beat record never holds ingest. At four
-    // partitions the rings have a third of their cycles to spare, and flush
-    // keeps to its own cycle, with buffers of four beats.
-    localparam SHARE_FLUSH = NUM_PARTITIONS < 4;
-    localparam FB_BITS = SHARE_FLUSH ? 3 : 2;
+    // Flush also takes an append or apply cycle that its owner leaves
+    // unused, so that a record's later beats never wait for flush's own
+    // cycle while the ring idles. Below four partitions every ring cycle
+    // counts: the flush buffer then holds eight beats, so that flush reads
+    // on while a burst waits for the W channel, and the staging buffer holds
+    // eight, so that an eight-beat record never holds ingest.
+    localparam DEEP_BUFFERS = NUM_PARTITIONS < 4;
+    localparam FB_BITS = DEEP_BUFFERS ? 3 : 2;
     localparam FB_DEPTH = 1 << FB_BITS;
-    localparam STAGE_BITS = SHARE_FLUSH ? 3 : 2;
+    localparam STAGE_BITS = DEEP_BUFFERS ? 3 : 2;
     localparam STAGE_DEPTH = 1 << STAGE_BITS;
 
     genvar entry;
@@ -194,6 +193,7 @@ module lce_partition #(
     reg  [2:0] ab_head;
     reg  [2:0] ab_tail;
     reg  [3:0] ab_count;
+    reg  [3:0] ab_level;
 
     // Give append the flush cycle while three beats or more are staged and
     // flush trails append by fewer than four beats. Flush is then reading
@@ -203,35 +203,7 @@ module lce_partition #(
     wire [8:0] flush_behind = append_ptr - flush_ptr;
     wire       append_first = (stage_count > 2) & !ring_full & (flush_behind < 9'd4);
 
-    // Choose the next access
-    wire flush_next;
-    // The applier holds the reads while a filled record waits to be taken.
-    // Its reads keep to their own cycle at every partition count, because
-    // partitions that share a check engine fill in different cycles.
-    wire apply_next = (phase == 2'd1) & ap_reading & !ap_hold & (ab_count + {3'd0, ap_fill_valid} < 4'd8);
-    wire apply_done = apply_next & (ap_left == 3'd0);
-
-    // Append also takes a flush or apply cycle that its owner leaves unused.
-    // A beat whose write is under way still counts in stage_count.
-    wire stage_waiting = stage_count > ring_we;
-    wire append_want = stage_waiting & !ring_full;
-    wire append_next = append_want & !flush_next & !apply_next;
-
-    // Flush reads while the buffer has room for a beat not yet read. Below
-    // four partitions a read may come in any cycle, and fb_level, which
-    // counts the beats under way too, measures the room; in its own cycle
-    // alone, every earlier read has landed.
-    generate
-        if (SHARE_FLUSH) begin : gen_flush_shared
-            wire flush_ready = (flush_behind != 9'd0) & ((fb_level != FB_DEPTH) | fl_pop);
-            assign flush_next = flush_ready & (((phase == 2'd0) & !append_first)
-                                               | ((phase == 2'd1) & !apply_next & !append_want)
-                                               | ((phase == 2'd2) & !append_want));
-        end else begin : gen_flush_own
-            assign flush_next = (phase == 2'd0) & (flush_behind != 9'd0) & ((fb_count != 3'd4) | fl_pop) & !append_first;
-        end
-    endgenerate
-
+    // Track the ring's read pipeline
     reg access_flush;
     reg access_apply;
     reg access_first;
@@ -241,10 +213,45 @@ module lce_partition #(
     reg return_first;
     reg return_last;
 
+    // Choose the next access. A beat whose write is under way still counts
+    // in stage_count.
+    wire flush_next;
+    wire flush_ready;
+    wire stage_waiting = stage_count > ring_we;
+    wire append_want = stage_waiting & !ring_full;
+
+    // The applier holds the reads while a filled record waits to be taken.
+    // A record's first beat is read only once the last beat of the record
+    // before has reached the fill register, so that its header lands no
+    // sooner than that record's check result, and at most one header
+    // arrives before the hold is seen.
+    wire last_under_way = (access_apply & access_last) | (return_apply & return_last);
+    wire apply_can = ap_reading & !ap_hold & (ab_level != 4'd8) & !(ap_first & last_under_way);
+
+    // Reads take their own cycle, and the spare turns of the check engine
+    // that the applier gives this partition wherever append and flush
+    // leave the ring idle. Those make up own turns lost while the apply
+    // buffer was full.
+    wire apply_own = (phase == 2'd1) & apply_can;
+    wire apply_spare = ap_spare & apply_can & !append_want & !flush_ready;
+    wire apply_next = apply_own | apply_spare;
+    wire apply_done = apply_next & (ap_left == 3'd0);
+
+    // Append also takes a flush or apply cycle that its owner leaves unused
+    wire append_next = append_want & !flush_next & !apply_own;
+
+    // Flush reads while the buffer has room for a beat not yet read. A read
+    // may come in any cycle, so fb_level, which counts the beats under way
+    // too, measures the room.
+    assign flush_ready = (flush_behind != 9'd0) & ((fb_level != FB_DEPTH) | fl_pop);
+    assign flush_next = flush_ready & (((phase == 2'd0) & !append_first)
+                                       | ((phase == 2'd1) & !apply_own & !append_want)
+                                       | ((phase == 2'd2) & !append_want));
+
     always @(posedge clk) begin
         if (append_next)
             ring_addr <= append_ptr[7:0];
-        else if (SHARE_FLUSH ? flush_next : (phase == 2'd0))
+        else if (flush_next)
             ring_addr <= flush_ptr[7:0];
         else
             ring_addr <= apply_ptr[7:0];
@@ -530,6 +537,7 @@ module lce_partition #(
             ab_head <= 3'd0;
             ab_tail <= 3'd0;
             ab_count <= 4'd0;
+            ab_level <= 4'd0;
         end else begin
             if (ap_fill_valid)
                 ab_tail <= ab_tail + 3'd1;
@@ -539,6 +547,10 @@ module lce_partition #(
                 ab_count <= ab_count + 4'd1;
             else if (!ap_fill_valid & ap_pop)
                 ab_count <= ab_count - 4'd1;
+            if (apply_next & !ap_pop)
+                ab_level <= ab_level + 4'd1;
+            else if (!apply_next & ap_pop)
+                ab_level <= ab_level - 4'd1;
         end
     end
 
