@@ -175,7 +175,7 @@ bench-rates-case: $(RATES_PROGRAM)
 	else echo "bench-rates-case: the bench failed the wrong log beat, as it must"; fi
 
 # Continuous integration: sources, bench, mutants and coverage, the rates at
-# one to four partitions, both revisions through placement with their checks
+# one to four partitions with every pair of record lengths, both revisions through placement with their checks
 # and on through routing to GDS side by side, the router violations and open
 # nets of each routed layout, the four-state bench, the scan shift simulation,
 # the hold cells, the pins of the two revisions, and the equivalence of both
@@ -200,6 +200,7 @@ ci-base:
 	$(MAKE) check-slack-case
 	$(MAKE) bench-rates
 	$(MAKE) bench-rates-case
+	$(MAKE) bench-rates-pairs
 	$(MAKE) bench-four-state
 	$(MAKE) gds
 	$(PYTHON) scripts/check_slack $(FLOW_DIR)/eco.log signoff/pending routed_slack
@@ -232,7 +233,7 @@ RELEASE ?=
 SIGNOFF_MODE = $(if $(filter 1,$(RELEASE)),--release,--record)
 SIGNOFF_OUT = $(BUILD)/signoff/lce-$(VARIANT)
 PROJECT_CHECKS = check-feed-points check-floorplan check-floorplan-case check-routing check-routing-case \
-    bench-rates bench-rates-case slvt-share slvt-share-case \
+    bench-rates bench-rates-case bench-rates-pairs slvt-share slvt-share-case \
     bench-four-state scan-sim scan-sim-case hold-cells hold-cells-case clock-report clock-report-case
 ifeq ($(VARIANT),short)
 PROJECT_CHECKS += compare-pins compare-pins-case

@@ -278,8 +278,8 @@ Open).
        for a cycle at every one.
      - medium
      - The staging buffer holds eight beats below four partitions. Records
-       alternating between four and eight beats are limited by the applier
-       at 923.0 of 960.0 and are listed as open in the README.
+       alternating between four and eight beats read 960.0 of 960.0 with the
+       spare apply turns of item 28.
      - ``make bench-rates``: ``rates_p3_4x1-8_0``, ``rates_p3_4x7-8_0``
    * - 26
      - Records sent in pairs to one partition (partitions 0, 0, 1, 1, ...)
@@ -297,3 +297,35 @@ Open).
      - medium
      - Not fixed; listed as open in the README.
      - scratch bench only
+
+Review of records of two lengths
+--------------------------------
+
+Records of two lengths were sent so that every ring takes both in turn, at
+one to four partitions, for every pair of lengths from 1 to 8, with every
+port ready. Before the change below, five of the 112 cases fell short, all
+with eight-beat records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - At four partitions, transactions of four-beat and of eight-beat
+       records in turn read 941.1 of 960.0, seven and eight beats 952.4 of
+       967.7, and three and eight beats 916.8 of 956.5. At three partitions,
+       four and eight beats record by record read 922.9 of 960.0. Flush read
+       only in its own turn at four partitions, and an apply turn that passed
+       while an eight-beat record filled the apply buffer was lost.
+     - medium
+     - Flush takes unused append and apply turns at every partition count,
+       and apply also reads in its check engine's spare turn when append and
+       flush leave it unused (specification, Ring and schedule). The four
+       cases read 959.9, 967.8, 956.3 and 960.0, with no buffer entry added.
+     - ``make bench-rates``: ``rates_p4_4x4t8_0``, ``rates_p4_4x7t8_0``,
+       ``rates_p3_4x4-8_0``; ``make bench-rates-pairs``, 112 cases

@@ -261,10 +261,11 @@ Release and insert on one way in the same cycle                    Cannot happen
                                                                    release clears only after its compare
 Release of a key whose insert is still in flight                   The release waits for the insert
 Two inserts of one key                                             Two ways (or overflow counts) are held, one release each
-Append, flush and apply on one ring                                Apply reads in its own cycle of the three-cycle
+Append, flush and apply on one ring                                Each has its own cycle of the three-cycle
                                                                    rotation, append takes unused flush and apply
-                                                                   turns, and below four partitions flush takes
-                                                                   unused append and apply turns, as the
+                                                                   turns, flush takes unused append and apply
+                                                                   turns, and apply takes its check engine's spare
+                                                                   turn when both leave it unused, as the
                                                                    specification's Ring and schedule section gives
 Flush and apply of one record                                      Apply reads a record only after its slot resolves, which
                                                                    needs the record's log response

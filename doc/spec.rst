@@ -264,11 +264,11 @@ file model has one port where its LEF has two.
 
 The block is planned at about 84,000 cells, and sign-off allows the
 synthesized netlist 1.5 times that, 126,000 cells with buffers and ties aside.
-The netlist at ``NUM_PARTITIONS`` = 4 has 134,075 such cells (134,562 in all),
-1.60 times the plan, so the block misses its planned size by 8,075 cells, 6.4%
+The netlist at ``NUM_PARTITIONS`` = 4 has 134,155 such cells (134,682 in all),
+1.60 times the plan, so the block misses its planned size by 8,155 cells, 6.5%
 over the bar. Most of the cells hold or select the 512-bit entries of the
 staging, flush and apply buffers, whose 64 entries take 32,768 of the
-53,817 flip-flops. The miss stands in ``signoff/pending`` as
+53,838 flip-flops. The miss stands in ``signoff/pending`` as
 ``lce:size:cells``.
 
 Ring and schedule
@@ -296,19 +296,26 @@ hold ingest. The three or fewer unread beats are most often those of the
 record still arriving, which cannot be offered before its last beat is
 appended, but they can be the last beats of an older record, whose second
 burst then waits a few turns. Flush keeps its turn whenever it trails by
-four beats or more, and apply reads only in its own turn.
-
-Below four partitions the rings give min(P/3, 1) beats a cycle only if no
-turn goes unused while a beat waits, so there flush also takes an append turn
-that append leaves unused, and an apply turn that both apply and append leave
-unused, and the staging and flush buffers hold eight beats (Buffers). At four
-partitions the rings have a third of their turns to spare, and flush reads
-only in its own turn.
+four beats or more. Flush in turn takes an append turn that append leaves
+unused, and an apply turn that both apply and append leave unused, so a
+record's later beats never wait for flush's own turn while the ring idles.
 
 An apply read's beat reaches the applier's buffer two cycles after the
-read, in the cycle where (c + p) mod 3 = 1. The applier counts c from core
-reset too, so it knows each cycle which partition's beat arrives without a
-select from the partitions.
+read, in the cycle where (c + p) mod 3 = 1 for a read in the partition's own
+turn. Partitions 2e and 2e + 1 share check engine e and reach it in
+different cycles, so each engine has a third cycle in every three where no
+own read arrives. The applier counts c from core reset too, and gives that
+spare cycle to partition 2e in the first three cycles of each six and to
+partition 2e + 1 in the other three. A partition alone on its engine
+(partition 0 at one partition, partition 2 at three) has both cycles that
+are not its own. A partition reads in a turn whose beat arrives in its spare
+cycle when append and flush leave that turn unused. Apply turns lost while
+the apply buffer was full, or while a filled record waited for the dispose
+stage, are made up there. The applier knows each cycle which partition's
+beat arrives without a select from the partitions. A record's first beat is
+read only once the last beat of the record before has reached the apply
+read register, so that the header lands no sooner than the check result of
+the record ahead.
 
 A ring holds at most 64 records, and their descriptors (slot, counted
 length, CRC result) sit in a 64-entry table beside it. A descriptor is freed
@@ -339,8 +346,9 @@ flush               4, 8   A record of up to four beats goes to the log as one
 apply               8      The whole record is re-checked before any of it is
                            written to its home. Below four partitions each
                            partition also has a hold of three beats that empties
-                           the buffer ahead of the home write, so a partition can
-                           read an eight-beat record in every eight apply turns.
+                           the buffer ahead of the home write, because the rings
+                           there have almost no turn to spare for making up lost
+                           reads. At four partitions the spare turns do that.
 ==================  =====  =========================================================
 
 Every buffer entry is a 512-bit register behind its own clock gate, enabled by
@@ -548,7 +556,7 @@ and a slot lives 64 x 17, about 1,090 cycles. The workload run therefore reads
 up to 64 slots open while it meets the throughput bound. A source that offers
 no more than 16 beats in 17 cycles would see about 41.
 
-The workload run measures 941.1 beats per 1,000 cycles. The rate bench
+The workload run measures 941.3 beats per 1,000 cycles. The rate bench
 (``make bench-rates``) runs one engine at each partition count, with a beat
 offered in every cycle, records taken by the rings in turn and every port
 ready. Each rate must reach 99% of the lower of the rings' P/3 and the log
@@ -563,8 +571,8 @@ Partitions  Four 4-beat       Four 4-beat       Four 8-beat       Bound, 4-beat
 ==========  ================  ================  ================  ============
 1           333.4             333.3             333.3             333.3 / 333.3
 2           666.5             666.8             666.6             666.7 / 666.7
-3           941.1             941.2             969.8             941.2 / 969.7
-4           941.1             941.1             969.7             941.2 / 969.7
+3           941.1             941.1             969.8             941.2 / 969.7
+4           941.4             940.8             969.7             941.2 / 969.7
 ==========  ================  ================  ================  ============
 
 Transactions of a single record, responses at once:
@@ -574,8 +582,8 @@ Partitions  One beat     Two beats    Four beats   Eight beats  Bound, 1 / 2 / 4
 ==========  ===========  ===========  ===========  ===========  ===============================
 1           333.3        333.4        333.4        333.3        333.3 / 333.3 / 333.3 / 333.3
 2           500.0        666.6        666.5        666.6        500.0 / 666.7 / 666.7 / 666.7
-3           500.0        666.6        800.0        889.0        500.0 / 666.7 / 800.0 / 888.9
-4           500.0        666.6        800.1        888.9        500.0 / 666.7 / 800.0 / 888.9
+3           500.0        666.7        800.1        889.4        500.0 / 666.7 / 800.0 / 888.9
+4           500.0        666.6        800.0        888.8        500.0 / 666.7 / 800.0 / 888.9
 ==========  ===========  ===========  ===========  ===========  ===============================
 
 Transactions of four records of five to seven beats, the k-th record of the
@@ -586,16 +594,33 @@ Partitions  Five beats   Six beats    Seven beats  Bound, 5 / 6 / 7
 ==========  ===========  ===========  ===========  =====================
 1           333.4        333.4        333.4        333.3 / 333.3 / 333.3
 2           666.8        666.6        666.8        666.7 / 666.7 / 666.7
-3           952.4        959.9        965.6        952.4 / 960.0 / 965.5
-4           952.4        960.1        965.5        952.4 / 960.0 / 965.5
+3           952.4        960.1        965.7        952.4 / 960.0 / 965.5
+4           952.4        959.9        965.6        952.4 / 960.0 / 965.5
 ==========  ===========  ===========  ===========  =====================
 
 At four partitions, transactions of eight one-beat records with random keys
 reach 888.9 against 888.9 with each of four key seeds. A single record of
-eight beats at one partition, responses after 200 cycles, reaches 333.4. At
-three partitions, transactions of four records whose lengths alternate
-between one and eight beats reach 947.3 against 947.4, and between seven and
-eight beats 967.8 against 967.7, each ring taking both lengths in turn.
+eight beats at one partition, responses after 200 cycles, reaches 333.4.
+
+Records of two lengths a and b are loaded evenly when every ring takes both
+in turn. At two and four partitions the bench then alternates transactions
+of four a-beat records with transactions of four b-beat records (a|b), and
+at one and three partitions it alternates the lengths record by record in
+transactions of four records (a/b). The bound is the lower of the rings'
+P/3 and 2(a + b) / (2(a + b) + 1). The default run holds these cases:
+
+==========  ===========  ==========  ======
+Partitions  Lengths      Installed   Bound
+==========  ===========  ==========  ======
+3           1/8          947.3       947.4
+3           7/8          967.8       967.7
+3           4/8          960.0       960.0
+4           4|8          959.9       960.0
+4           7|8          967.8       967.7
+==========  ===========  ==========  ======
+
+``make bench-rates-pairs`` runs every pair 1 <= a < b <= 8 at every
+partition count, 112 cases in four shards, each held to the same bars.
 
 The bench counts the beats installed at the home port over a fixed window of
 16,000 cycles, which opens 2,000 cycles after each case's warm-up because
@@ -673,7 +698,7 @@ early and late. In ``func`` the clocks run as above. In ``shift`` every clock
 runs at 10 ns, ``scan_en`` is 1, and the chains shift. Every flip-flop is on a
 scan chain of at most 500 flip-flops within one clock domain, and no chain ends
 on a synchronizer's first stage. The chain count is ``SCAN_CHAINS`` in the RTL.
-The plan's 80 chains held too few flops: the netlist has 52,572 core_clk, 91
+The plan's 80 chains held too few flops: the netlist has 52,593 core_clk, 91
 cfg_clk and 1,154 dma_clk flops, which need 106, 1 and 3 chains of at most 500,
 so ``SCAN_CHAINS`` is 110. Chains 0 to 105 are core_clk's, 106 is cfg_clk's
 and 107 to 109 are dma_clk's.
