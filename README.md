@@ -11,7 +11,7 @@ one flat hard macro, `lce`, on ASAP7 at 1.175 GHz at the SS corner, with 41 SRAM
 macros, in two outline revisions of the same netlist: `base`, and `short`,
 which gives the top 4% of its height to the packet buffer to the north.
 
-![Placed base revision, cells coloured by unit, commit 7af4bac](doc/img/lce_base.png)
+![Placed base revision, cells coloured by unit, commit fcc32bf](doc/img/lce_base.png)
 
 More pictures of both revisions are in `doc/img/`: the routed wires
 (`lce_base_routed.png`, `lce_short_routed.png`) and the global-route
@@ -20,64 +20,73 @@ congestion (`lce_base_congestion.png`, `lce_short_congestion.png`).
 ## Targets and results
 
 The RTL was repaired after release 1.0 (run records "RTL repairs after
-release 1.0", "Throughput repairs" and "Throughput below four partitions"),
-and both revisions were laid out again under the same limits and die, every
-earlier pin in its place. The figures below come from the RTL of commit
-dc40eef, whose netlist at four partitions is byte for byte that of commit
-44752f7 (synthesis), the rate bench of commit dc40eef, the bench of commit
-883b6ac, and the layouts of commit d7e010d, whose placement and routing
-equal those of commit 7af4bac and whose ECO stage pads hold to 9 ps (run
-record "Hold correlation of the ECO"). The project's own checks ran on these
-layouts. The whole sign-off of each revision's layout gave SIGNOFF OPEN
-with only the size check open (run records "Sign-off of the base revision
-after the throughput repairs" and "Sign-off of the short revision after the
-throughput repairs"), and the command's function and logic checks gave the
-same at commit dc40eef (run record "Throughput below four partitions"). Timing is in `func` with 5% OCV. Setup, hold, IR drop and
-power figures are estimates, because the SRAM macros are timed from their
-typical view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner,
-and drop and power rest on the SRAM models and the macro powers that the
-kit's models state.
+release 1.0", "Throughput repairs", "Throughput below four partitions" and
+"Records of two lengths"), and both revisions were laid out again under the
+same limits and die, every earlier pin in its place. The figures below come
+from the RTL of commit fcc32bf, the rate bench of commit 6e5061c, and the
+layouts that commit fcc32bf builds (`make gds`, base at `THREADS=8`, short
+at 6, both from an empty build folder), whose ECO stage pads hold to 9 ps.
+The project's own checks ran on both layouts. The whole sign-off of the base
+layout was started on the checkout of commit fcc32bf and had passed 15
+checks, size open on its row, when this page was written (run record
+"Sign-off of the base revision with two-length records"). The short layout
+has had the project's checks and the command's timing checks alone; its
+last whole sign-off was of the layout of commit d7e010d, an earlier netlist
+(run record "Sign-off of the short revision after the throughput repairs").
+Timing is in `func` with 5% OCV. Setup, hold, IR drop and power figures are
+estimates, because the SRAM macros are timed from their typical view
+(0.7 V, 25 C) with a 10% derate in place of 5% at every corner, and drop and
+power rest on the SRAM models and the macro powers that the kit's models
+state.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, size open on its pending row | SIGNOFF OPEN: 27 checks passed, size open on its pending row | `make signoff`, layouts of d7e010d; base: pending list of d14ed9a; short: checkout of 9fdc5a5; run records "Sign-off of the base revision after the throughput repairs" and "Sign-off of the short revision after the throughput repairs" |
-| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.1 | 941.1 | sign-off bench, 883b6ac |
-| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 44 of 44 cases, each within 0.1% of its bound, none listed; every log burst matches its records | same RTL | `make bench-rates`, dc40eef |
-| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, 883b6ac |
-| Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, 883b6ac |
-| Coverage | 90% of lines and branches | 99.87% of lines, 99.86% of branches | same RTL | sign-off coverage, 883b6ac |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; 2 survivors listed | same RTL | sign-off mutants, 883b6ac, run record "Mutation survivors" |
-| Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 134,075 (134,562 in all): missed by 8,075 | same netlist | sign-off size, 44752f7 |
+| Sign-off verdict | SIGNOFF PASS | running; lock, structure, design, bench, coverage, placement, equiv, gatesim, crossings, mutants, rtl and lvs passed, size open on its row | not run on this layout | `make signoff`, fcc32bf |
+| Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.3 | 941.3 | sign-off bench, fcc32bf |
+| Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 47 of 47 cases and 112 of 112 pairs of record lengths, none listed; every log burst matches its records | same RTL | `make bench-rates`, `make bench-rates-pairs`, fcc32bf |
+| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, fcc32bf |
+| Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, fcc32bf |
+| Coverage | 90% of lines and branches | 99.74% of lines, 99.71% of branches | same RTL | sign-off coverage, fcc32bf |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; 2 survivors listed | same RTL | sign-off mutants, fcc32bf, run record "Mutation survivors" |
+| Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 134,155 (134,682 in all): missed by 8,155 | same netlist | sign-off size, fcc32bf |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
-| Placed utilization | 53% base, 58% short, within 1 point | 53.5% | 58.3% | `make check-floorplan`, d7e010d |
-| Setup, SS, estimate | met | +16.3 ps (`ing_tdata[140]` to a CRC term; flow +10.4 ps) | +5.1 ps (`ing_tdata[243]` to a CRC term; flow +5.8 ps) | whole sign-off of each, d7e010d |
-| Hold, estimate | met | +3.9 ps at FF, both modes (a scan hop in a staging buffer; flow +9.0 ps); at 7af4bac it missed by 0.9 ps | +4.2 ps at FF, both modes (a scan hop into an apply buffer; flow +1.5 ps) | whole sign-off of each, d7e010d |
-| Hold cells | a few thousand | 18,789 (10.6% of 177,607 cells) | 21,162 (11.7% of 180,402) | `make hold-cells`, d7e010d |
-| core_clk insertion, SS | about 300 ps | 304 ps mean, 56 ps spread at the registers | 304 ps mean, 59 ps spread | `make clock-report`, d7e010d |
-| Global-route overflow | none | 0 | 0 | global-route stage, 7af4bac |
-| Router violations and open nets | none | 0 and 0 of 181,250 nets | 0 and 0 of 184,045 nets | `make check-routing`, d7e010d |
-| SLVT share | at most 28% | 8.3% placed | 7.4% placed | `make slvt-share`, d7e010d |
-| Pins of the two revisions | west, east, south equal; north x equal | 3,272 pins agree | the same comparison | `make compare-pins`, d7e010d |
-| Scan chains | at most 500 flops, one domain each | 110 chains, 53,817 flops, every chain shifts | the same | `make check-floorplan`, `make scan-sim`, d7e010d |
-| DRC, LVS, equivalence, RTL check, crossings, gatesim, power, grid, macros, electrical | sign-off checks pass | all passed (298.3 mW at TT) | all passed (300.1 mW at TT) | whole sign-off of each, d7e010d |
-| Static IR drop, estimate | at most 3% | 2.61% VDD, 2.75% VSS | 2.02% VDD, 2.44% VSS | whole sign-off of each, d7e010d |
-| Constraint audit, clocks, routing, goals | sign-off checks pass | all passed; 0 opens of 181,296 signal nets | all passed; 0 opens of 184,091 signal nets | whole sign-off of each, d7e010d |
+| Placed utilization | 53% base, 58% short, within 1 point | 53.9% | 58.5% | `make check-floorplan`, fcc32bf |
+| Setup, SS, estimate | met | flow +13.7 ps after the ECO; sign-off running | flow +10.8 ps after the ECO | ECO stage, fcc32bf |
+| Hold, estimate | met | flow +9.1 ps after the ECO; sign-off running | flow +9.1 ps after the ECO | ECO stage, fcc32bf |
+| Hold cells | a few thousand | 19,190 (10.7% of 178,703 cells) | 23,400 (12.7% of 184,025) | `make hold-cells`, fcc32bf |
+| core_clk insertion, SS | about 300 ps | 311 ps mean, 51 ps spread at the registers | 307 ps mean, 59 ps spread at the registers | `make clock-report`, fcc32bf |
+| Global-route overflow | none | 0 | 0 | global-route stage, fcc32bf |
+| Router violations and open nets | none | 0 and 0 of 182,346 nets | 0 and 0 of 187,668 nets | routing stage, `make check-routing`, fcc32bf |
+| SLVT share | at most 28% | 8.4% placed | 7.4% placed | `make slvt-share`, fcc32bf |
+| Pins of the two revisions | west, east, south equal; north x equal | 3,272 pins agree | the same comparison | `make compare-pins`, fcc32bf |
+| Scan chains | at most 500 flops, one domain each | 110 chains, 53,838 flops, every chain shifts | 110 chains, 53,838 flops | `make check-floorplan`, `make scan-sim`, fcc32bf |
+| Equivalence to the RTL | proved | synthesized and routed netlists | routed netlist | `make equiv`, `make equiv-routed`, fcc32bf |
+| DRC, power, grid, macros, electrical, IR drop, constraint audit, clocks, routing, goals | sign-off checks pass | running | not run on this layout | `make signoff`, fcc32bf |
 
 ## What is closed and what is open
+
+Closed at commit fcc32bf: records of any two lengths from 1 to 8, loaded so
+that every ring takes both in turn, reach their rates at one to four
+partitions (112 of 112 pairs). Four- and eight-beat records read 959.9 of
+960.0 at four partitions (941.1 before) and 960.0 of 960.0 at three (922.9
+before), and seven and eight beats 967.8 of 967.7 at four (952.4 before).
+Flush takes unused ring turns at every partition count, and apply makes up
+lost turns in its check engine's spare turn, with no buffer entry added (run
+record "Records of two lengths"). Both revisions were laid out again from
+the new netlist.
 
 Closed at commit dc40eef: below four partitions, records of five to eight
 beats reach their rates (for example 969.8 of 969.7 for four eight-beat
 records at three partitions, 825.7 before, and 947.3 of 947.4 for records
-of one and eight beats in turn), and the rate bench lists no miss. The
-netlist at four partitions is unchanged, so the layouts of commit d7e010d
-and their whole sign-offs stand (run record "Throughput below four
-partitions").
+of one and eight beats in turn), and the rate bench lists no miss (run
+record "Throughput below four partitions").
 
-Closed at commit d7e010d: the whole sign-off of each revision's layout gives
-SIGNOFF OPEN with only the size row open (run records "Sign-off of the base
-revision after the throughput repairs" and "Sign-off of the short revision
-after the throughput repairs"), and every project check that `make signoff`
-runs passed on both layouts.
+Closed at commit d7e010d, for the netlist before commit fcc32bf: the whole
+sign-off of each revision's layout gave SIGNOFF OPEN with only the size row
+open (run records "Sign-off of the base revision after the throughput
+repairs" and "Sign-off of the short revision after the throughput
+repairs"), and every project check that `make signoff` runs passed on both
+layouts.
 
 Closed at commit 7af4bac:
 
@@ -113,24 +122,28 @@ Open:
   and read 2.44%. Why it solved again was not looked into; a later run of
   the check could meet the first reading.
 - The block has 110 scan chains, two more than before, because the repairs
-  brought the core_clk flip-flops to 52,572 and a chain holds at most 500.
+  brought the core_clk flip-flops to 52,593 and a chain holds at most 500.
   The four new scan pins sit at the west end of the south edge's register
   pins, and every earlier pin keeps its place and layer. A top that wired
   108 chains must wire the two new ones.
-- The block misses its planned size: 134,075 logic cells against the bar of
-  126,000 (1.5 times the planned 84,000), 8,075 over. Most of the cells hold
-  the 64 buffer entries of 512 bits, and the throughput repairs added about
-  3,300. The row `lce:size:cells` stands in `signoff/pending`.
+- The block misses its planned size: 134,155 logic cells by the size check's
+  count against the bar of 126,000 (1.5 times the planned 84,000), 8,155
+  over. Most of the cells hold the 64 buffer entries of 512 bits. The
+  throughput repairs added about 3,300, and the ring schedule of commit
+  fcc32bf 1,265 (132,890 before it). The row `lce:size:cells` stands in
+  `signoff/pending`.
 - No build below four partitions has been synthesized or timed. There,
-  flush may take any ring turn, which lengthens the path to the ring's
-  address register, and each partition has eight more 512-bit buffer
-  entries.
-- No whole sign-off has run at commit dc40eef. Its layout checks stand from
-  the whole sign-offs of commit d7e010d, which read the same netlist, DEF
-  and constraints.
+  each partition has eight more 512-bit buffer entries, and a partition
+  alone on its check engine may read for the applier in two turns of three.
+- The short revision's layout of commit fcc32bf has had no whole sign-off,
+  since a whole sign-off takes about five hours and one runs at a time. Its
+  figures above come from the layout flow and the project's checks. Its
+  last whole sign-off, SIGNOFF OPEN on the size row alone, was of the
+  layout of commit d7e010d, built from the netlist before commit fcc32bf.
 - The testbench runs at four partitions only; below four, the rate bench
   checks rates, completions and log contents for its shapes, but not the
-  home writes, error responses or resets. A scratch copy of the testbench
+  home writes, error responses or resets. The spare apply turns and the
+  check engines' steering below four partitions have run only there. A scratch copy of the testbench
   built at two and three partitions failed a few seeds of `axi` on every RTL
   tried, with log W more than its eight beats ahead of AW while AW was slow,
   and before the staging change a few of `csr_passthru`, with STATUS.OPEN
@@ -138,12 +151,13 @@ Open:
   four partitions"). Neither was looked into further.
 - Rates fall short where the load is not spread evenly in time or over the
   rings (design review, items 26 and 27; scratch benches): records sent in
-  pairs to one partition read 859.0 of 969.7 at three partitions; at three
-  partitions the fold sends half of all random keys to ring 0, so random
-  four-beat records read 640 to 652; records alternating between four and
-  eight beats at three partitions read 923.0 of 960.0, limited by the
-  applier; and at four partitions, where those records put every eight-beat
-  record on rings 1 and 3, 730.8 of 960.0.
+  pairs to one partition read 859.0 of 969.7 at three partitions, and at
+  three partitions the fold sends half of all random keys to ring 0, so
+  random four-beat records read 640 to 652 (both at commit dc40eef). Records
+  alternating between four and eight beats record by record, which at four
+  partitions put every eight-beat record on rings 1 and 3, read 802.1 of
+  960.0 there at commit fcc32bf (730.8 before), while the same records at
+  three partitions, where every ring takes both lengths, read 960.0.
 - The rate bench's settling time of 2,000 cycles rests on the present RTL's
   traces; a copy with 6,000 cycles of settling and a window of 48,000 read
   every row within 0.03% at commit 0997a96. A change with a longer start-up
@@ -164,16 +178,16 @@ Open:
   (largest gap 7.7 ps) and the short's of commit d7e010d (6.0 ps). A top that times the block flat may read these paths
   a few ps worse; no such run has been made (integration notes, Port
   budgets).
-- The netlist has 134,562 cells, above the 110,000 that one ASAP7 level of
+- The netlist has 134,682 cells, above the 110,000 that one ASAP7 level of
   the sign-off command fits on this machine. A whole sign-off runs at this
   size in about five hours (16,765 s and 18,287 s of checks for the two
   revisions' layouts of commit d7e010d), most of it in timing runs and the constraint
   audit, which the command takes one at a time.
-- The sign-off command's RTL check leaves 311 (base) and 312 (short) of
-  166,137 compare points to 20,000 random cycles rather than a proof, in
-  the whole sign-offs of the layouts of commit d7e010d. In the base's list
-  they are registers of the CRC terms and state in ingest (159), the
-  applier's engines (147) and the barrier's open count (5).
+- The sign-off command's RTL check leaves 315 of 166,200 compare points to
+  20,000 random cycles rather than a proof, in the whole sign-off of the
+  base layout of commit fcc32bf (311 and 312 of 166,137 in those of the
+  layouts of commit d7e010d). They include registers of the applier's CRC
+  engines, such as `u_apply.gen_engine[0].a_north`.
 - The clock gates sit early in the core_clk tree; setup is met there, and they
   were not moved.
 - A register write accepted at cfg_clk edge f + 3 or f + 4 of a core reset
@@ -238,7 +252,9 @@ placement, routing, the ECO stage and GDS. On the base it runs `signoff run
 --early` on the placed DEF, holds the placed design to the floorplan and scan
 targets, counts the SLVT share, checks the placed and routed slack against
 `signoff/pending`, and runs the rate bench (`make bench-rates`), whose rates
-below their bar pass only where `signoff/pending` lists them. It then runs
+below their bar pass only where `signoff/pending` lists them, and its sweep
+of every pair of record lengths at one to four partitions (`make
+bench-rates-pairs`). It then runs
 `make check-routing`, which fails on any violation in the DRC reports of the
 routing and ECO stages and on any signal net that the routed layout leaves
 unrouted or open, unless `signoff/pending` lists it under `routed_drc` or
