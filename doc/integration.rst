@@ -6,16 +6,19 @@ revisions with the same netlist, constraints and limits. This page gives what
 the chip top needs to place, connect, clock, power and time it. Ports and
 registers are in the interface description ("Log commit engine interface").
 Figures name the run and the commit that made them. The layouts are those of
-commit d7e010d, whose RTL was repaired twice after release 1.0 (run records
-"RTL repairs after release 1.0" and "Throughput repairs"). Their placement
-and routing equal those of commit 7af4bac, and their ECO stage pads hold to
-9 ps (run record "Hold correlation of the ECO"). They keep the die, power
-grid, port budgets and every earlier pin, and add the pins of two scan
-chains. Utilization, cell counts and clock latencies come from these layouts.
-The whole sign-off of each revision's layout gave SIGNOFF OPEN with only the
-size row open (run records "Sign-off of the base revision after the
-throughput repairs" and "Sign-off of the short revision after the
-throughput repairs"), and the figures below come from those runs. Setup,
+commit fcc32bf, whose RTL was repaired three times after release 1.0 (run
+records "RTL repairs after release 1.0", "Throughput repairs" and "Records
+of two lengths"), and whose ECO stage pads hold to 9 ps (run record "Hold
+correlation of the ECO"). They keep the die, power grid, port budgets and
+every earlier pin, and add the pins of two scan chains. Utilization, cell
+counts and clock latencies come from these layouts. The port margins, the
+hold inside the block, the drop and the power below come from the whole
+sign-offs of the layouts of commit d7e010d (run records "Sign-off of the
+base revision after the throughput repairs" and "Sign-off of the short
+revision after the throughput repairs"), built from the netlist before
+commit fcc32bf. The whole sign-off of the base layout of commit fcc32bf had
+not ended when this page was written, and the short layout of commit
+fcc32bf has had none. Setup,
 hold, power and IR drop
 figures are estimates, because the SRAM macros are timed from their typical
 view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner, and power
@@ -34,10 +37,10 @@ Use ``base`` where the packet buffer to the north keeps its present size, and
 Die (um)               462.24 x 233.28       462.24 x 223.92
 Core (um)              457.92 x 228.96 at    440.64 x 218.16 at
                        (2.16, 2.16)          (10.80, 2.16)
-Placed utilization     53.5%                 58.3%
-Cells, fill and taps   177,607               180,402
+Placed utilization     53.9%                 58.5%
+Cells, fill and taps   178,703               184,025
 left out
-Hold cells             18,789                21,162
+Hold cells             19,190                23,400
 =====================  ====================  ====================
 
 What differs between them:
@@ -95,7 +98,7 @@ dma_clk    1.0 GHz, asynchronous to the other two. Only the pass-through uses it
 =========  ========================================================================
 
 The block's insertion delays, from each clock pin to the register clock pins,
-on the extracted wires of the layouts of commit 7af4bac (``make
+on the extracted wires of the layouts of commit fcc32bf (``make
 clock-report``, mean of early and late arrival, with the range in
 parentheses, in ps). The ECO stage adds no clock buffer, so these are the
 final trees.
@@ -105,9 +108,9 @@ final trees.
 ========  ==============  ==============  ==============  ===============
 Corner    core_clk        cfg_clk         dma_clk         core_clk macros
 ========  ==============  ==============  ==============  ===============
-SS        304 (274-329)   322 (320-325)   213 (207-218)   296 (276-308)
-TT        238 (212-260)   233 (232-236)   172 (166-178)   236 (219-248)
-FF        204 (179-225)   184 (182-186)   151 (145-157)   204 (189-219)
+SS        311 (282-333)   321 (319-322)   221 (209-227)   304 (283-321)
+TT        243 (220-265)   232 (230-233)   178 (165-185)   240 (221-253)
+FF        207 (184-230)   182 (180-184)   155 (141-162)   207 (189-218)
 ========  ==============  ==============  ==============  ===============
 
 ``short``:
@@ -115,19 +118,19 @@ FF        204 (179-225)   184 (182-186)   151 (145-157)   204 (189-219)
 ========  ==============  ==============  ==============  ===============
 Corner    core_clk        cfg_clk         dma_clk         core_clk macros
 ========  ==============  ==============  ==============  ===============
-SS        304 (275-334)   315 (312-315)   209 (206-212)   305 (291-317)
-TT        238 (207-264)   227 (224-227)   166 (164-169)   240 (224-254)
-FF        203 (171-228)   177 (175-178)   144 (142-147)   205 (188-219)
+SS        307 (280-339)   313 (312-314)   211 (209-213)   301 (281-317)
+TT        240 (217-267)   225 (224-226)   169 (167-171)   237 (220-252)
+FF        205 (184-230)   176 (175-177)   147 (145-149)   204 (188-218)
 ========  ==============  ==============  ==============  ===============
 
 The top must balance its clock tree to the latencies of the revision that it
-places, since the two differ by up to 1 ps for core_clk and 7 ps for cfg_clk
-and dma_clk:
+places, since the two differ by up to 4 ps for core_clk, 7 ps for cfg_clk
+and 10 ps for dma_clk:
 the mean register latency of each clock is the point from which the block's
 port budgets count. Inside the block, cfg_clk is delayed to core_clk's
 latency by a chain of buffers at its pin. At the registers that trade data
-between the two, cfg_clk arrives 23 to 34 ps after core_clk at SS, up to 5 ps
-either way at TT and 13 to 21 ps before it at FF, on average over the register
+between the two, cfg_clk arrives 21 to 24 ps after core_clk at SS, up to 5 ps
+either way at TT and 17 to 21 ps before it at FF, on average over the register
 pairs of each direction in both revisions.
 
 Port budgets

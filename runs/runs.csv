@@ -51,3 +51,9 @@ signoff_throughput_short,d7e010d,signoff,5.1,,4.2,0,0,,
 synth_below_four,dc40eef,synthesis,,,,,,,
 rtl_checks_below_four_base,dc40eef,signoff-function-logic-partial,,,,,,,
 rtl_checks_below_four_short,dc40eef,signoff-function-logic-partial,,,,,,,
+synth_two_lengths,fcc32bf,synthesis,-358.2,-464689,,,,49709,134682
+two_lengths_base,fcc32bf,placement,0.1,0,6.9,,,56484,
+two_lengths_short,fcc32bf,placement,16.6,0,6.4,,,56210,
+two_lengths_base,fcc32bf,eco,13.7,0,9.1,0,0,58542,
+two_lengths_short,fcc32bf,eco,10.8,0,9.1,0,0,58871,
+signoff_two_lengths_base_killed,fcc32bf,signoff-killed,,,,,,,

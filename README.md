@@ -26,13 +26,15 @@ same limits and die, every earlier pin in its place. The figures below come
 from the RTL of commit fcc32bf, the rate bench of commit 6e5061c, and the
 layouts that commit fcc32bf builds (`make gds`, base at `THREADS=8`, short
 at 6, both from an empty build folder), whose ECO stage pads hold to 9 ps.
-The project's own checks ran on both layouts. The whole sign-off of the base
-layout was started on the checkout of commit fcc32bf and had passed 15
-checks, size open on its row, when this page was written (run record
-"Sign-off of the base revision with two-length records"). The short layout
-has had the project's checks and the command's timing checks alone; its
-last whole sign-off was of the layout of commit d7e010d, an earlier netlist
-(run record "Sign-off of the short revision after the throughput repairs").
+The project's own checks ran on both layouts. A first whole sign-off of the
+base layout passed 13 checks, with size open on its row, and was then
+stopped by the machine's out-of-memory killer while other jobs ran beside
+it. A second run, alone but for CI, started at 05:44 and had not ended when
+this page was written (run record "Sign-off of the base revision with
+two-length records"). The short layout has had the project's checks alone;
+its last whole sign-off was of the layout of commit d7e010d, an earlier
+netlist (run record "Sign-off of the short revision after the throughput
+repairs").
 Timing is in `func` with 5% OCV. Setup, hold, IR drop and power figures are
 estimates, because the SRAM macros are timed from their typical view
 (0.7 V, 25 C) with a 10% derate in place of 5% at every corner, and drop and
@@ -41,7 +43,7 @@ state.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | running; lock, structure, design, bench, coverage, placement, equiv, gatesim, crossings, mutants, rtl and lvs passed, size open on its row | not run on this layout | `make signoff`, fcc32bf |
+| Sign-off verdict | SIGNOFF PASS | no verdict yet: the first run passed 13 checks before it was killed, size open on its row; the second is running | not run on this layout | `make signoff` and the command alone, fcc32bf |
 | Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.3 | 941.3 | sign-off bench, fcc32bf |
 | Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 47 of 47 cases and 112 of 112 pairs of record lengths, none listed; every log burst matches its records | same RTL | `make bench-rates`, `make bench-rates-pairs`, fcc32bf |
 | Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, fcc32bf |
@@ -267,8 +269,9 @@ points, and then compares the pins of the two. Each of the project's own
 checks is also run on a bad input from `tests/cases/` and must fail, and
 the rate bench must fail on a log beat changed in its model. CI passed on
 commit 5509624 from a clean checkout with an empty build folder in 41
-minutes (2,461 s), and `make ci` of commit 6393ea4 passed the same way, with
-an empty home folder, in 46 minutes (2,733 s).
+minutes (2,461 s), and `make ci` of commit 7053433 passed the same way, with
+an empty home folder, in 84 minutes (5,021 s) while a whole sign-off ran
+beside it (46 minutes for commit 6393ea4 alone).
 
 `make signoff VARIANT=base` (or `short`) is the sign-off and release run: it
 rebuilds the revision to GDS with its ECO stage (for `short`, first the base
