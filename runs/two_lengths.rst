@@ -88,9 +88,15 @@ Every testbench run passed in Verilator with seed 1 at four partitions
 (workload 941.3, lookup latency 3). The mutation, coverage and equivalence
 checks ran in the sign-off command.
 
+A scratch copy of the rate bench, not kept in the tree, also compared every
+beat of every home burst with the next beat of its partition's records, in
+the order of the home AWs, over the sweep of all pairs at one to four
+partitions: 1,510,585 beats, none wrong. With one expected beat changed
+(``+home_fault=3000``) it reported that beat as wrong at each partition
+count.
+
 Not checked: no build below four partitions was synthesized or timed, and
-below four partitions the spare turns and the CRC engine's new steering were
-run only in the rate bench, which checks rates, log bursts and completions
-but not the home writes. A CRC engine steered to the wrong partition would
-fail its records' checks and discard them, which would lower the installed
-rate, and no case fell short.
+below four partitions the testbench's other runs (error responses, resets,
+lookups) were not run. The sign-off coverage check leaves the branch of the
+spare-turn function that only a partition alone on its check engine takes
+(``lce_apply``, below four partitions) uncovered at four partitions.

@@ -145,7 +145,9 @@ Open:
 - The testbench runs at four partitions only; below four, the rate bench
   checks rates, completions and log contents for its shapes, but not the
   home writes, error responses or resets. The spare apply turns and the
-  check engines' steering below four partitions have run only there. A scratch copy of the testbench
+  check engines' steering below four partitions have run only there and in
+  a scratch copy of it that also compared every home beat with its record
+  (run record "Records of two lengths"). A scratch copy of the testbench
   built at two and three partitions failed a few seeds of `axi` on every RTL
   tried, with log W more than its eight beats ahead of AW while AW was slow,
   and before the staging change a few of `csr_passthru`, with STATUS.OPEN
