@@ -463,7 +463,9 @@ cycle to the scoreboard through one release register, taking the partitions
 in turn, and the release reaches the queue three cycles later at the
 earliest. The register and the eight-entry queue are shared by both banks.
 The oldest queued release of each bank may read its set, one release a
-cycle, so once queued a release never waits behind one of the other bank.
+cycle. When the oldest releases of both banks can read in one cycle, the one
+queued first reads, so once queued a release never waits behind a later
+release of the other bank.
 With a lookup of its bank in every cycle, a release reads its set only in
 the cycle after a stall. A release that has waited the limit also stalls
 lookups in the cycle of its own read, which gives the next release of the

@@ -594,6 +594,9 @@
         for (int ahead = 0; ahead < 4; ahead++)
             release_behind_insert(ahead);
 
+        // A release of bank 0 before a release of bank 1 in every cycle
+        release_before_other_bank();
+
         // Aliases block
         note("alias of a held key");
         probe_records = 1'b1;
@@ -737,6 +740,121 @@
         settle("release behind an insert");
         csr_expect(REG_OVERFLOW_COUNT, 32'h0);
         csr_expect(REG_STATUS, 32'h0, 32'h2);
+        lookup_probe({rnd(RNG_TEST), rnd(RNG_TEST)}, 4);
+    endtask
+
+    // A key of bank 0 and 56 keys of distinct sets of bank 1, spread over the four
+    // partitions, have their installs held back. With a lookup of the bank-0 key in
+    // every cycle, its install is answered first and the 56 others in the 56 cycles
+    // after it. Its release is the only one in the register and the queue when it is
+    // queued, three cycles after its cause, and the lookups hold it there until it has
+    // waited the limit of 16 cycles. From then on every other cycle has no lookup and
+    // offers bank 0 to it, while a release of bank 1 queued after it can read in the
+    // same cycle. By the specification ("Scoreboard"), when the oldest releases of
+    // both banks can read in one cycle the one queued first reads, so the key's release
+    // reads in the first cycle without a lookup. Its lookups answer clear from 22
+    // cycles after the cause on seeds 1 to 8. A scoreboard that let the later releases
+    // of bank 1 go first would hold the key blocked until the 56 had read, 62 cycles
+    // after the cause on the same seeds. The case demands clear answers from 40 cycles
+    // after the cause.
+    localparam int OTHER_BANK_RELEASES = 56;
+    localparam int OTHER_BANK_CLEAR_CYCLES = 40;
+
+    task automatic release_before_other_bank();
+        int index;
+        int t;
+        int i;
+        int gens [OTHER_BANK_RELEASES + 1];
+        int held [OTHER_BANK_RELEASES + 1];
+        int waited;
+        bit written;
+        longint answer;
+        longint install;
+        longint clear_from;
+        logic [63:0] key;
+        logic [63:0] other;
+
+        note($sformatf("a release of bank 0 held by lookups of its key, then a release of bank 1 in each of the %0d cycles after it",
+            OTHER_BANK_RELEASES));
+        index = urange(RNG_TEST, 0, 255);
+        key = steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'd0, index);
+        b_latency_min[1] = 3000;
+        b_latency_max[1] = 3000;
+
+        gens[0] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1, key);
+        for (int k = 1; k <= OTHER_BANK_RELEASES; k++) begin
+            other = steer_key({rnd(RNG_TEST), rnd(RNG_TEST)}, 2'(k % 4), 256 + (index + k) % 256);
+            gens[k] = queue_txn(SHAPE_SINGLE, CORRUPT_NONE, 0, 1, 1, 1, -1, 1'b1, other);
+        end
+        foreach (gens[k]) begin
+            wait_model(gens[k], t);
+            held[k] = txns[txn_index(t)].rec_base;
+        end
+
+        // Wait for every home write
+        waited = 0;
+        do begin
+            cycles(1);
+            waited++;
+            written = 1'b1;
+            foreach (held[k]) begin
+                i = rec_index(held[k]);
+                if (recs[i].home_parts == 0 || recs[i].home_next < recs[i].home_parts)
+                    written = 1'b0;
+            end
+        end while (!written && waited < 2000);
+        if (!written) begin
+            fail("home writes of the held records never arrived");
+            return;
+        end
+
+        // Look up the key in every cycle, then answer its install and the others one a cycle
+        probe_add(key, cycle + 1, NEVER, -1, 0);
+        cycles(8);
+        answer = cycle + 4;
+        foreach (held[k])
+            home_answer_at(held[k], answer + k);
+
+        // Clear from the cause + 40, sooner than the bench's general rule of 64 cycles, set
+        // in the edge at which the model takes the key's install
+        i = rec_index(held[0]);
+        waited = 0;
+        while (!recs[i].installed && waited < 100) begin
+            cycles(1);
+            waited++;
+        end
+        if (!recs[i].installed || recs[i].hold_release != answer + 1) begin
+            fail($sformatf("the bank-0 key's install answered at edge %0d, not at %0d",
+                recs[i].installed ? recs[i].hold_release : -1, answer + 1));
+            return;
+        end
+        install = recs[i].hold_release;
+        clear_from = install + OTHER_BANK_CLEAR_CYCLES;
+        if (recs[i].hold_clear > clear_from)
+            recs[i].hold_clear = clear_from;
+        note($sformatf("bank-0 key %h installed at edge %0d, must answer clear from edge %0d", key, install, clear_from));
+
+        waited = 0;
+        while (!recs[rec_index(held[OTHER_BANK_RELEASES])].installed && waited < 200) begin
+            cycles(1);
+            waited++;
+        end
+        foreach (held[k])
+            if (!recs[rec_index(held[k])].installed || recs[rec_index(held[k])].hold_release != answer + k + 1) begin
+                fail($sformatf("install %0d of the %0d answered at edge %0d, not at %0d", k, OTHER_BANK_RELEASES + 1,
+                    recs[rec_index(held[k])].installed ? recs[rec_index(held[k])].hold_release : -1, answer + k + 1));
+                return;
+            end
+        note($sformatf("installs of bank 1 answered at edges %0d to %0d", install + 1, install + OTHER_BANK_RELEASES));
+        foreach (probe_key[k])
+            if (probe_key[k] == key && probe_rec[k] < 0 && probe_to[k] == NEVER)
+                probe_to[k] = install + OTHER_BANK_RELEASES + 16;
+        while (cycle < install + OTHER_BANK_RELEASES + 20)
+            cycles(1);
+
+        b_latency_min[1] = 2;
+        b_latency_max[1] = 20;
+        settle("release before the other bank's");
         lookup_probe({rnd(RNG_TEST), rnd(RNG_TEST)}, 4);
     endtask
 
