@@ -24,17 +24,10 @@ lock,design,bench,mutants,coverage -j 3``) the check caught 28 of 30 and all
 ==========  ===========================================================  ==============================
 Survivor    Change                                                       Outcome
 ==========  ===========================================================  ==============================
-25          ``rtl/lce_scoreboard.v``: ``bank_one_older`` inverted, so    no port rule tells the two
-            when both banks' releases can read, the younger goes first   orders apart, stays
+25          ``rtl/lce_scoreboard.v``: ``bank_one_older`` inverted, so    killed by a new case in the
+            when both banks' releases can read, the younger goes first   lookups run (section
+                                                                         "Survivor 25")
 ==========  ===========================================================  ==============================
-
-The scoreboard reads one release a cycle, the older when both banks could
-read. The mutant reads the younger first, which delays the older release by
-a cycle or more. At the ports this moves only when its key first answers
-clear, and the specification lets a released key answer either way until
-64 cycles after its install response, or 352 with a backlog, so no test of
-the stated rules can fail on it. It was not proved equivalent, and it stays
-listed.
 
 Survivor 23
 -----------
@@ -121,3 +114,43 @@ cycles", as it does for copies that break slot 37 or 63.
 With both cases in, the check caught 28 of 30 and all 20 control mutants,
 with survivors 18 and 25 as argued above; coverage was 99.87% of lines and
 99.86% of branches.
+
+Survivor 25
+-----------
+
+The scoreboard reads one release a cycle, the one queued first when the
+oldest releases of both banks can read (specification, "Scoreboard"). The
+mutant reads the younger first. At the ports this moves only the edge from
+which a released key answers clear, and the bench's general rule lets a
+released key answer either way until 64 cycles after its install response,
+so no earlier case failed on it. With a release of the other bank queued in
+every cycle after the key's, the mutant holds the key's release until that
+stream ends.
+
+The lookups run now builds that case. It holds the installs of one key of
+bank 0 and of 56 keys of distinct sets of bank 1, spread over the four
+partitions, looks up the bank-0 key in every cycle, answers its install
+first and the 56 others in the 56 cycles after it, and demands that the key
+answer clear from 40 cycles after its install response. The lookups hold
+the key's release until it has waited the limit of 16 cycles, after which
+every other cycle has no lookup and offers bank 0 to it while a release of
+bank 1 queued after it can read too.
+
+==============================================  ==========================  ==========================
+Run                                             RTL of commit fcc32bf       Mutant
+==============================================  ==========================  ==========================
+Lookups run, seeds 1 to 8, Verilator            pass; first clear answer    fail; first clear answer
+                                                22 cycles after the cause   62 cycles after the cause
+Lookups run, seed 1, four states                pass                        fail, 11 errors
+==============================================  ==========================  ==========================
+
+The mutant in the table negates the condition of line 213 of
+``rtl/lce_scoreboard.v``, which sets ``bank_one_older``, and ran with the
+bench of commit a539171.
+With the case in, the sign-off command's checks ``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants`` passed on commit a539171 (``signoff
+run --only lock,design,bench,mutants,coverage -j 6``). The mutation check
+caught 29 of 30 mutants and all 20 in control logic; its mutant 25, which
+inverts ``bank_one_older`` where ``release_bank`` uses it, was caught by the
+lookups run. Survivor 18 is survivor 19 above and stays. Coverage was
+99.74% of lines (1,522 of 1,526) and 99.71% of branches (698 of 700).

@@ -23,7 +23,8 @@ The RTL was repaired after release 1.0 (run records "RTL repairs after
 release 1.0", "Throughput repairs", "Throughput below four partitions" and
 "Records of two lengths"), and both revisions were laid out again under the
 same limits and die, every earlier pin in its place. The figures below come
-from the RTL of commit fcc32bf, the rate bench of commit 6e5061c, and the
+from the RTL of commit fcc32bf, the rate bench of commit 6e5061c, the
+testbench of commit a539171 (bench, coverage and mutant rows), and the
 layouts that commit fcc32bf builds (`make gds`, base at `THREADS=8`, short
 at 6, both from an empty build folder), whose ECO stage pads hold to 9 ps.
 The project's own checks ran on both layouts. A first whole sign-off of the
@@ -46,10 +47,10 @@ state.
 | Sign-off verdict | SIGNOFF PASS | no verdict yet: the first run passed 13 checks before it was killed, size open on its row; the second is running | not run on this layout | `make signoff` and the command alone, fcc32bf |
 | Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.3 | 941.3 | sign-off bench, fcc32bf |
 | Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 47 of 47 cases and 112 of 112 pairs of record lengths, none listed; every log burst matches its records | same RTL | `make bench-rates`, `make bench-rates-pairs`, fcc32bf |
-| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, fcc32bf |
-| Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, fcc32bf |
-| Coverage | 90% of lines and branches | 99.74% of lines, 99.71% of branches | same RTL | sign-off coverage, fcc32bf |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20; 2 survivors listed | same RTL | sign-off mutants, fcc32bf, run record "Mutation survivors" |
+| Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, a539171 |
+| Bench runs | all pass, in both simulators | 12 of 12 runs (17 items), four-state runs too | same RTL | sign-off bench, `make bench-four-state`, a539171 |
+| Coverage | 90% of lines and branches | 99.74% of lines, 99.71% of branches | same RTL | sign-off coverage, a539171 |
+| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20; 1 survivor listed | same RTL | sign-off mutants, a539171, run record "Mutation survivors" |
 | Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 134,155 (134,682 in all): missed by 8,155 | same netlist | sign-off size, fcc32bf |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
 | Placed utilization | 53% base, 58% short, within 1 point | 53.9% | 58.5% | `make check-floorplan`, fcc32bf |
@@ -168,11 +169,15 @@ Open:
   would show only if its reading left the band from 99% to 100.5% of the
   bound. The ingest ("taken") figures of some cases are not yet in steady
   state in the window, and no bar applies to them.
-- Two mutants survive (run record "Mutation survivors"): one equivalent under
-  legal stimulus, and one that only reorders two releases within the time
-  where the specification allows either answer. The lookups run's case that
-  kills a third rests on cycle timing and on in-flight entries being taken
-  lowest first, which no document states.
+- One mutant survives (run record "Mutation survivors"), equivalent under
+  legal stimulus. Two cases of the lookups run that kill others rest on
+  cycle timing. One also rests on in-flight entries being taken lowest
+  first, which no document states. The other demands that a released key of
+  one bank answer clear 40 cycles after its install response while releases
+  of the other bank follow it, sooner than the specification's port rule of
+  64 cycles, a bound that it takes from the release order and the wait
+  limit in the specification's Scoreboard section; the RTL answers clear
+  after 22 cycles there.
 - Sign-off reads hold at FF up to 7.7 ps worse than the ECO stage's own
   extraction (run record "Hold correlation of the ECO", on the base layout
   of commit 7af4bac, where one end missed by 0.9 ps). The ECO now pads every
@@ -210,7 +215,9 @@ Open:
 - The bench's lookup model demands a clear answer 64 cycles after a release
   whenever at most eight releases of the key's bank came in the 351 cycles
   before it, which is stricter than the specification's rule (eight of
-  either bank, up to 63 cycles after it). Every run passes with it.
+  either bank, up to 63 cycles after it). Every run passes with it. One
+  case of the lookups run demands clear answers 40 cycles after a release
+  (run record "Mutation survivors", section "Survivor 25").
 
 ## Release 1.0
 
