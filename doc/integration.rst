@@ -16,11 +16,10 @@ hold inside the block, the drop and the power below come from the whole
 sign-offs of the layouts of commit d7e010d (run records "Sign-off of the
 base revision after the throughput repairs" and "Sign-off of the short
 revision after the throughput repairs"), built from the netlist before
-commit fcc32bf. The whole sign-off of the base layout of commit fcc32bf had
-not ended when this page was written, and the short layout of commit
-fcc32bf has had none. Setup,
-hold, power and IR drop
-figures are estimates, because the SRAM macros are timed from their typical
+commit fcc32bf. Neither layout of commit fcc32bf has a whole sign-off on
+record: the base's first run was stopped by the out-of-memory killer and
+its second left no recorded verdict, and the short's was not run. Setup,
+hold, power and IR drop figures are estimates, because the SRAM macros are timed from their typical
 view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner, and power
 and drop rest on the SRAM models and the macro powers that the kit's models
 state.

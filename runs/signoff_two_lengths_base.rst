@@ -48,3 +48,8 @@ Second run
 ``signoff run signoff/lce.toml -D variant=base -j 6 --out
 build/signoff/lce-base --record``, the command line of ``make signoff``,
 started at 05:44 on the same layout.
+
+It left no recorded verdict. The session that ran it ended before its
+verdict was read, and the build folder that held its log was not kept, so
+the run counts as failed. The base layout of commit fcc32bf has no whole
+sign-off on record.

@@ -30,9 +30,10 @@ at 6, both from an empty build folder), whose ECO stage pads hold to 9 ps.
 The project's own checks ran on both layouts. A first whole sign-off of the
 base layout passed 13 checks, with size open on its row, and was then
 stopped by the machine's out-of-memory killer while other jobs ran beside
-it. A second run, alone but for CI, started at 05:44 and had not ended when
-this page was written (run record "Sign-off of the base revision with
-two-length records"). The short layout has had the project's checks alone;
+it. A second run, alone but for CI, started at 05:44 and left no recorded
+verdict: the session that ran it ended before its verdict was read, and
+its log was not kept, so it counts as failed (run record "Sign-off of the
+base revision with two-length records"). The short layout has had the project's checks alone;
 its last whole sign-off was of the layout of commit d7e010d, an earlier
 netlist (run record "Sign-off of the short revision after the throughput
 repairs").
@@ -44,7 +45,7 @@ state.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | no verdict yet: the first run passed 13 checks before it was killed, size open on its row; the second is running | not run on this layout | `make signoff` and the command alone, fcc32bf |
+| Sign-off verdict | SIGNOFF PASS | no verdict: the first run passed 13 checks before it was killed, size open on its row; the second left no recorded verdict | not run on this layout | `make signoff` and the command alone, fcc32bf |
 | Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.3 | 941.3 | sign-off bench, fcc32bf |
 | Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 47 of 47 cases and 112 of 112 pairs of record lengths, none listed; every log burst matches its records | same RTL | `make bench-rates`, `make bench-rates-pairs`, fcc32bf |
 | Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, a539171 |
@@ -54,8 +55,8 @@ state.
 | Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 134,155 (134,682 in all): missed by 8,155 | same netlist | sign-off size, fcc32bf |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
 | Placed utilization | 53% base, 58% short, within 1 point | 53.9% | 58.5% | `make check-floorplan`, fcc32bf |
-| Setup, SS, estimate | met | flow +13.7 ps after the ECO; sign-off running | flow +10.8 ps after the ECO | ECO stage, fcc32bf |
-| Hold, estimate | met | flow +9.1 ps after the ECO; sign-off running | flow +9.1 ps after the ECO | ECO stage, fcc32bf |
+| Setup, SS, estimate | met | flow +13.7 ps after the ECO; no sign-off figure recorded | flow +10.8 ps after the ECO | ECO stage, fcc32bf |
+| Hold, estimate | met | flow +9.1 ps after the ECO; no sign-off figure recorded | flow +9.1 ps after the ECO | ECO stage, fcc32bf |
 | Hold cells | a few thousand | 19,190 (10.7% of 178,703 cells) | 23,400 (12.7% of 184,025) | `make hold-cells`, fcc32bf |
 | core_clk insertion, SS | about 300 ps | 311 ps mean, 51 ps spread at the registers | 307 ps mean, 59 ps spread at the registers | `make clock-report`, fcc32bf |
 | Global-route overflow | none | 0 | 0 | global-route stage, fcc32bf |
@@ -64,7 +65,7 @@ state.
 | Pins of the two revisions | west, east, south equal; north x equal | 3,272 pins agree | the same comparison | `make compare-pins`, fcc32bf |
 | Scan chains | at most 500 flops, one domain each | 110 chains, 53,838 flops, every chain shifts | 110 chains, 53,838 flops | `make check-floorplan`, `make scan-sim`, fcc32bf |
 | Equivalence to the RTL | proved | synthesized and routed netlists | routed netlist | `make equiv`, `make equiv-routed`, fcc32bf |
-| DRC, power, grid, macros, electrical, IR drop, constraint audit, clocks, routing, goals | sign-off checks pass | running | not run on this layout | `make signoff`, fcc32bf |
+| DRC, power, grid, macros, electrical, IR drop, constraint audit, clocks, routing, goals | sign-off checks pass | DRC passed in the first run; the others have no recorded result | not run on this layout | `make signoff`, fcc32bf |
 
 ## What is closed and what is open
 
