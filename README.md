@@ -281,7 +281,8 @@ the rate bench must fail on a log beat changed in its model. CI passed on
 commit 5509624 from a clean checkout with an empty build folder in 41
 minutes (2,461 s), and `make ci` of commit 7053433 passed the same way, with
 an empty home folder, in 84 minutes (5,021 s) while a whole sign-off ran
-beside it (46 minutes for commit 6393ea4 alone).
+beside it (46 minutes for commit 6393ea4 alone). `.ci/run` of commit
+83b999e passed the same way, alone, in 43 minutes (2,587 s).
 
 `make signoff VARIANT=base` (or `short`) is the sign-off and release run: it
 rebuilds the revision to GDS with its ECO stage (for `short`, first the base
