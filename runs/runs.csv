@@ -57,3 +57,4 @@ two_lengths_short,fcc32bf,placement,16.6,0,6.4,,,56210,
 two_lengths_base,fcc32bf,eco,13.7,0,9.1,0,0,58542,
 two_lengths_short,fcc32bf,eco,10.8,0,9.1,0,0,58871,
 signoff_two_lengths_base_killed,fcc32bf,signoff-killed,,,,,,,
+signoff_two_lengths_short_slack_ir,fcc32bf,signoff-slack-ir-partial,25.5,,4.3,,,,
