@@ -11,14 +11,16 @@ records "RTL repairs after release 1.0", "Throughput repairs" and "Records
 of two lengths"), and whose ECO stage pads hold to 9 ps (run record "Hold
 correlation of the ECO"). They keep the die, power grid, port budgets and
 every earlier pin, and add the pins of two scan chains. Utilization, cell
-counts and clock latencies come from these layouts. The port margins, the
-hold inside the block, the drop and the power below come from the whole
-sign-offs of the layouts of commit d7e010d (run records "Sign-off of the
-base revision after the throughput repairs" and "Sign-off of the short
-revision after the throughput repairs"), built from the netlist before
-commit fcc32bf. Neither layout of commit fcc32bf has a whole sign-off on
-record: the base's first run was stopped by the out-of-memory killer and
-its second left no recorded verdict, and the short's was not run. Setup,
+counts and clock latencies come from these layouts. The base's port
+margins, hold inside the block, drop and power below come from the whole
+sign-off of its layout, which gave SIGNOFF OPEN with only the size row open
+(run record "Sign-off of the base revision with two-length records"). The
+short layout has had only the sign-off command's slack and drop checks
+(run record "Sign-off of the short revision with two-length records"),
+which give its margins and drop; its power comes from the whole sign-off
+of its layout of commit d7e010d, built from the netlist before commit
+fcc32bf (run record "Sign-off of the short revision after the throughput
+repairs"). Setup,
 hold, power and IR drop figures are estimates, because the SRAM macros are timed from their typical
 view (0.7 V, 25 C) with a 10% derate in place of 5% at every corner, and power
 and drop rest on the SRAM models and the macro powers that the kit's models
@@ -149,28 +151,28 @@ Ports                  Clock      Input arrives by      Output is valid within
 ``csr_*``              cfg_clk    850 ps                850 ps
 =====================  =========  ====================  ======================
 
-The sign-off runs met these budgets at SS, TT and FF in both modes, with
-these worst margins, on the layouts of commit d7e010d, in the whole
-sign-off of each.
+The sign-off command's slack check met these budgets at SS, TT and FF in
+both modes on the layouts of commit fcc32bf, with these worst margins (base
+in its whole sign-off, short in the slack check alone).
 
-=================================  ===============================  ==========================
-Worst port margin, estimate        ``base``                         ``short``
-=================================  ===============================  ==========================
-Input setup at SS                  +16.3 ps (``ing_tdata[140]``)    +5.1 ps (``ing_tdata[243]``)
-Output setup at SS                 +82.1 ps                         +95.1 ps
-Output hold at FF                  +54.5 ps                         +56.9 ps
-=================================  ===============================  ==========================
+=================================  ===============================  ==============================
+Worst margin, estimate             ``base``                         ``short``
+=================================  ===============================  ==============================
+Setup at SS, any path              +10.7 ps (``log_awready`` in)    +25.5 ps (inside the block)
+Output setup at SS                 +97.5 ps (``home_awaddr[42]``)   +99.4 ps (``home_awaddr[11]``)
+Output hold at FF                  +51.3 ps (``log_wdata[64]``)     +52.3 ps (``log_wdata[187]``)
+=================================  ===============================  ==============================
 
 In shift every port has 2 ns either way at 10 ns. The scan inputs carry the
 layout's port hold margin since commit 951ab08, after the layout of commit
 398d124 missed hold there by an estimated 5.1 ps at most.
 
 Hold inside the block is met at FF with little to spare. On the base
-layout of commit d7e010d the whole sign-off reads +3.9 ps (a scan hop in a
-staging buffer) in both modes, after that layout of commit 7af4bac had
-missed by 0.9 ps on one endpoint; the ECO stage now pads every end to 9 ps
-of its own extraction. The short revision's layout of commit d7e010d reads
-+4.2 ps (a scan hop into an apply buffer) in its whole sign-off. A
+layout the whole sign-off reads +3.7 ps (a scan hop between two staging
+registers) in both modes, and the short layout's slack check reads +4.3 ps
+(a staging register into an SRAM's write data), after the layout of commit
+7af4bac had missed by 0.9 ps on one endpoint; the ECO stage now pads every
+end to 9 ps of its own extraction. A
 top that times the block flat, from its routed netlist and SPEF, reads these paths with its own
 tools and settings and may find them a few ps worse than the block's
 sign-off does; no such flat run has been made here. The per-corner Liberty
@@ -260,16 +262,17 @@ straps as its feed points: a VDD and VSS pair every 20 um, VDD 5 um and VSS
 (989 feed points in ``base``, 902 in ``short``). The top must place its M8
 straps at that pitch over the block, and the drop inside the block adds to the
 top's own. The transaction table, which has few supply pins, gets its own
-M5 straps every 0.9 um. Sign-off read these figures, the drop against its
-3% limit with the workload's power at TT, in the whole sign-off of each
-revision's layout of commit d7e010d.
+M5 straps every 0.9 um. Sign-off read the drop against its 3% limit with
+the workload's power at TT on the layouts of commit fcc32bf (base in its
+whole sign-off, short in the drop check alone), and the power in the base's
+whole sign-off and in the short's of its layout of commit d7e010d.
 
-==============================  ==============  ==============
+==============================  ==============  ====================
 Estimate                        ``base``        ``short``
-==============================  ==============  ==============
-Static drop, VDD / VSS          2.61% / 2.75%   2.02% / 2.44%
-Power, workload at TT           298.3 mW        300.1 mW
-==============================  ==============  ==============
+==============================  ==============  ====================
+Static drop, VDD / VSS          2.62% / 2.75%   2.02% / 2.44%
+Power, workload at TT           301.0 mW        300.1 mW (d7e010d)
+==============================  ==============  ====================
 
 Views and rebuild
 -----------------

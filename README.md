@@ -27,16 +27,16 @@ from the RTL of commit fcc32bf, the rate bench of commit 6e5061c, the
 testbench of commit a539171 (bench, coverage and mutant rows), and the
 layouts that commit fcc32bf builds (`make gds`, base at `THREADS=8`, short
 at 6, both from an empty build folder), whose ECO stage pads hold to 9 ps.
-The project's own checks ran on both layouts. A first whole sign-off of the
-base layout passed 13 checks, with size open on its row, and was then
-stopped by the machine's out-of-memory killer while other jobs ran beside
-it. A second run, alone but for CI, started at 05:44 and left no recorded
-verdict: the session that ran it ended before its verdict was read, and
-its log was not kept, so it counts as failed (run record "Sign-off of the
-base revision with two-length records"). The short layout has had the project's checks alone;
-its last whole sign-off was of the layout of commit d7e010d, an earlier
-netlist (run record "Sign-off of the short revision after the throughput
-repairs").
+The project's own checks ran on both layouts. The base layout's whole
+sign-off, `make signoff VARIANT=base THREADS=8 SIGNOFF_JOBS=6` on a clean
+checkout of commit 19fa66b with an empty build folder, gave SIGNOFF OPEN with
+only the size row open; two earlier runs on the same layout gave no verdict
+(run record "Sign-off of the base revision with two-length records"). The
+short layout has had the sign-off command's slack and drop checks alone,
+which passed (run record "Sign-off of the short revision with two-length
+records"), but no whole sign-off; its last was of the layout of commit
+d7e010d, an earlier netlist (run record "Sign-off of the short revision
+after the throughput repairs").
 Timing is in `func` with 5% OCV. Setup, hold, IR drop and power figures are
 estimates, because the SRAM macros are timed from their typical view
 (0.7 V, 25 C) with a 10% derate in place of 5% at every corner, and drop and
@@ -45,7 +45,7 @@ state.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | no verdict: the first run passed 13 checks before it was killed, size open on its row; the second left no recorded verdict | not run on this layout | `make signoff` and the command alone, fcc32bf |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, only size open on its row | no whole sign-off of this layout; slack and drop checks alone passed | `make signoff` at 19fa66b (netlist of fcc32bf); short: `signoff run --only slack,ir` |
 | Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.3 | 941.3 | sign-off bench, fcc32bf |
 | Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 47 of 47 cases and 112 of 112 pairs of record lengths, none listed; every log burst matches its records | same RTL | `make bench-rates`, `make bench-rates-pairs`, fcc32bf |
 | Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, a539171 |
@@ -55,8 +55,8 @@ state.
 | Cells after synthesis | at most 1.5 x 84,000 = 126,000, buffers and ties aside | 134,155 (134,682 in all): missed by 8,155 | same netlist | sign-off size, fcc32bf |
 | Die area | at most 110,000 um2 | 107,831 um2 (462.24 x 233.28 um) | 103,505 um2 (462.24 x 223.92 um) | specification, Floorplan |
 | Placed utilization | 53% base, 58% short, within 1 point | 53.9% | 58.5% | `make check-floorplan`, fcc32bf |
-| Setup, SS, estimate | met | flow +13.7 ps after the ECO; no sign-off figure recorded | flow +10.8 ps after the ECO | ECO stage, fcc32bf |
-| Hold, estimate | met | flow +9.1 ps after the ECO; no sign-off figure recorded | flow +9.1 ps after the ECO | ECO stage, fcc32bf |
+| Setup, SS, estimate | met | +10.7 ps (flow +13.7 ps after the ECO) | +25.5 ps in the slack check alone (flow +10.8 ps after the ECO) | sign-off slack, layouts of fcc32bf |
+| Hold, estimate | met | +3.7 ps at FF (flow +9.1 ps after the ECO) | +4.3 ps at FF in the slack check alone (flow +9.1 ps after the ECO) | sign-off slack, layouts of fcc32bf |
 | Hold cells | a few thousand | 19,190 (10.7% of 178,703 cells) | 23,400 (12.7% of 184,025) | `make hold-cells`, fcc32bf |
 | core_clk insertion, SS | about 300 ps | 311 ps mean, 51 ps spread at the registers | 307 ps mean, 59 ps spread at the registers | `make clock-report`, fcc32bf |
 | Global-route overflow | none | 0 | 0 | global-route stage, fcc32bf |
@@ -65,7 +65,7 @@ state.
 | Pins of the two revisions | west, east, south equal; north x equal | 3,272 pins agree | the same comparison | `make compare-pins`, fcc32bf |
 | Scan chains | at most 500 flops, one domain each | 110 chains, 53,838 flops, every chain shifts | 110 chains, 53,838 flops | `make check-floorplan`, `make scan-sim`, fcc32bf |
 | Equivalence to the RTL | proved | synthesized and routed netlists | routed netlist | `make equiv`, `make equiv-routed`, fcc32bf |
-| DRC, power, grid, macros, electrical, IR drop, constraint audit, clocks, routing, goals | sign-off checks pass | DRC passed in the first run; the others have no recorded result | not run on this layout | `make signoff`, fcc32bf |
+| DRC, power, grid, macros, electrical, IR drop, constraint audit, clocks, routing, goals | sign-off checks pass | all passed; IR drop 2.62% on VDD and 2.75% on VSS, 301.0 mW at TT | IR drop 2.02% and 2.44% in the drop check alone; the others not run on this layout | `make signoff` at 19fa66b; short: `signoff run --only slack,ir` |
 
 ## What is closed and what is open
 
@@ -119,12 +119,14 @@ Open:
 
 - `make signoff` exits 1 on both revisions because it passes only on
   SIGNOFF PASS, and the verdict is SIGNOFF OPEN on the size row.
-- In the short revision's whole sign-off, the command solved the static
-  drop on VSS twice with the same script: its first solution read 3.32%,
-  with no current entering at the feed points of three of the eleven rows
-  (y = 55, 135 and 215 um), and its second, which it judged, fed every row
-  and read 2.44%. Why it solved again was not looked into; a later run of
-  the check could meet the first reading.
+- In whole sign-offs the command has solved the static drop on VSS more
+  than once with the same feed points and judged the last solution. In the
+  short revision's of commit d7e010d, the first read 3.32%, with no current
+  entering at the feed points of the rows at y = 55, 135 and 215 um, and
+  the judged one 2.44%; in the base revision's of commit fcc32bf, one read
+  4.61%, with little current at the rows at y = 55 and 135 um, and the
+  judged one 2.75%. Why it solved again was not looked into; a later run of
+  the check could meet the higher reading, which is over the 3% limit.
 - The block has 110 scan chains, two more than before, because the repairs
   brought the core_clk flip-flops to 52,593 and a chain holds at most 500.
   The four new scan pins sit at the west end of the south edge's register
@@ -140,10 +142,11 @@ Open:
   each partition has eight more 512-bit buffer entries, and a partition
   alone on its check engine may read for the applier in two turns of three.
 - The short revision's layout of commit fcc32bf has had no whole sign-off,
-  since a whole sign-off takes about five hours and one runs at a time. Its
-  figures above come from the layout flow and the project's checks. Its
-  last whole sign-off, SIGNOFF OPEN on the size row alone, was of the
-  layout of commit d7e010d, built from the netlist before commit fcc32bf.
+  since a whole sign-off takes about five hours and one runs at a time;
+  only its slack and drop checks have run. Its other figures above come
+  from the layout flow and the project's checks. Its last whole sign-off,
+  SIGNOFF OPEN on the size row alone, was of the layout of commit d7e010d,
+  built from the netlist before commit fcc32bf.
 - The testbench runs at four partitions only; below four, the rate bench
   checks rates, completions and log contents for its shapes, but not the
   home writes, error responses or resets. The spare apply turns and the
@@ -182,7 +185,8 @@ Open:
 - Sign-off reads hold at FF up to 7.7 ps worse than the ECO stage's own
   extraction (run record "Hold correlation of the ECO", on the base layout
   of commit 7af4bac, where one end missed by 0.9 ps). The ECO now pads every
-  end to 9 ps, which brought the base to +3.9 ps in sign-off's timing and
+  end to 9 ps, which brought the base to +3.9 ps in sign-off's timing (+3.7
+  ps on the layout of commit fcc32bf, and the short's +4.3 ps) and
   added about 4,200 and 4,500 hold cells to the two revisions. The margin
   rests on the comparisons of two layouts: the base's of commit 7af4bac
   (largest gap 7.7 ps) and the short's of commit d7e010d (6.0 ps). A top that times the block flat may read these paths
@@ -191,7 +195,8 @@ Open:
 - The netlist has 134,682 cells, above the 110,000 that one ASAP7 level of
   the sign-off command fits on this machine. A whole sign-off runs at this
   size in about five hours (16,765 s and 18,287 s of checks for the two
-  revisions' layouts of commit d7e010d), most of it in timing runs and the constraint
+  revisions' layouts of commit d7e010d, 18,248 s for the base's of commit
+  fcc32bf, whose main process held about 24 GB), most of it in timing runs and the constraint
   audit, which the command takes one at a time.
 - The sign-off command's RTL check leaves 315 of 166,200 compare points to
   20,000 random cycles rather than a proof, in the whole sign-off of the
