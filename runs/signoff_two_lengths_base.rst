@@ -154,3 +154,15 @@ in all, row by row, against 14 to 153 mA at each of the other nine rows. The
 solution of 09:06 to 09:11 read 2.75%, and the check judged that one. Read
 from the command's solution files; why it solved VSS again was not looked
 into.
+
+Project checks: ``make signoff`` then ran the project's checks on the run's
+own build, from about 09:18 to 09:40. All passed, and each bad case failed
+as it must: the feed points (516 VDD and 473 VSS, matching the grid), the
+floorplan check (53.9% of 104,845 um2, 110 chains of at most 500 flops), the
+routing check (0 unrouted and 0 open of 182,346 signal nets, no router
+violation), the rate bench (47 of 47 rates) and its sweep of pairs (112 of
+112), the SLVT share (8.4%), the four-state bench runs (12 of 12), the scan
+shift of every chain, the hold cells (19,190, 10.7% of 178,703 cells) and
+the clock report (core_clk 311.2 ps mean at SS, 50.5 ps spread at the
+registers). The target exited 1 with ``signoff: base failed: sign-off``,
+since it passes only on SIGNOFF PASS.

@@ -30,7 +30,8 @@ at 6, both from an empty build folder), whose ECO stage pads hold to 9 ps.
 The project's own checks ran on both layouts. The base layout's whole
 sign-off, `make signoff VARIANT=base THREADS=8 SIGNOFF_JOBS=6` on a clean
 checkout of commit 19fa66b with an empty build folder, gave SIGNOFF OPEN with
-only the size row open; two earlier runs on the same layout gave no verdict
+only the size row open, and every project check that the target runs after
+it passed; two earlier runs on the same layout gave no verdict
 (run record "Sign-off of the base revision with two-length records"). The
 short layout has had the sign-off command's slack and drop checks alone,
 which passed (run record "Sign-off of the short revision with two-length
