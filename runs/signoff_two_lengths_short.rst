@@ -7,12 +7,77 @@ a clean checkout of commit 19fa66b with ``make gds VARIANT=short THREADS=8``
 layout that commit fcc32bf built at 6 threads: +10.8 ps of setup at SS and
 +9.1 ps of hold.
 
-This layout has had no whole sign-off. A whole sign-off takes about five
-hours and one runs at a time, and the base revision's whole sign-off of
-the same netlist ran in this session (run record "Sign-off of the base
-revision with two-length records"). A ``make signoff VARIANT=short`` started
-at 04:03 beside the base's was stopped after a minute, in its base layout's
-placement, to keep to one whole sign-off at a time.
+Whole sign-off
+--------------
+
+``make signoff VARIANT=short THREADS=8 SIGNOFF_JOBS=6`` ran on a clean
+checkout of commit e64990f, whose RTL, constraints and flow are those of
+commit 19fa66b, with an empty build folder and nothing else heavy on the
+machine; a swap file of 48 GB was added before it. It built the base layout
+first, since the pin comparison reads the base's routed pins (06:36 to
+06:53), then the short layout (06:54 to 07:13). Their flow figures after the
+ECO stage equal the earlier builds': base +13.7 ps of setup at SS and +9.1
+ps of hold, short +10.8 ps and +9.1 ps.
+
+The sign-off command then found no locked limits beside that checkout and
+gave the lock check N/A, where it must compare them. The run was stopped
+after three minutes of checks and gave no verdict. The checkout was moved,
+with its build folder, to where the locked limits lie beside it, and ``make
+signoff VARIANT=short THREADS=8 SIGNOFF_JOBS=6`` was started again at
+07:17. Every layout stage found the hash of its inputs unchanged and kept
+its output, so the command judged the layouts built above. Its lock check
+passed.
+
+By 11:50 the command had passed these checks and left size open on its
+row; the constraint audit of ``func`` had run since 09:50, and the audit of
+``shift``, the static drop and the routing check's last part had not
+ended. No verdict of this run is on record yet.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 102 s
+   PASS  structure    7 of 7 items passed, 155 s
+   PASS  design       14 of 14 items passed, 204 s
+   PASS  bench        17 of 17 items passed, 331 s
+   PASS  coverage     3 of 3 items passed, 392 s
+   PASS  equiv        6 of 6 items passed, 448 s
+   PASS  grid         7 of 7 items passed, 999 s
+   PASS  gatesim      24 of 24 items passed, 1262 s
+   PASS  mutants      2 of 2 items passed, 1412 s
+   PASS  rtl          7 of 7 items passed, 1982 s
+   PASS  crossings    3 of 3 items passed, 4618 s
+   PASS  placement    4 of 4 items passed, 5763 s
+   PASS  electrical   13 of 13 items passed, 8105 s
+   PASS  parasitics   3 of 3 items passed, 8111 s
+   PASS  corners      11 of 11 items passed, 8130 s
+   PASS  slack        36 of 36 items passed, 8130 s
+   PASS  power        5 of 5 items passed, 9036 s
+   PASS  drc          3 of 3 items passed, 9641 s
+
+The size row reads 134,155 logic cells against 126,000. The RTL check left
+315 of 166,200 compare points to 20,000 random cycles; mutant 18 survived,
+as in the base's run. The slack check's timing equals that of the slack
+and drop checks alone below: setup +25.5 ps at SS (``u_flush.lb_slot[0]``
+to ``u_barrier.cpl_queue[18][3]``), hold +4.3 ps at FF in both modes (a
+staging register to an SRAM write-data pin of lane 5), output setup +99.4
+ps (``home_awaddr[11]``).
+
+Project checks
+--------------
+
+The project checks that ``make signoff VARIANT=short`` runs after the
+command, each followed by its bad case, ran at 4 threads on a second
+checkout of commit e64990f whose build folder held a copy of this run's two
+layouts, from 11:12 to 11:44, while the command ran. All passed, and each
+bad case failed as it must: the feed points (451 VDD and 451 VSS, matching
+the grid), the floorplan check (110 chains of at most 500 flops), the
+routing check (0 unrouted and 0 open of 187,668 signal nets, no router
+violation), the rate bench (47 of 47 rates) and its sweep of pairs (4 of 4
+shards, 112 rates), the SLVT share (7.4%), the four-state bench runs (12 of
+12), the scan shift of every chain, the hold cells (23,400, 12.7% of
+184,025 cells), the clock report (core_clk 306.9 ps mean at SS, 59.5 ps
+spread at the registers) and the pin comparison (3,272 pins agree).
 
 Slack and drop alone
 --------------------
