@@ -15,9 +15,10 @@ counts and clock latencies come from these layouts. The base's port
 margins, hold inside the block, drop and power below come from the whole
 sign-off of its layout, which gave SIGNOFF OPEN with only the size row open
 (run record "Sign-off of the base revision with two-length records"). The
-short layout has had only the sign-off command's slack and drop checks
-(run record "Sign-off of the short revision with two-length records"),
-which give its margins and drop; its power comes from the whole sign-off
+short layout's whole sign-off was stopped for time before its verdict, and
+its margins and drop come from the sign-off command's slack and drop checks
+run alone (run record "Sign-off of the short revision with two-length
+records"); its power comes from the whole sign-off
 of its layout of commit d7e010d, built from the netlist before commit
 fcc32bf (run record "Sign-off of the short revision after the throughput
 repairs"). Setup,

@@ -60,3 +60,4 @@ signoff_two_lengths_base_killed,fcc32bf,signoff-killed,,,,,,,
 signoff_two_lengths_short_slack_ir,fcc32bf,signoff-slack-ir-partial,25.5,,4.3,,,,
 signoff_two_lengths_base_lost,fcc32bf,signoff-no-verdict,,,,,,,
 signoff_two_lengths_base,fcc32bf,signoff,10.7,,3.7,0,0,,
+signoff_two_lengths_short_stopped,fcc32bf,signoff-stopped,25.5,,4.3,,,,

@@ -13,7 +13,7 @@ Whole sign-off
 ``make signoff VARIANT=short THREADS=8 SIGNOFF_JOBS=6`` ran on a clean
 checkout of commit e64990f, whose RTL, constraints and flow are those of
 commit 19fa66b, with an empty build folder and nothing else heavy on the
-machine; a swap file of 48 GB was added before it. It built the base layout
+machine but the project checks below (11:12 to 11:44); a swap file of 48 GB was added before it. It built the base layout
 first, since the pin comparison reads the base's routed pins (06:36 to
 06:53), then the short layout (06:54 to 07:13). Their flow figures after the
 ECO stage equal the earlier builds': base +13.7 ps of setup at SS and +9.1
@@ -28,10 +28,16 @@ signoff VARIANT=short THREADS=8 SIGNOFF_JOBS=6`` was started again at
 its output, so the command judged the layouts built above. Its lock check
 passed.
 
-By 11:50 the command had passed these checks and left size open on its
-row; the constraint audit of ``func`` had run since 09:50, and the audit of
-``shift``, the static drop and the routing check's last part had not
-ended. No verdict of this run is on record yet.
+The command passed these checks and left size open on its row. It then
+ran the constraint audit of ``func`` from 09:50 to 12:25 (2 h 35 min; in
+the base's whole sign-off of the same netlist, about 1 h 30 min) and
+started that of ``shift`` at 12:25. The static drop had not been solved:
+its VDD script was written at 09:48 and had not run. The run was stopped at
+13:05, after about 20,800 s of checks, because the shift audit, the drop
+and the routing check's last part could not end before the session's time
+ran out. It gave no verdict, so it counts as failed; a run stopped for time
+is not an attempt at a target. The main process held about 20 GB and swap
+stayed unused.
 
 .. code-block:: text
 
@@ -55,13 +61,30 @@ ended. No verdict of this run is on record yet.
    PASS  power        5 of 5 items passed, 9036 s
    PASS  drc          3 of 3 items passed, 9641 s
 
-The size row reads 134,155 logic cells against 126,000. The RTL check left
+The size row reads 134,155 logic cells against 126,000. The DRC deck ran
+on 217 of the die's 1,081 windows; 133,853 markers in 12 rules that stock
+blocks break are not judged. The audit of ``shift`` had reached 988 of
+3,250 ports in its first pass when the run was stopped. The RTL check left
 315 of 166,200 compare points to 20,000 random cycles; mutant 18 survived,
 as in the base's run. The slack check's timing equals that of the slack
 and drop checks alone below: setup +25.5 ps at SS (``u_flush.lb_slot[0]``
 to ``u_barrier.cpl_queue[18][3]``), hold +4.3 ps at FF in both modes (a
 staging register to an SRAM write-data pin of lane 5), output setup +99.4
 ps (``home_awaddr[11]``).
+
+Time on this machine
+--------------------
+
+The machine ran slower in this session than in the last: the base layout
+took 17 min and the short 19 min to build at 8 threads, against 11 and 14
+min for the same layouts on a clean checkout in the last session, and the
+``func`` audit took 2 h 35 min, against about 1 h 30 min. The slack check
+ended at 8,130 s, against 5,863 s in the base's whole run. At this pace the
+``shift`` audit alone would have ended at about 15:00, and the whole run
+would have needed about 8 h of checks after 37 min of layout, more than a
+session holds; at the last session's pace the base's took 5 h 4 min. Why
+the machine was slower was not looked into; beside the audit, which runs on
+one core, only the project checks below ran, for half an hour.
 
 Project checks
 --------------
@@ -113,4 +136,8 @@ command solved each supply once in this run, with the 451 feed points of
 each net.
 
 What stays open: the whole sign-off of this layout, ``make signoff
-VARIANT=short THREADS=8 SIGNOFF_JOBS=6`` on a clean checkout, run alone.
+VARIANT=short THREADS=8 SIGNOFF_JOBS=6`` on a clean checkout, run alone from
+the start of a session, where the machine runs it at the pace of the last
+session's (about 5 h of checks). The last layout of this revision that
+finished a whole sign-off is that of commit d7e010d (run record "Sign-off
+of the short revision after the throughput repairs").

@@ -33,11 +33,15 @@ checkout of commit 19fa66b with an empty build folder, gave SIGNOFF OPEN with
 only the size row open, and every project check that the target runs after
 it passed; two earlier runs on the same layout gave no verdict
 (run record "Sign-off of the base revision with two-length records"). The
-short layout has had the sign-off command's slack and drop checks alone,
-which passed (run record "Sign-off of the short revision with two-length
-records"), but no whole sign-off; its last was of the layout of commit
-d7e010d, an earlier netlist (run record "Sign-off of the short revision
-after the throughput repairs").
+short layout's whole sign-off, `make signoff VARIANT=short THREADS=8
+SIGNOFF_JOBS=6` on a clean checkout of commit e64990f (same RTL,
+constraints and flow), passed 18 checks with size open on its row and was
+stopped for time in the constraint audit, with no verdict; its slack and
+drop checks alone passed, and every project check passed on its layouts
+(run record "Sign-off of the short revision with two-length records"). The
+last short layout that finished a whole sign-off is that of commit d7e010d,
+an earlier netlist (run record "Sign-off of the short revision after the
+throughput repairs").
 Timing is in `func` with 5% OCV. Setup, hold, IR drop and power figures are
 estimates, because the SRAM macros are timed from their typical view
 (0.7 V, 25 C) with a 10% derate in place of 5% at every corner, and drop and
@@ -46,7 +50,7 @@ state.
 
 | Target | Specification | `base` | `short` | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, only size open on its row | no whole sign-off of this layout; slack and drop checks alone passed | `make signoff` at 19fa66b (netlist of fcc32bf); short: `signoff run --only slack,ir` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, only size open on its row | no verdict: the whole sign-off passed 18 checks with size open and was stopped for time in the constraint audit; slack and drop checks alone passed | `make signoff` at 19fa66b (netlist of fcc32bf); short: `make signoff` at e64990f, stopped, and `signoff run --only slack,ir` |
 | Ingest throughput, workload | at least 940 beats per 1,000 cycles | 941.3 | 941.3 | sign-off bench, fcc32bf |
 | Rates at one to four partitions | min(P/3, 1) beats a cycle, bounded by the log master | 47 of 47 cases and 112 of 112 pairs of record lengths, none listed; every log burst matches its records | same RTL | `make bench-rates`, `make bench-rates-pairs`, fcc32bf |
 | Lookup latency | at most 6 cycles | 3 | 3 | sign-off bench, a539171 |
@@ -66,7 +70,7 @@ state.
 | Pins of the two revisions | west, east, south equal; north x equal | 3,272 pins agree | the same comparison | `make compare-pins`, fcc32bf |
 | Scan chains | at most 500 flops, one domain each | 110 chains, 53,838 flops, every chain shifts | 110 chains, 53,838 flops | `make check-floorplan`, `make scan-sim`, fcc32bf |
 | Equivalence to the RTL | proved | synthesized and routed netlists | routed netlist | `make equiv`, `make equiv-routed`, fcc32bf |
-| DRC, power, grid, macros, electrical, IR drop, constraint audit, clocks, routing, goals | sign-off checks pass | all passed; IR drop 2.62% on VDD and 2.75% on VSS, 301.0 mW at TT | IR drop 2.02% and 2.44% in the drop check alone; the others not run on this layout | `make signoff` at 19fa66b; short: `signoff run --only slack,ir` |
+| DRC, power, grid, macros, electrical, IR drop, constraint audit, clocks, routing, goals | sign-off checks pass | all passed; IR drop 2.62% on VDD and 2.75% on VSS, 301.0 mW at TT | DRC, power, grid and electrical passed in the stopped whole sign-off; IR drop 2.02% and 2.44% in the drop check alone; macros, constraint audit, clocks, routing and goals not run on this layout | `make signoff` at 19fa66b; short: `make signoff` at e64990f, stopped, and `signoff run --only slack,ir` |
 
 ## What is closed and what is open
 
@@ -142,12 +146,15 @@ Open:
 - No build below four partitions has been synthesized or timed. There,
   each partition has eight more 512-bit buffer entries, and a partition
   alone on its check engine may read for the applier in two turns of three.
-- The short revision's layout of commit fcc32bf has had no whole sign-off,
-  since a whole sign-off takes about five hours and one runs at a time;
-  only its slack and drop checks have run. Its other figures above come
-  from the layout flow and the project's checks. Its last whole sign-off,
-  SIGNOFF OPEN on the size row alone, was of the layout of commit d7e010d,
-  built from the netlist before commit fcc32bf.
+- The short revision's layout of commit fcc32bf has no whole sign-off
+  verdict. Its one whole run passed 18 checks with size open on its row and
+  was stopped for time in the constraint audit of `shift`: the machine ran
+  slower in that session, and the audit of `func` alone took 2 h 35 min
+  against about 1 h 30 min before. Its slack and drop checks alone passed,
+  and every project check passed on its layouts; its other figures above
+  come from the layout flow and the project's checks. Its last whole
+  sign-off, SIGNOFF OPEN on the size row alone, was of the layout of commit
+  d7e010d, built from the netlist before commit fcc32bf.
 - The testbench runs at four partitions only; below four, the rate bench
   checks rates, completions and log contents for its shapes, but not the
   home writes, error responses or resets. The spare apply turns and the
@@ -198,7 +205,9 @@ Open:
   size in about five hours (16,765 s and 18,287 s of checks for the two
   revisions' layouts of commit d7e010d, 18,248 s for the base's of commit
   fcc32bf, whose main process held about 24 GB), most of it in timing runs and the constraint
-  audit, which the command takes one at a time.
+  audit, which the command takes one at a time. In a slower session the
+  short's whole run had spent 20,800 s of checks and not reached the drop,
+  and would have needed about 8 hours, more than a session holds.
 - The sign-off command's RTL check leaves 315 of 166,200 compare points to
   20,000 random cycles rather than a proof, in the whole sign-off of the
   base layout of commit fcc32bf (311 and 312 of 166,137 in those of the
